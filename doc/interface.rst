@@ -1,0 +1,192 @@
+ldet interface
+==============
+
+``ldet`` has a sample port and a soft-decision port on ``core_clk``, an APB3 port on ``pclk``,
+and scan ports. The two clocks are asynchronous. Everything here is seen at the block's pins,
+and the cycle numbers count rising edges of the clock named.
+
+Ports
+-----
+
+========================= ===== ======= ========== ==============================================
+port                      dir   width   clock      function
+========================= ===== ======= ========== ==============================================
+``core_clk``              in    1                  core clock, 900 MHz
+``core_rst_n``            in    1       async      core reset, active low
+``in_valid``              in    1       core_clk   beat valid
+``in_data``               in    32      core_clk   four samples, lane ``l`` in bits ``8l+7:8l``
+``out_accept``            out   1       core_clk   the slot two edges later is accepted
+``out_valid``             out   1       core_clk   soft decisions valid
+``out_llr``               out   32      core_clk   four LLRs, lane ``l`` in bits ``8l+7:8l``
+``out_soft``              out   24      core_clk   four soft symbols, lane ``l`` in ``6l+5:6l``
+``pclk``                  in    1                  APB clock, 100 MHz
+``presetn``               in    1       async      APB reset, active low
+``apb_sel``               in    1       pclk       APB3 PSEL
+``apb_enable``            in    1       pclk       APB3 PENABLE
+``apb_write``             in    1       pclk       APB3 PWRITE
+``apb_addr``              in    12      pclk       byte address, bits 1:0 ignored
+``apb_wdata``             in    32      pclk       write data
+``apb_rdata``             out   32      pclk       read data
+``apb_ready``             out   1       pclk       APB3 PREADY
+``apb_slverr``            out   1       pclk       APB3 PSLVERR
+``scan_en``               in    1                  scan shift enable
+``scan_mode``             in    1                  test mode: reset synchronizers bypassed
+``scan_in``               in    8                  scan chain inputs
+``scan_out``              out   8                  scan chain outputs
+========================= ===== ======= ========== ==============================================
+
+Lane 0 of a beat is its oldest sample. Every output is driven by a register.
+``scan_en`` and ``scan_mode`` are low in functional operation.
+
+Sample and soft-decision ports
+------------------------------
+
+The sample port has no back-pressure. The input register captures ``in_valid`` and
+``in_data`` at every ``core_clk`` edge, and each accepted edge is one beat slot (the
+specification, Beat slots and windows). ``out_accept`` is high after edge ``n`` exactly when
+the slot captured at edge ``n + 2`` is accepted. With four engines it is high at all times
+outside core reset. With three engines it follows the 32-slot pattern, for example:
+
+=============================== ====== ====== ====== ====== ====== ======
+edge                            n      n+1    n+2    n+3    n+4    n+5
+=============================== ====== ====== ====== ====== ====== ======
+slot captured at this edge      5      6      7      8      9      10
+accepted                        yes    yes    yes    no     no     no
+``out_accept`` after this edge  yes    no     no     no     yes    yes
+=============================== ====== ====== ====== ====== ====== ======
+
+A beat captured at edge ``n`` in an accepted slot leaves at edge ``n + LATENCY``
+(87 with four engines, 90 with three): after that edge ``out_valid`` equals the beat's
+``in_valid``, and ``out_llr`` and ``out_soft`` hold its four soft decisions. In every other
+cycle all three are zero. A beat with ``in_valid`` high in an idle slot is dropped and sets
+``DROPPED``.
+
+APB port
+--------
+
+The APB slave has registered outputs and no wait states. It decodes and carries out a
+transfer at the edge that ends the setup phase (``apb_sel`` high, ``apb_ready`` low), and
+answers in the access phase with ``apb_ready`` high, ``apb_rdata`` and ``apb_slverr``. Every
+transfer therefore takes two ``pclk`` cycles. ``apb_rdata`` is zero for writes and for
+refused transfers. A transfer that is refused has no effect.
+
+Registers
+~~~~~~~~~
+
+======= ========== ====== =====================================================================
+offset  name       access contents
+======= ========== ====== =====================================================================
+0x000   ID         RO     ``0x4C44`` in bits 31:16, version ``0x01`` in 15:8, ``ENGINES`` in 7:0
+0x004   CONTROL    WO     bit 0 LOAD: write 1 to transfer the levels to the core; reads as 0
+0x008   STATUS     RO     bit 0 BUSY, bit 1 CORE_RESET, bit 2 DROPPED, bit 3 LOADED
+0x00C   SWITCH     RO     bits 15:0 index of the first window scored with the latest set
+0x010   LEVEL0     RW     levels 0 to 3, level ``4m + i`` in bits ``8i+7:8i``
+0x014   LEVEL1     RW     levels 4 to 7
+0x018   LEVEL2     RW     levels 8 to 11
+0x01C   LEVEL3     RW     levels 12 to 15
+======= ========== ====== =====================================================================
+
+Level ``p`` is the reference level of branch label ``p`` (the specification, Trellis).
+
+=============== ===============================================================================
+STATUS bit      meaning
+=============== ===============================================================================
+BUSY            a level transfer is in progress: from an accepted LOAD (or a reload after a core
+                reset) until the core has switched banks and the handshake has closed
+CORE_RESET      the core is in reset, as the ``pclk`` side sees it through its synchronizer
+DROPPED         a beat was offered in an idle slot since the last core reset (three engines)
+LOADED          a LOAD has been accepted since the last APB reset
+=============== ===============================================================================
+
+``SWITCH`` is updated when the core acknowledges a transfer, which is before BUSY falls, so
+it is valid for the latest transfer once BUSY reads 0. It resets to zero with ``presetn``.
+The shadow level registers have no reset.
+
+Refused transfers
+~~~~~~~~~~~~~~~~~
+
+A transfer gets ``apb_slverr`` and has no effect when:
+
+* its address is not in the table above;
+* it writes ID, STATUS or SWITCH;
+* it writes a LEVEL register while BUSY is 1;
+* it writes CONTROL with LOAD set while BUSY or CORE_RESET is 1.
+
+Level transfer
+--------------
+
+A LOAD that is accepted sets BUSY and LOADED and raises a request towards the core. The
+core copies all four shadow registers in the first ``core_clk`` cycle that sees the
+synchronized request while its inactive bank is free, broadcasts the set to the inactive bank
+of every engine, and switches banks at the next window boundary. It then records the index of
+the first window scored with the new set and raises its acknowledge. The ``pclk`` side
+captures the index into SWITCH, drops the request, and clears BUSY once the acknowledge has
+fallen again. The inactive bank becomes free only when the last window scored with it has
+left the engines, so a LOAD that follows a switch closely waits inside the handshake, and
+BUSY stays high for at most 250 ns.
+
+Because level writes are refused while BUSY is high, the shadow registers never change while
+the core may copy them.
+
+Resets
+------
+
+Each reset pin is synchronized into its own clock domain by two flip-flops and one more
+register, and applied synchronously. Counting edge 0 as the first edge of the domain's clock
+that samples the pin at its new level, the domain's registers are reset at edge 3 when the pin
+falls, and run again from edge 3 when it rises. Each reset must stay low for at least 40 ns
+(four ``pclk`` cycles, 36 ``core_clk`` cycles), so that the other domain sees it through its own
+synchronizer and every handshake in flight has closed. With ``scan_mode`` high the pins reset
+the registers directly.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+From edge 3 after ``core_rst_n`` falls, the core drops every beat in flight, holds
+``out_accept``, ``out_valid``, ``out_llr`` and ``out_soft`` at zero, ignores ``in_valid``,
+clears both level banks, clears DROPPED and drops its acknowledge. Slot 0 is the beat
+captured at edge 5 after ``core_rst_n`` rises, and its soft decisions leave ``LATENCY``
+cycles later.
+
+The ``pclk`` side shows the reset in CORE_RESET once its synchronizer sees it, and refuses
+LOAD from then until CORE_RESET falls. A request that is already raised is not cancelled: the
+core serves it when its reset ends. When CORE_RESET falls and LOADED is set, the ``pclk`` side
+raises a request by itself (BUSY rises), so the core copies the shadow registers again. After
+a core reset the levels in force are therefore the shadow registers' contents from the
+``SWITCH`` window of that reload on, and zero before it.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+From edge 3 after ``presetn`` falls, the APB slave answers no transfer (``apb_ready`` stays
+low), and BUSY, LOADED, the request and SWITCH clear. A request that the core has not yet
+served is withdrawn. A request that the core has already seen is served in full, so the
+engines hold either the whole new set or the whole old one, and never a mix. The first
+transfer whose setup phase ends at edge 3 after ``presetn`` rises is answered normally.
+
+Both resets
+~~~~~~~~~~~
+
+With both resets applied, the core starts with zero levels and LOADED is clear, so nothing is
+reloaded. Firmware writes the four LEVEL registers and LOAD after CORE_RESET has fallen.
+
+Where requests meet
+-------------------
+
+============================================== ==================================================
+case                                           outcome
+============================================== ==================================================
+level write or LOAD while BUSY                 refused with ``apb_slverr``, no effect
+LOAD while CORE_RESET                          refused with ``apb_slverr``, no effect
+LOAD accepted just before a core reset         the request stays raised, or the reload is made,
+                                               and the core copies the set after its reset
+LOAD and core reset release on one edge        LOAD is refused if CORE_RESET was still 1 at
+                                               that edge, else accepted; either way one
+                                               request reaches the core
+APB reset during a LOAD transfer               either no request was raised, or the core copies
+                                               the whole set; SWITCH then reads 0
+second LOAD just after BUSY falls              accepted; the core waits until its inactive bank
+                                               is free, so BUSY stays high longer
+beat offered in an idle slot (three engines)   dropped, DROPPED set, its output cycle is zero
+both resets released in either order           the core runs with zero levels until a LOAD
+============================================== ==================================================
