@@ -67,8 +67,11 @@ APB port
 The APB slave has registered outputs and no wait states. It decodes and carries out a
 transfer at the edge that ends the setup phase (``apb_sel`` high, ``apb_ready`` low), and
 answers in the access phase with ``apb_ready`` high, ``apb_rdata`` and ``apb_slverr``. Every
-transfer therefore takes two ``pclk`` cycles. ``apb_rdata`` is zero for writes and for
-refused transfers. A transfer that is refused has no effect.
+transfer therefore takes two ``pclk`` cycles. ``apb_enable`` is not read, so an access phase
+left open across an APB reset is answered once the reset ends and the bus never hangs.
+``apb_rdata`` and ``apb_slverr`` are zero whenever ``apb_ready`` is low, ``apb_rdata`` is zero
+for writes and for refused transfers, and a refused transfer has no effect. Bits 1:0 of
+``apb_addr`` are ignored.
 
 Registers
 ~~~~~~~~~
@@ -100,14 +103,19 @@ LOADED          a LOAD has been accepted since the last APB reset
 
 ``SWITCH`` is updated when the core acknowledges a transfer, which is before BUSY falls, so
 it is valid for the latest transfer once BUSY reads 0. It resets to zero with ``presetn``.
-The shadow level registers have no reset.
+The shadow level registers have no reset. A write of CONTROL with bit 0 clear, and a read of
+CONTROL, are answered OKAY and do nothing.
+
+CORE_RESET passes a two-flop synchronizer and one more register, so it changes three ``pclk``
+edges after the core's own reset register. DROPPED passes a two-flop synchronizer. Neither
+is cleared by an APB reset, because both follow the core.
 
 Refused transfers
 ~~~~~~~~~~~~~~~~~
 
 A transfer gets ``apb_slverr`` and has no effect when:
 
-* its address is not in the table above;
+* its address is not in the table above (any address with a bit set in 11:5 included);
 * it writes ID, STATUS or SWITCH;
 * it writes a LEVEL register while BUSY is 1;
 * it writes CONTROL with LOAD set while BUSY or CORE_RESET is 1.
@@ -151,7 +159,8 @@ cycles later.
 The ``pclk`` side shows the reset in CORE_RESET once its synchronizer sees it, and refuses
 LOAD from then until CORE_RESET falls. A request that is already raised is not cancelled: the
 core serves it when its reset ends. When CORE_RESET falls and LOADED is set, the ``pclk`` side
-raises a request by itself (BUSY rises), so the core copies the shadow registers again. After
+raises a request by itself at the same edge, so BUSY already reads 1 when CORE_RESET first
+reads 0, and the core copies the shadow registers again. After
 a core reset the levels in force are therefore the shadow registers' contents from the
 ``SWITCH`` window of that reload on, and zero before it.
 
@@ -181,12 +190,15 @@ LOAD while CORE_RESET                          refused with ``apb_slverr``, no e
 LOAD accepted just before a core reset         the request stays raised, or the reload is made,
                                                and the core copies the set after its reset
 LOAD and core reset release on one edge        LOAD is refused if CORE_RESET was still 1 at
-                                               that edge, else accepted; either way one
-                                               request reaches the core
+                                               that edge, else accepted; with LOADED set,
+                                               exactly one request reaches the core
 APB reset during a LOAD transfer               either no request was raised, or the core copies
                                                the whole set; SWITCH then reads 0
 second LOAD just after BUSY falls              accepted; the core waits until its inactive bank
                                                is free, so BUSY stays high longer
+LOAD just after an APB reset that withdrew a   accepted; the core first finishes the copied
+request the core had already copied           set without acknowledging it, then copies the
+                                               new one, so BUSY stays high longer
 beat offered in an idle slot (three engines)   dropped, DROPPED set, its output cycle is zero
 both resets released in either order           the core runs with zero levels until a LOAD
 ============================================== ==================================================
