@@ -1,0 +1,82 @@
+# Synthesis of ldet with gatesyn, for the SS corner.
+# Run by tools/tools.mk as: gatesyn tools/synth.tcl; settings come from the environment:
+#   SYNTH_FILE_LIST  RTL file list (paths relative to the repository root)
+#   SYNTH_SDC        constraints (the flow's SDC, with scan_en and scan_mode free)
+#   SYNTH_OUT        output folder
+#   ENGINES          engine count
+#   SYNTH_THREADS    threads
+#   SYNTH_BY_UNIT    1 for a run that only counts cells by module (hierarchy kept, logic
+#                    optimised across it); its netlist is not used by the flow
+
+set platform $env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set out $env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $env(SYNTH_THREADS)
+
+# SS libraries, LVT first, then RVT and SLVT; the SRAM's view comes last
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef -library $platform/lef/fakeregfile_64x64.lef
+
+# Cells the layout can't use: the platform's narrow cells, flops without a scan twin
+# (DFFHQx4, falling edge, asynchronous set and reset), scan flops (swapped in after the
+# floorplan) and every clock gate but ICGx1.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# RTL from the file list
+set sources {}
+set includes {}
+set list_file [open $env(SYNTH_FILE_LIST)]
+foreach line [split [read $list_file] "\n"] {
+  regsub {(//|#).*$} $line {} line
+  foreach word $line {
+    if {[regexp {^\+incdir\+(.*)$} $word -> dir]} {
+      lappend includes -include $dir
+    } else {
+      lappend sources $word
+    }
+  }
+}
+close $list_file
+read_rtl -top ldet -parameter ENGINES=$env(ENGINES) {*}$includes {*}$sources
+
+# The output stage keeps its cells' names, so that layout checks can find them in the centre slice
+if {[info exists env(SYNTH_BY_UNIT)] && $env(SYNTH_BY_UNIT) eq "1"} {
+  set_keep_hierarchy -all -across
+} else {
+  set_keep_hierarchy {ldet_output ldet_sequencer ldet_llr}
+}
+
+# Registers keep their names and polarity, for the equivalence check and the scan swap
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Clock gates on register banks with an enable
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+
+report_results > $out/results.rpt
+report_cell_usage > $out/cell_usage.rpt
+report_cell_usage -flat > $out/cell_usage_flat.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
+report_checks -path_count 20 > $out/checks.rpt
+write_register_record $out/registers.tsv
+write_netlist -flat -paths $out/ldet.v

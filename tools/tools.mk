@@ -1,0 +1,24 @@
+# Tool commands for the ldet flow, included by the top Makefile.
+# The rest of the flow speaks of synthesis and layout only; the tools are named here.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+
+# Synthesis: gatesyn runs tools/synth.tcl on the RTL file list and the flow's SDC.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_COMMAND = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_FILE_LIST=$(RTL_FILE_LIST) \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR) ENGINES=$(ENGINES) SYNTH_THREADS=$(THREADS) \
+	SYNTH_BY_UNIT=$(SYNTH_BY_UNIT) \
+	$(PIN) $(GATESYN) $(SYNTH_SCRIPT)
+
+# Layout: laypnr runs the OpenROAD-flow-scripts stages and the small scripts of the top Makefile.
+PNR_EXE := $(LAYPNR)
+PNR_SCRIPT_COMMAND = $(PIN) $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# laypnr settings for every stage of the flow
+PNR_FLOW_SETTINGS = OPENROAD_EXE=$(PNR_EXE) \
+	PNR_TOOL=laypnr \
+	PNR_SEED=$(PLACE_SEED)
+
+# laypnr writes a database that openroad can't read, so pictures and checks read DEF.
+PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THREADS)
