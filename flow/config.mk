@@ -1,0 +1,58 @@
+# OpenROAD-flow-scripts settings for ldet on ASAP7, by stage.
+# The top Makefile passes LDET_BUILD (the build folder) and the synthesized netlist.
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+LDET_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = ldet
+export DESIGN_NICKNAME = ldet
+export PLATFORM = asap7
+
+# Synthesis is run outside the flow; the flow starts from its netlist
+export SYNTH_NETLIST_FILES = $(LDET_BUILD)/synth/ldet.v
+export SDC_FILE = $(LDET_ROOT)/constraints/ldet_flow.sdc
+export LDET_SDC = $(SDC_FILE)
+
+# Libraries: LVT, RVT and SLVT, with the SRAM's typical view at both corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan: outline from the netlist's area, then SRAMs and pins by the data flow
+export LDET_UTILIZATION = 52
+export LDET_ASPECT_RATIO = 5
+export LDET_CORE_MARGIN = 2.16
+export LDET_APB_SLICE = 10
+export LDET_CENTRE_SLICE = 25
+export LDET_MACRO_HALO = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = $(LDET_MACRO_HALO) $(LDET_MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(LDET_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(LDET_MACRO_HALO)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree: port budgets follow the tree, so timing repair runs in the hook after it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/grid_rc.tcl

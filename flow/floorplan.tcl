@@ -1,0 +1,196 @@
+# Macro and pin placement, from west to east: the APB and configuration slice, the engines of
+# pair 0 with their sample SRAM between them, the centre slice (output stage and input staging),
+# then the engines of pair 1 with theirs. Every SRAM stands upright on the south edge of the core.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+set core_width [expr {double($core_ux - $core_lx) / $dbu}]
+
+set site [[[ord::get_db] findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]] getSite]
+set site_width [$site getWidth]
+set halo [expr {round($::env(LDET_MACRO_HALO) * $dbu)}]
+
+# SRAMs by role
+set forward_rams {}
+set sample_rams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {[regexp {g_engine\\?\[(\d+)\\?\].*u_forward_ram} $name -> engine]} {
+    dict set forward_rams $engine $inst
+  } elseif {[regexp {g_pair\\?\[(\d+)\\?\].*u_sample_buffer} $name -> pair]} {
+    dict set sample_rams $pair $inst
+  } else {
+    utl::error FLW 901 "SRAM $name belongs to no engine or sample buffer"
+  }
+}
+set engines [dict size $forward_rams]
+if {$engines < 3 || [dict size $sample_rams] != 2} {
+  utl::error FLW 902 "expected 3 or 4 forward-metric SRAMs and 2 sample SRAMs, found $engines and [dict size $sample_rams]"
+}
+
+# Slice widths: what is left after the fixed slices and the sample SRAMs is shared by the engines
+set sram_width [[[dict get $sample_rams 0] getMaster] getWidth]
+set sample_slot [expr {$sram_width + 2 * $halo}]
+set apb_slice [expr {round($::env(LDET_APB_SLICE) * $dbu)}]
+set centre_slice [expr {round($::env(LDET_CENTRE_SLICE) * $dbu)}]
+set engine_width [expr {($core_ux - $core_lx - $apb_slice - $centre_slice - 2 * $sample_slot) / $engines}]
+
+proc snap_to_site {x origin step} {
+  return [expr {$origin + round(double($x - $origin) / $step) * $step}]
+}
+
+# Place one SRAM on the south edge. Its pins lie on its west edge when upright (R0), on its
+# east edge when mirrored (MY).
+proc place_sram {inst centre_x orient} {
+  upvar core_lx core_lx core_ly core_ly site_width site_width dbu dbu
+  set width [[$inst getMaster] getWidth]
+  set x [snap_to_site [expr {$centre_x - $width / 2}] $core_lx $site_width]
+  $inst setOrient $orient
+  $inst setLocation $x $core_ly
+  $inst setPlacementStatus FIRM
+  puts [format "Placed %s at %.3f %.3f %s" [$inst getName] [expr {double($x) / $dbu}] [expr {double($core_ly) / $dbu}] $orient]
+}
+
+# West to east. West of the centre the LLR units and the sample writes face east, so those
+# SRAMs are mirrored; east of it they stay upright and their pins face west.
+set x [expr {$core_lx + $apb_slice}]
+set slices [list apb $core_lx $x]
+foreach pair {0 1} {
+  set pair_engines {}
+  foreach engine [lsort -integer [dict keys $forward_rams]] {
+    if {$engine / 2 == $pair} { lappend pair_engines $engine }
+  }
+  set orient [expr {$pair == 0 ? "MY" : "R0"}]
+  foreach engine $pair_engines {
+    if {$engine % 2 == 1} {
+      place_sram [dict get $sample_rams $pair] [expr {$x + $sample_slot / 2}] $orient
+      lappend slices sample$pair $x [expr {$x + $sample_slot}]
+      set x [expr {$x + $sample_slot}]
+    }
+    place_sram [dict get $forward_rams $engine] [expr {$x + $engine_width / 2}] $orient
+    lappend slices engine$engine $x [expr {$x + $engine_width}]
+    set x [expr {$x + $engine_width}]
+  }
+  if {[llength $pair_engines] == 1} {
+    place_sram [dict get $sample_rams $pair] [expr {$x + $sample_slot / 2}] $orient
+    lappend slices sample$pair $x [expr {$x + $sample_slot}]
+    set x [expr {$x + $sample_slot}]
+  }
+  if {$pair == 0} {
+    lappend slices centre $x [expr {$x + $centre_slice}]
+    set centre_lx $x
+    set x [expr {$x + $centre_slice}]
+  }
+}
+foreach {name lx ux} $slices {
+  puts [format "Slice %-8s %8.3f to %8.3f um" $name [expr {double($lx) / $dbu}] [expr {double($ux) / $dbu}]]
+}
+
+# Pins. Sample and soft-decision pins sit on the north edge above the centre slice, inputs to
+# the west of outputs; they run on M5. APB, clock, reset and scan pins sit on the west edge on
+# M4, with core_clk at mid height, where its trunk starts.
+set die [$block getDieArea]
+
+proc port_names {patterns direction} {
+  set names {}
+  foreach port [get_ports -filter "direction == $direction" $patterns] {
+    lappend names [get_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins spread evenly from low to high along one edge, each on a track of its layer.
+proc place_edge_pins {names edge layer low high} {
+  upvar dbu dbu die die
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {$edge eq "north"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set count [llength $names]
+  set step [expr {double($high - $low) / $count}]
+  set index 0
+  foreach name $names {
+    set wanted [expr {round($low + ($index + 0.5) * $step)}]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $wanted) < abs($best - $wanted)} { set best $track }
+    }
+    if {$edge eq "north"} {
+      place_pin -pin_name $name -layer $layer -location [list [expr {double($best) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+        -pin_size {0.024 0.192} -force_to_die_boundary
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list [expr {double([$die xMin]) / $dbu}] [expr {double($best) / $dbu}]] \
+        -pin_size {0.192 0.024} -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
+set sample_pins [port_names {in_*} input]
+set decision_pins [concat [port_names {out_*} input] [port_names {out_*} output]]
+set centre_mid [expr {$centre_lx + $centre_slice / 2}]
+place_edge_pins $sample_pins north M5 $centre_lx $centre_mid
+place_edge_pins $decision_pins north M5 $centre_mid [expr {$centre_lx + $centre_slice}]
+
+set mid_y [expr {($core_ly + $core_uy) / 2}]
+set lower_pins [concat [port_names {scan_*} input] [port_names {scan_*} output] pclk presetn]
+set upper_pins [concat [port_names {apb_*} input] [port_names {apb_*} output]]
+place_edge_pins $lower_pins west M4 $core_ly [expr {$mid_y - 2 * $dbu}]
+place_edge_pins {core_clk core_rst_n} west M4 [expr {$mid_y - 1 * $dbu}] [expr {$mid_y + 1 * $dbu}]
+place_edge_pins $upper_pins west M4 [expr {$mid_y + 2 * $dbu}] $core_uy
+
+# Regions. In the centre slice stand the output stage and the sequencer (the input register),
+# and beside each forward-metric SRAM's pins its engine's LLR unit, which reads those pins.
+# Only a region's own cells may stand in it.
+proc fence {name lx ly ux uy pattern} {
+  upvar block block dbu dbu
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $lx $ly $ux $uy
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set box_area [expr {double($ux - $lx) * ($uy - $ly) / $dbu / $dbu}]
+  puts [format "Region %s: %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $name [llength [$group getInsts]] $area $box_area [expr {100 * $area / $box_area}]]
+  return $area
+}
+
+fence centre_slice $centre_lx $core_ly [expr {$centre_lx + $centre_slice}] $core_uy {^(u_output|u_sequencer)\.}
+
+# An LLR region is as wide as its cells need at the fill below, beside the SRAM's halo.
+set llr_fill 0.5
+dict for {engine inst} $forward_rams {
+  set pattern [format {^g_engine\\?\[%d\\?\]\.u_engine\.u_llr\.} $engine]
+  set area 0.0
+  foreach cell [$block getInsts] {
+    if {[regexp $pattern [$cell getName]]} {
+      set master [$cell getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set width [snap_to_site [expr {round($area / $llr_fill / (double($core_uy - $core_ly) / $dbu) * $dbu)}] 0 $site_width]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set lx [expr {[$box xMax] + $halo}]
+    set ux [expr {$lx + $width}]
+  } else {
+    set ux [expr {[$box xMin] - $halo}]
+    set lx [expr {$ux - $width}]
+  }
+  fence llr$engine $lx $core_ly $ux $core_uy $pattern
+}

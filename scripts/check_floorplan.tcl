@@ -1,0 +1,426 @@
+# Holds a placed DEF and the flow's settings to the floorplan and scan targets of the plan:
+# utilization, SRAM halos, pin edges, SRAM orientation and place, scan chains against scan
+# ports, routing layers, and the centre slice (its density, and no output-stage cell outside).
+# Inputs: LEFS, DEF, FLOW_CONFIG. Prints a line for each check and exits 1 on any failure.
+
+set failures 0
+proc report {ok text} {
+  upvar #0 failures failures
+  if {$ok} {
+    puts "PASS: $text"
+  } else {
+    puts "FAIL: $text"
+    incr failures
+  }
+}
+
+# Flow settings, as written in the flow's configuration
+set settings {}
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+proc setting {name} {
+  upvar #0 settings settings
+  if {![dict exists $settings $name]} {
+    error "the flow's configuration sets no $name"
+  }
+  set value [dict get $settings $name]
+  while {[regexp {\$\((\w+)\)} $value -> inner]} {
+    regsub -all "\\$\\($inner\\)" $value [setting $inner] value
+  }
+  return $value
+}
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+  upvar #0 dbu dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Utilization: the plan starts at 52%; scan flops and repair add to it, and past about 65% the
+# placement loses timing in legalisation.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+report [expr {[setting LDET_UTILIZATION] == 52}] "starting utilization set to [setting LDET_UTILIZATION]% (plan: 52%)"
+report [expr {$utilization <= 65.0}] [format "placed utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), at most 65%%" \
+  $utilization $cell_area $macro_area $core_area]
+set ratio [expr {double([$core dx]) / [$core dy]}]
+report [expr {abs($ratio - 5.0) < 0.1}] [format "core %.2f x %.2f um, aspect %.2f (plan: 5)" [um [$core dx]] [um [$core dy]] $ratio]
+
+# SRAMs: upright on the south edge of the core, on the manufacturing grid, with halos of at most
+# 3 um, each forward-metric SRAM with its pins towards its LLR unit
+set halo_limit 3.0
+foreach name {LDET_MACRO_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  report [expr {[setting $name] <= $halo_limit}] "setting $name = [setting $name] um, at most $halo_limit"
+}
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set rows [$block getRows]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+report [expr {[llength $macros] == 6 || [llength $macros] == 5}] "[llength $macros] SRAMs (plan: 6, or 5 with three engines)"
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  report [expr {$orient in {R0 MY}}] "$name upright ($orient)"
+  report [expr {[$box yMin] == [$core yMin]}] [format "%s on the south edge of the core (%.3f um above it)" $name [um [expr {[$box yMin] - [$core yMin]}]]]
+  lassign [$inst getLocation] x y
+  report [expr {$x % $grid == 0 && $y % $grid == 0}] "$name on the manufacturing grid"
+
+  # Halo: the nearest rows beside and above the SRAM
+  set west_gap ""
+  set east_gap ""
+  set north_gap ""
+  foreach row $rows {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      if {[$row_box xMax] <= [$box xMin]} {
+        set gap [expr {[$box xMin] - [$row_box xMax]}]
+        if {$west_gap eq "" || $gap < $west_gap} { set west_gap $gap }
+      }
+      if {[$row_box xMin] >= [$box xMax]} {
+        set gap [expr {[$row_box xMin] - [$box xMax]}]
+        if {$east_gap eq "" || $gap < $east_gap} { set east_gap $gap }
+      }
+    } elseif {[$row_box yMin] >= [$box yMax] && [$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]} {
+      set gap [expr {[$row_box yMin] - [$box yMax]}]
+      if {$north_gap eq "" || $gap < $north_gap} { set north_gap $gap }
+    }
+  }
+  foreach {side gap} [list west $west_gap east $east_gap north $north_gap] {
+    if {$gap eq ""} {
+      report 0 "$name has no rows to its $side"
+    } else {
+      report [expr {[um $gap] <= $halo_limit + 0.3}] [format "%s keep-out to the %s %.2f um" $name $side [um $gap]]
+    }
+  }
+
+  # Pins face the LLR unit of the engine: its registers lie on the pin side
+  if {[regexp {g_engine\\?\[(\d+)\\?\].*u_forward_ram} $name -> engine]} {
+    set sum 0
+    set count 0
+    foreach cell [$block getInsts] {
+      if {[regexp "^g_engine\\\\?\\\[$engine\\\\?\\\]\\.u_engine\\.u_llr\\." [$cell getName]]} {
+        set cell_box [$cell getBBox]
+        incr sum [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      report 0 "engine $engine has no LLR registers to face"
+    } else {
+      set llr_x [expr {$sum / $count}]
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pins_east [expr {$orient eq "MY"}]
+      report [expr {$pins_east == ($llr_x > $centre_x)}] [format "%s pins face engine %d's LLR unit (its registers at %.1f um, SRAM centre %.1f um, pins %s)" \
+        $name $engine [um $llr_x] [um $centre_x] [expr {$pins_east ? "east" : "west"}]]
+    }
+  }
+}
+
+# Slices, from west to east, as the floorplan derives them
+set engines 0
+foreach inst $macros {
+  if {[string match *u_forward_ram* [$inst getName]]} { incr engines }
+}
+set halo [expr {round([setting LDET_MACRO_HALO] * $dbu)}]
+set sample_slot [expr {[[[lindex $macros 0] getMaster] getWidth] + 2 * $halo}]
+set apb_slice [expr {round([setting LDET_APB_SLICE] * $dbu)}]
+set centre_slice [expr {round([setting LDET_CENTRE_SLICE] * $dbu)}]
+set engine_width [expr {([$core dx] - $apb_slice - $centre_slice - 2 * $sample_slot) / $engines}]
+set centre_lx [expr {[$core xMin] + $apb_slice + 2 * $engine_width + $sample_slot}]
+set centre_ux [expr {$centre_lx + $centre_slice}]
+
+set pin_sides {}
+
+# Pins: samples and soft decisions on the north edge above the centre slice; APB, clocks,
+# resets and scan on the west edge
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    report 0 "port $name has no pin"
+    continue
+  }
+  set pin_box [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {abs($x - [$die xMin]) * 10 < $dbu} {
+    set edge west
+  } elseif {abs($x - [$die xMax]) * 10 < $dbu} {
+    set edge east
+  } elseif {abs($y - [$die yMax]) * 10 < $dbu} {
+    set edge north
+  } elseif {abs($y - [$die yMin]) * 10 < $dbu} {
+    set edge south
+  } else {
+    set edge inside
+  }
+  if {[regexp {^(in|out)_} $name]} {
+    set ok [expr {$edge eq "north" && $x >= $centre_lx && $x <= $centre_ux}]
+    set want "north edge above the centre slice"
+  } else {
+    set ok [expr {$edge eq "west"}]
+    set want "west edge"
+  }
+  if {!$ok} {
+    report 0 [format "port %s on the %s edge at %.2f %.2f um (plan: %s)" $name $edge [um $x] [um $y] $want]
+  } else {
+    dict incr pin_sides $want
+  }
+}
+dict for {want count} $pin_sides {
+  report 1 "$count ports on the $want"
+}
+
+# Routing layers: signals on M1 to M7, supply pins on M9
+report [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] "top signal layer set to [setting MAX_ROUTING_LAYER] (plan: M7)"
+set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+set high_signals 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} continue
+      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_signals }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr high_signals }
+      }
+    }
+  }
+}
+report [expr {$high_signals == 0}] "$high_signals signal shapes above M7"
+foreach net_name {VDD VSS} {
+  set layers {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  report [expr {$layers eq "M9"}] "$net_name pins on [expr {[llength $layers] ? $layers : "no layer"}] (plan: M9)"
+}
+
+# Scan chains: from scan_in[k] through SI and QN, past buffers only, to scan_out[k]. Seven hold
+# the core_clk flops and one the pclk flops; none ends on a flop that takes data from another
+# clock or from a port, as a synchronizer's first stage does.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && ([$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL")}]
+}
+
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_register $inst]} { return 0 }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# Loads reached from a net through buffers and inverters: {pin inst} and port names
+proc reach {net} {
+  set found {}
+  set todo [list $net]
+  set seen {}
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+        }
+      } else {
+        lappend found [list [[$iterm getMTerm] getName] $inst]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+# The registers and ports in the data cone of a flop's D pin, through up to eight gates
+proc data_sources {inst} {
+  set sources {}
+  set todo [list [list [[$inst findITerm D] getNet] 0]]
+  set seen {}
+  while {[llength $todo]} {
+    set todo [lassign $todo entry]
+    lassign $entry net depth
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] { lappend sources [list port [$bterm getName]] }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] isBlock]} continue
+      if {[is_register $driver]} {
+        lappend sources [list register $driver]
+      } elseif {$depth < 8} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} { lappend todo [list [$input getNet] [expr {$depth + 1}]] }
+        }
+      }
+    }
+  }
+  return $sources
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && [is_register $inst]} { dict set scan_flops [$inst getName] $inst }
+}
+set scan_ports 0
+while {[$block findBTerm "scan_in\[$scan_ports\]"] ne "NULL" && [$block findBTerm "scan_out\[$scan_ports\]"] ne "NULL"} {
+  incr scan_ports
+}
+set chained {}
+set chains_by_clock {}
+set good_chains 0
+for {set chain 0} {$chain < $scan_ports} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set end ""
+  while {$net ne "NULL"} {
+    set next ""
+    set ports {}
+    foreach load [reach $net] {
+      lassign $load pin inst
+      if {$pin eq "port"} {
+        lappend ports $inst
+      } elseif {$pin eq "SI"} {
+        set next $inst
+      }
+    }
+    if {$next eq "" || [dict exists $chained [$next getName]]} {
+      set end $ports
+      break
+    }
+    dict set chained [$next getName] 1
+    dict set clocks [clock_root $next] 1
+    set last $next
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  set clocks [dict keys $clocks]
+  set ok [expr {$length > 0 && "scan_out\[$chain\]" in $end && [llength $clocks] == 1}]
+  set text "chain $chain: $length flops on [join $clocks {, }], from scan_in\[$chain\] to [expr {[llength $end] ? [join $end {, }] : {no port}}]"
+  if {$ok} {
+    set domain [lindex $clocks 0]
+    foreach source [data_sources $last] {
+      lassign $source kind object
+      if {$kind eq "port" || [clock_root $object] ne $domain} {
+        set ok 0
+        append text ", but it ends on [$last getName], which takes data from [expr {$kind eq "port" ? $object : [$object getName]}]"
+        break
+      }
+    }
+  }
+  report $ok $text
+  if {$ok} {
+    incr good_chains
+    dict incr chains_by_clock $domain
+  }
+}
+report [expr {$scan_ports == 8 && $good_chains == $scan_ports}] "$good_chains whole chains for $scan_ports scan port pairs (plan: 8)"
+set core_chains [expr {[dict exists $chains_by_clock core_clk] ? [dict get $chains_by_clock core_clk] : 0}]
+set pclk_chains [expr {[dict exists $chains_by_clock pclk] ? [dict get $chains_by_clock pclk] : 0}]
+report [expr {$core_chains == 7 && $pclk_chains == 1}] "$core_chains core_clk chains and $pclk_chains pclk chain (plan: 7 and 1)"
+set unchained [expr {[dict size $scan_flops] - [dict size $chained]}]
+set plain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_register $inst] && [$inst findITerm SI] eq "NULL"} { incr plain }
+}
+report [expr {$unchained == 0 && $plain == 0}] "[dict size $chained] flops chained, $unchained scan flops outside a chain, $plain flops without scan"
+
+# Centre slice: the output stage lies inside it, and it is not overfull
+set inside_area 0.0
+set output_inside 0
+set output_outside {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set inside [expr {$x >= $centre_lx && $x <= $centre_ux}]
+  if {$inside} {
+    set inside_area [expr {$inside_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  if {[string match {u_output.*} [$inst getName]]} {
+    if {$inside} { incr output_inside } else { lappend output_outside [$inst getName] }
+  }
+}
+set density [expr {100.0 * $inside_area / ([um $centre_slice] * [um [$core dy]])}]
+report [expr {$density <= 85.0}] [format "centre slice %.1f to %.1f um holds %.0f um2 of cells, %.1f%% dense, at most 85%%" \
+  [um $centre_lx] [um $centre_ux] $inside_area $density]
+report [expr {$output_inside > 0 && [llength $output_outside] == 0}] \
+  "$output_inside output-stage cells inside the centre slice, [llength $output_outside] outside[expr {[llength $output_outside] ? " (such as [lindex $output_outside 0])" : ""}]"
+
+if {$failures} {
+  puts "Floorplan check: $failures failures"
+  exit 1
+}
+puts "Floorplan check: all pass"
