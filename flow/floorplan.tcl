@@ -58,7 +58,8 @@ proc place_sram {inst centre_x orient} {
 }
 
 # West to east. West of the centre the LLR units and the sample writes face east, so those
-# SRAMs are mirrored; east of it they stay upright and their pins face west.
+# SRAMs are mirrored; east of it they stay upright and their pins face west. A sample SRAM
+# stands between the engines of its pair, or, for a pair of one engine, next to the centre.
 set x [expr {$core_lx + $apb_slice}]
 set slices [list apb $core_lx $x]
 foreach pair {0 1} {
@@ -68,7 +69,7 @@ foreach pair {0 1} {
   }
   set orient [expr {$pair == 0 ? "MY" : "R0"}]
   foreach engine $pair_engines {
-    if {$engine % 2 == 1} {
+    if {$engine % 2 == 1 || [llength $pair_engines] == 1} {
       place_sram [dict get $sample_rams $pair] [expr {$x + $sample_slot / 2}] $orient
       lappend slices sample$pair $x [expr {$x + $sample_slot}]
       set x [expr {$x + $sample_slot}]
@@ -76,11 +77,6 @@ foreach pair {0 1} {
     place_sram [dict get $forward_rams $engine] [expr {$x + $engine_width / 2}] $orient
     lappend slices engine$engine $x [expr {$x + $engine_width}]
     set x [expr {$x + $engine_width}]
-  }
-  if {[llength $pair_engines] == 1} {
-    place_sram [dict get $sample_rams $pair] [expr {$x + $sample_slot / 2}] $orient
-    lappend slices sample$pair $x [expr {$x + $sample_slot}]
-    set x [expr {$x + $sample_slot}]
   }
   if {$pair == 0} {
     lappend slices centre $x [expr {$x + $centre_slice}]

@@ -22,5 +22,5 @@ foreach pattern {g_engine??0??.* g_engine??1??.* g_engine??2??.* g_engine??3??.*
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 1800 $::env(IMAGE)
+save_image -area $area -width 1400 $::env(IMAGE)
 exit
