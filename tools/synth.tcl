@@ -1,12 +1,4 @@
-# Synthesis of ldet with gatesyn, for the SS corner.
-# Run by tools/tools.mk as: gatesyn tools/synth.tcl; settings come from the environment:
-#   SYNTH_FILE_LIST  RTL file list (paths relative to the repository root)
-#   SYNTH_SDC        constraints (the flow's SDC, with scan_en and scan_mode free)
-#   SYNTH_OUT        output folder
-#   ENGINES          engine count
-#   SYNTH_THREADS    threads
-#   SYNTH_BY_UNIT    1 for a run that only counts cells by module (hierarchy kept, logic
-#                    optimised across it); its netlist is not used by the flow
+# Synthesis of ldet at the SS corner, with the settings of tools.mk in the environment
 
 set platform $env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
@@ -15,7 +7,7 @@ file mkdir $out
 
 set_thread_count $env(SYNTH_THREADS)
 
-# SS libraries, LVT first, then RVT and SLVT; the SRAM's view comes last
+# SS libraries, LVT first, the SRAM last
 foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
@@ -31,12 +23,12 @@ foreach vt {L R SL} {
 }
 read_lef -library $platform/lef/fakeregfile_64x64.lef
 
-# Cells the layout can't use: the platform's narrow cells, flops without a scan twin
-# (DFFHQx4, falling edge, asynchronous set and reset), scan flops (swapped in after the
-# floorplan) and every clock gate but ICGx1.
+# Barred cells
+# The platform's narrow cells, flops without a scan twin (DFFHQx4, falling edge, asynchronous
+# set and reset), scan flops (swapped in after the floorplan) and every clock gate but ICGx1.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
-# RTL from the file list
+# RTL, from a file list relative to the repository root
 set sources {}
 set includes {}
 set list_file [open $env(SYNTH_FILE_LIST)]
@@ -53,19 +45,21 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 read_rtl -top ldet -parameter ENGINES=$env(ENGINES) {*}$includes {*}$sources
 
-# The output stage keeps its cells' names, so that layout checks can find them in the centre slice
+# Hierarchy
+# The output stage, the sequencer and the LLR units keep their names on every cell, for the
+# floorplan's regions. SYNTH_BY_UNIT=1 keeps every module, for a count of cells by unit only.
 if {[info exists env(SYNTH_BY_UNIT)] && $env(SYNTH_BY_UNIT) eq "1"} {
   set_keep_hierarchy -all -across
 } else {
   set_keep_hierarchy {ldet_output ldet_sequencer ldet_llr}
 }
 
-# Registers keep their names and polarity, for the equivalence check and the scan swap
+# Registers under their RTL names and polarity
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Clock gates on register banks with an enable
+# Clock gates
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
@@ -73,6 +67,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 synthesize -stages $out/stages
 write_hints $out/hints
 
+# Netlist, reports and the stages for the equivalence check
 report_results > $out/results.rpt
 report_cell_usage > $out/cell_usage.rpt
 report_cell_usage -flat > $out/cell_usage_flat.rpt
