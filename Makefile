@@ -36,6 +36,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/ldet/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/ldet/base
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 # The platform's list of cells that routing or scan can't use, plus DFFHQx4, which has no scan
 # twin; it must be given here, as the platform sets the variable after the design's settings.
@@ -142,3 +143,140 @@ check-floorplan-bad: $(LAYOUT_DIR)/global_place.def tests/cases/pin_on_east_edge
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(LAYOUT_DIR)
+
+# ---------------------------------------------------------------------------
+# Own sign-off scripts: the targets that the sign-off command does not measure
+#
+#   make check-slvt     SLVT share of a netlist or DEF (NETLIST=..., the latest layout netlist)
+#   make check-loops    worst add-compare-select loop slack per engine (LOOP_DEF=..., SPEF=...)
+#   make check-clocks   insertion delay and skew of both clocks, after the tree (CLOCK_DEF=...)
+#   make check-scan     scan shift through every chain (SCAN_NETLIST=..., a stitched netlist)
+#   make own-checks     those of the four that apply to the latest layout stage
+#
+# Each has a -bad target that makes a broken input from the built files and passes only if the
+# check rejects it; own-checks-bad runs them all.
+
+include tools/scan_sim.mk
+
+OWN_DIR := $(BUILD)/own
+OWN_THREADS ?= 4
+
+# Stages as the layout writes them, and the latest one by time
+LAYOUT_STAGES := floorplan global_place place cts global_route route final
+PLACED_STAGES := global_place place cts global_route route final
+CLOCKED_STAGES := cts global_route route final
+LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.def)) 2>/dev/null))
+LATEST_STAGE = $(basename $(notdir $(LATEST_DEF)))
+LATEST_NETLIST = $(firstword $(wildcard $(LAYOUT_DIR)/$(LATEST_STAGE).v) $(wildcard $(SYNTH_DIR)/ldet.v))
+PLACED_DEF = $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/global_place.def) 2>/dev/null))
+
+NETLIST ?= $(LATEST_NETLIST)
+LOOP_DEF ?= $(if $(filter $(LATEST_STAGE),$(PLACED_STAGES)),$(LATEST_DEF))
+CLOCK_DEF ?= $(LATEST_DEF)
+SCAN_NETLIST ?= $(if $(filter $(LATEST_STAGE),$(PLACED_STAGES)),$(LATEST_NETLIST))
+
+# The flow's SPEF belongs to the final database only
+SPEF ?= $(if $(filter final,$(basename $(notdir $(LOOP_DEF)))),$(wildcard $(RESULTS)/6_final.spef))
+
+LAYOUT_CHECK_ENV = LEFS="$(PLATFORM_LEFS)" LIB_DIR=$(PLATFORM_DIR)/lib/NLDM SDC=$(FLOW_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Run a layout script into its log and show the log without the tool's reading messages:
+# $(call layout_check,DEF,SPEF,SCRIPT,LOG)
+layout_check = mkdir -p $(OWN_DIR); test -f "$(1)" || { echo "FAIL: no layout DEF ($(1))"; exit 1; }; \
+	DEF=$(1) SPEF=$(2) $(LAYOUT_CHECK_ENV) $(PNR_SCRIPT_COMMAND) $(3) > $(4) 2>&1; status=$$?; \
+	grep -v -E '^(read |wrote |generated-by|\[INFO )' $(4); exit $$status
+
+# Pass only if a check fails for the expected reason: $(call expect_failure,COMMAND,LOG,REASON,CASE)
+expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed $(4)"; exit 1; \
+	elif grep -q -E "$(3)" $(2); then grep -E "FAIL|ERROR" $(2); echo "the check rejects $(4)"; \
+	else cat $(2); echo "the check failed on $(4) for another reason"; exit 1; fi
+
+.PHONY: check-slvt check-loops check-clocks check-scan own-checks
+.PHONY: check-slvt-bad check-loops-bad check-clocks-bad check-scan-bad own-checks-bad
+
+check-loops check-clocks check-scan check-loops-bad check-clocks-bad check-scan-bad: THREADS = $(OWN_THREADS)
+
+check-slvt:
+	@test -f "$(NETLIST)" || { echo "FAIL: no netlist ($(NETLIST))"; exit 1; }
+	tclsh scripts/slvt_share.tcl $(NETLIST)
+
+check-loops:
+	@$(call layout_check,$(LOOP_DEF),$(SPEF),scripts/loop_slack.tcl,$(OWN_DIR)/loop_slack.log)
+
+check-clocks:
+	@$(call layout_check,$(CLOCK_DEF),$(SPEF),scripts/clock_report.tcl,$(OWN_DIR)/clock_report.log)
+
+# The kit's cell models cover RVT only. Run-time copies serve LVT and SLVT, renamed and without
+# the primitives that the RVT files already define.
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_DIR := $(OWN_DIR)/scan
+
+$(SCAN_DIR)/cells/cells.f:
+	mkdir -p $(@D)
+	for vt in L SL; do \
+		for file in $(KIT_CELL_MODELS)/asap7sc7p5t_*.v $(KIT_CELL_MODELS)/empty.v; do \
+			sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $$file \
+				> $(@D)/$${vt}_$$(basename $$file); \
+		done; \
+	done
+	ls $(KIT_CELL_MODELS)/asap7sc7p5t_*.v $(KIT_CELL_MODELS)/empty.v $(@D)/L_*.v $(@D)/SL_*.v > $@
+
+check-scan: $(SCAN_DIR)/cells/cells.f
+	@test -f "$(SCAN_NETLIST)" || { echo "FAIL: no stitched netlist ($(SCAN_NETLIST))"; exit 1; }
+	tclsh scripts/scan_shift/trace_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains
+	$(SCAN_SIM_COMMAND) -f $(SCAN_DIR)/cells/cells.f macros/fakeregfile_64x64.v $(SCAN_NETLIST) \
+		scripts/scan_shift/ldet_scan_tb.sv -f $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains \
+		> $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log 2>&1; status=$$?; \
+		cat $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log; exit $$status
+
+# Every check that applies to the latest layout stage
+own-checks:
+	@test -n "$(LATEST_STAGE)" || { echo "FAIL: no layout in $(LAYOUT_DIR)"; exit 1; }
+	@echo "Latest layout stage: $(LATEST_STAGE)"
+	@checks="check-slvt"; \
+	if [ -n "$(filter $(LATEST_STAGE),$(PLACED_STAGES))" ]; then checks="$$checks check-loops check-scan"; fi; \
+	if [ -n "$(filter $(LATEST_STAGE),$(CLOCKED_STAGES))" ]; then checks="$$checks check-clocks"; fi; \
+	failed=""; \
+	for check in $$checks; do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks passed: $$checks"
+
+# Broken inputs, made from the built files
+check-slvt-bad:
+	@test -f "$(NETLIST)" || { echo "FAIL: no netlist ($(NETLIST))"; exit 1; }
+	@mkdir -p $(OWN_DIR)/bad
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(NETLIST) > $(OWN_DIR)/bad/slvt_everywhere.v
+	@$(call expect_failure,tclsh scripts/slvt_share.tcl $(OWN_DIR)/bad/slvt_everywhere.v,$(OWN_DIR)/bad/slvt.log,^FAIL: SLVT cells are,a netlist with every RVT cell made SLVT)
+
+check-loops-bad: tests/cases/acs_register_far.tcl
+	@test -f "$(PLACED_DEF)" || { echo "FAIL: no placed DEF"; exit 1; }
+	@mkdir -p $(OWN_DIR)/bad
+	DEF=$(PLACED_DEF) BAD_DEF=$(OWN_DIR)/bad/acs_register_far.def LEFS="$(PLATFORM_LEFS)" \
+		$(PNR_SCRIPT_COMMAND) tests/cases/acs_register_far.tcl > $(OWN_DIR)/bad/acs_register_far.log 2>&1
+	@$(call expect_failure,$(MAKE) --no-print-directory check-loops LOOP_DEF=$(OWN_DIR)/bad/acs_register_far.def SPEF=,$(OWN_DIR)/bad/loops.log,^FAIL: engine 1 backward0 loop misses setup,a metric register moved to the far end of the core)
+
+check-clocks-bad: tests/cases/register_off_tree.tcl
+	@test -f "$(PLACED_DEF)" || { echo "FAIL: no placed DEF"; exit 1; }
+	@mkdir -p $(OWN_DIR)/bad
+	@$(call expect_failure,$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(PLACED_DEF) SPEF=,$(OWN_DIR)/bad/clocks_placed.log,^FAIL: core_clk has no clock tree,the placed layout before the tree)
+	@if [ -n "$(filter $(basename $(notdir $(CLOCK_DEF))),$(CLOCKED_STAGES))" ]; then \
+		DEF=$(CLOCK_DEF) BAD_DEF=$(OWN_DIR)/bad/register_off_tree.def LEFS="$(PLATFORM_LEFS)" \
+			$(PNR_SCRIPT_COMMAND) tests/cases/register_off_tree.tcl > $(OWN_DIR)/bad/register_off_tree.log 2>&1 || exit 1; \
+		$(call expect_failure,$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(OWN_DIR)/bad/register_off_tree.def SPEF=,$(OWN_DIR)/bad/clocks_off_tree.log,^FAIL: core_clk has no clock tree,a register taken off the tree); \
+	else \
+		echo "no layout with a clock tree yet, so a register off the tree is not tried"; \
+	fi
+
+check-scan-bad: tests/cases/scan_pin_tied_low.tcl $(SCAN_DIR)/cells/cells.f
+	@test -f "$(SCAN_NETLIST)" || { echo "FAIL: no stitched netlist ($(SCAN_NETLIST))"; exit 1; }
+	@mkdir -p $(OWN_DIR)/bad
+	tclsh tests/cases/scan_pin_tied_low.tcl $(SCAN_NETLIST) $(OWN_DIR)/bad/scan_si_low.v SI
+	@$(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(OWN_DIR)/bad/scan_si_low.v,$(OWN_DIR)/bad/scan_si_low.log,^FAIL: chain [0-7] is broken after,a netlist with one chain link cut)
+	tclsh tests/cases/scan_pin_tied_low.tcl $(SCAN_NETLIST) $(OWN_DIR)/bad/scan_se_low.v SE
+	@$(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(OWN_DIR)/bad/scan_se_low.v,$(OWN_DIR)/bad/scan_se_low.log,Scan shift: [1-9][0-9]* of [0-9]+ bits lost,a netlist with one flop that does not shift)
+
+own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-scan-bad

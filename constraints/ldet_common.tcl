@@ -1,5 +1,4 @@
-# Constraints shared by the ldet modes, read through ldet_func.sdc, ldet_shift.sdc or ldet_flow.sdc.
-# Times in ps, capacitances in fF.
+# Constraints of every mode, in ps and fF
 
 # Clocks
 if {$ldet_mode eq "shift"} {
@@ -35,7 +34,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so its own delays carry twice the derate.
+# The SRAM has a typical view only, so its delays carry twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 

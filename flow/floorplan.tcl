@@ -1,6 +1,4 @@
-# Macro and pin placement, from west to east: the APB and configuration slice, the engines of
-# pair 0 with their sample SRAM between them, the centre slice (output stage and input staging),
-# then the engines of pair 1 with theirs. Every SRAM stands upright on the south edge of the core.
+# SRAMs, pins and regions along the block
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,7 +32,8 @@ if {$engines < 3 || [dict size $sample_rams] != 2} {
   utl::error FLW 902 "expected 3 or 4 forward-metric SRAMs and 2 sample SRAMs, found $engines and [dict size $sample_rams]"
 }
 
-# Slice widths: what is left after the fixed slices and the sample SRAMs is shared by the engines
+# Slice widths
+# The engines share what the APB slice, the centre slice and the sample SRAMs leave.
 set sram_width [[[dict get $sample_rams 0] getMaster] getWidth]
 set sample_slot [expr {$sram_width + 2 * $halo}]
 set apb_slice [expr {round($::env(LDET_APB_SLICE) * $dbu)}]
@@ -45,8 +44,8 @@ proc snap_to_site {x origin step} {
   return [expr {$origin + round(double($x - $origin) / $step) * $step}]
 }
 
-# Place one SRAM on the south edge. Its pins lie on its west edge when upright (R0), on its
-# east edge when mirrored (MY).
+# An SRAM on the south edge, flush with the core so that the rows beside it keep their taps.
+# Its pins lie on its west edge upright (R0) and on its east edge mirrored (MY).
 proc place_sram {inst centre_x orient} {
   upvar core_lx core_lx core_ly core_ly site_width site_width dbu dbu
   set width [[$inst getMaster] getWidth]
@@ -57,9 +56,9 @@ proc place_sram {inst centre_x orient} {
   puts [format "Placed %s at %.3f %.3f %s" [$inst getName] [expr {double($x) / $dbu}] [expr {double($core_ly) / $dbu}] $orient]
 }
 
-# West to east. West of the centre the LLR units and the sample writes face east, so those
-# SRAMs are mirrored; east of it they stay upright and their pins face west. A sample SRAM
-# stands between the engines of its pair, or, for a pair of one engine, next to the centre.
+# SRAMs, west to east
+# West of the centre the LLR units and the sample writes lie east of the SRAMs, so these are
+# mirrored. A pair of one engine (three engines in all) has its sample SRAM next to the centre.
 set x [expr {$core_lx + $apb_slice}]
 set slices [list apb $core_lx $x]
 foreach pair {0 1} {
@@ -88,9 +87,9 @@ foreach {name lx ux} $slices {
   puts [format "Slice %-8s %8.3f to %8.3f um" $name [expr {double($lx) / $dbu}] [expr {double($ux) / $dbu}]]
 }
 
-# Pins. Sample and soft-decision pins sit on the north edge above the centre slice, inputs to
-# the west of outputs; they run on M5. APB, clock, reset and scan pins sit on the west edge on
-# M4, with core_clk at mid height, where its trunk starts.
+# Pins
+# Samples and soft decisions on the north edge above the centre slice, on M5; APB, clocks,
+# resets and scan on the west edge, on M4, with core_clk at mid height for its trunk.
 set die [$block getDieArea]
 
 proc port_names {patterns direction} {
@@ -101,7 +100,7 @@ proc port_names {patterns direction} {
   return [lsort -dictionary $names]
 }
 
-# Pins spread evenly from low to high along one edge, each on a track of its layer.
+# Pins spread evenly along one edge, each on a track of its layer
 proc place_edge_pins {names edge layer low high} {
   upvar dbu dbu die die
   set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -144,9 +143,10 @@ place_edge_pins $lower_pins west M4 $core_ly [expr {$mid_y - 2 * $dbu}]
 place_edge_pins {core_clk core_rst_n} west M4 [expr {$mid_y - 1 * $dbu}] [expr {$mid_y + 1 * $dbu}]
 place_edge_pins $upper_pins west M4 [expr {$mid_y + 2 * $dbu}] $core_uy
 
-# Regions. In the centre slice stand the output stage and the sequencer (the input register),
-# and beside each forward-metric SRAM's pins its engine's LLR unit, which reads those pins.
-# Only a region's own cells may stand in it.
+# Regions
+# The output stage and the sequencer (the input register) fill the centre slice, and each LLR
+# unit stands beside the pins of the forward-metric SRAM that it reads. The placer keeps all
+# other cells out of a region, so each is only as large as its cells need.
 proc fence {name lx ly ux uy pattern} {
   upvar block block dbu dbu
   set region [odb::dbRegion_create $block $name]
@@ -168,7 +168,7 @@ proc fence {name lx ly ux uy pattern} {
 
 fence centre_slice $centre_lx $core_ly [expr {$centre_lx + $centre_slice}] $core_uy {^(u_output|u_sequencer)\.}
 
-# An LLR region is as wide as its cells need at the fill below, beside the SRAM's halo.
+# LLR regions, at half density beside the SRAM's halo
 set llr_fill 0.5
 dict for {engine inst} $forward_rams {
   set pattern [format {^g_engine\\?\[%d\\?\]\.u_engine\.u_llr\.} $engine]

@@ -1,6 +1,4 @@
-# Checks of the flow after global placement: every constraint matches something, every endpoint
-# is constrained, every macro is legal and every supply pin is connected.
-# Inputs: DB (the placed database), SDC (the flow's constraints), LIB_DIR (the SS libraries).
+# Flow checks after global placement
 
 set failures {}
 proc fail {text} {
@@ -19,7 +17,8 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Constraints: nothing unmatched, and a clean check_setup
+# Constraints
+# Every command must match something, and check_setup finds nothing unconstrained.
 with_output_to_variable sdc_messages { read_sdc $::env(SDC) }
 foreach line [split $sdc_messages "\n"] {
   if {[regexp {\[(WARNING|ERROR) } $line]} { fail "constraints: $line" }
@@ -29,8 +28,9 @@ foreach line [split $setup_messages "\n"] {
   if {[string match "Warning*" $line]} { fail "check_setup: $line" }
 }
 
-# Macros: fixed, inside the core, on the manufacturing grid, in an orientation that the LEF
-# allows, and clear of each other
+# Macros
+# Fixed, inside the core, on the manufacturing grid, in an orientation that the LEF allows, and
+# clear of each other.
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 if {$grid < 1} { set grid 1 }
 set core [$block getCoreArea]
@@ -72,8 +72,10 @@ foreach first $macros {
   }
 }
 
-# Supplies: every supply pin on a net of its kind, each supply net with block pins, and each
-# net's grid reaching every cell once the cells stand in rows
+# Supplies
+# Every supply pin on a net of its kind, block pins on each supply net, and a grid that reaches
+# every cell. Cells stand in rows only after detailed placement, so this session legalizes
+# them first; the database is not written.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]

@@ -1,5 +1,4 @@
-# Block outline from the synthesized netlist: cells and SRAMs at the starting utilization,
-# in a rectangle whose long edges face north and south. Runs before the rows are made.
+# Core outline from the netlist's area
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,8 +15,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows and sites set the grid; the margin keeps the core edge on a multiple of the M4 pitch
-# as well, so that the SRAM pins, which sit on that pitch, land on tracks.
+# Rows of the starting utilization in a 5:1 rectangle
+# The margin (LDET_CORE_MARGIN) keeps the core edge on the M4 pitch as well as on the rows, so
+# that the pins of an SRAM on the south edge land on tracks.
 set site [[[ord::get_db] findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]

@@ -1,4 +1,4 @@
-# A picture of a DEF: cells coloured by unit, SRAMs and pins; no wires and no grid.
+# Picture of a DEF, cells coloured by unit
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -13,7 +13,7 @@ gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Units by colour: engines 0 to 3, output stage, APB and configuration, sample buffers
+# Engines 0 to 3, output stage, APB, configuration, sample buffers
 set group 0
 foreach pattern {g_engine??0??.* g_engine??1??.* g_engine??2??.* g_engine??3??.* u_output.* u_apb.* u_config.* g_pair*} {
   select -name $pattern -type Inst -highlight [expr {min($group, 7)}]

@@ -1,14 +1,10 @@
-# Scan chains, stitched by location after a first global placement. Seven chains hold the
-# core_clk flops, in horizontal bands of equal count from south to north; each runs east along
-# the lower half of its band and back west along the upper half, so that both of its ends lie
-# near the scan pins on the west edge. The eighth chain holds the pclk flops. Chain k runs from
-# scan_in[k] to scan_out[k]. SDFH has only QN, so each flop shifts in its neighbour's complement.
+# Scan chains stitched by location
 
 set block [ord::get_db_block]
 set core_chains 7
 set pclk_chain 7
 
-# A first placement, without timing, so that the chains follow the cells' places
+# First placement, without timing
 set placed 1
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -75,7 +71,11 @@ dict for {domain insts} $domains {
   foreach inst $insts { dict set domain_of [$inst getName] $domain }
 }
 
-# Order within a band: east along the lower half, west along the upper half
+# Chains
+# Chains 0 to 6 hold the core_clk flops in horizontal bands of equal count, south to north.
+# Each runs east along the lower half of its band and back west along the upper half, so that
+# both ends lie near the scan pins on the west edge. Chain 7 holds the pclk flops. SDFH has
+# only QN, so each flop shifts in its neighbour's complement.
 proc snake {insts} {
   set points [lmap inst $insts { list $inst {*}[centre $inst] }]
   set by_y [lsort -integer -index 2 $points]
@@ -86,7 +86,8 @@ proc snake {insts} {
 }
 
 set chains {}
-set core_flops [lmap point [lsort -integer -index 1 [lmap inst [dict get $domains core_clk] { list $inst [lindex [centre $inst] 1] }]] { lindex $point 0 }]
+set by_height [lsort -integer -index 1 [lmap inst [dict get $domains core_clk] { list $inst [lindex [centre $inst] 1] }]]
+set core_flops [lmap entry $by_height { lindex $entry 0 }]
 set count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
@@ -136,7 +137,7 @@ proc drop_unloaded_driver {net} {
 dict for {chain entry} $chains {
   lassign $entry domain flops
 
-  # Move the nearest flop that may end a chain to its end
+  # The nearest flop that may end the chain goes last
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
     if {[ends_safely [lindex $flops $index] $domain]} break
   }

@@ -1,8 +1,4 @@
-# Scan flops. Every DFFHQN becomes the SDFH of the same drive and threshold voltage. Both store
-# D and drive its complement on QN, so the function is unchanged while scan_en is low; SI is
-# connected when the chains are stitched after the first global placement. Clock gates that
-# synthesis inferred have their test enable tied low, and get scan_en instead, so that every
-# gated branch shifts.
+# Scan flops and clock-gate test enables
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,7 +8,9 @@ if {$scan_en eq "NULL"} {
   utl::error FLW 910 "no net scan_en"
 }
 
-# Swap flops, keeping instance names and placement
+# Flops
+# Each DFFHQN becomes the SDFH of its drive and threshold voltage. Both store D and drive its
+# complement on QN, so nothing changes while scan_en is low. SI waits for the stitching.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -47,7 +45,9 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Test enables of the clock gates; tie cells left without a load go
+# Clock gates
+# Synthesis ties the test enable of the gates that it infers low; with scan_en there every
+# gated branch shifts. Tie cells left without a load go.
 set clock_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates $inst }

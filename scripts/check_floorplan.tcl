@@ -1,7 +1,4 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets of the plan:
-# utilization, SRAM halos, pin edges, SRAM orientation and place, scan chains against scan
-# ports, routing layers, and the centre slice (its density, and no output-stage cell outside).
-# Inputs: LEFS, DEF, FLOW_CONFIG. Prints a line for each check and exits 1 on any failure.
+# Floorplan and scan targets on a placed DEF and the flow's settings
 
 set failures 0
 proc report {ok text} {
@@ -14,7 +11,7 @@ proc report {ok text} {
   }
 }
 
-# Flow settings, as written in the flow's configuration
+# Flow settings
 set settings {}
 set config [open $::env(FLOW_CONFIG)]
 foreach line [split [read $config] "\n"] {
@@ -48,8 +45,9 @@ proc um {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# Utilization: the plan starts at 52%; scan flops and repair add to it, and past about 65% the
-# placement loses timing in legalisation.
+# Utilization
+# The plan starts at 52%. Scan flops and repair add to it, and past about 65% placement starts
+# to lose timing in legalization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -62,6 +60,18 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Threshold voltages
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+report [expr {$slvt_cells <= 0.32 * $logic_cells}] [format "%d of %d cells SLVT (%.1f%%), at most 32%%" \
+  $slvt_cells $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report [expr {[setting LDET_UTILIZATION] == 52}] "starting utilization set to [setting LDET_UTILIZATION]% (plan: 52%)"
 report [expr {$utilization <= 65.0}] [format "placed utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), at most 65%%" \
@@ -69,8 +79,9 @@ report [expr {$utilization <= 65.0}] [format "placed utilization %.1f%% (cells %
 set ratio [expr {double([$core dx]) / [$core dy]}]
 report [expr {abs($ratio - 5.0) < 0.1}] [format "core %.2f x %.2f um, aspect %.2f (plan: 5)" [um [$core dx]] [um [$core dy]] $ratio]
 
-# SRAMs: upright on the south edge of the core, on the manufacturing grid, with halos of at most
-# 3 um, each forward-metric SRAM with its pins towards its LLR unit
+# SRAMs
+# Upright on the south edge of the core, on the manufacturing grid, with halos of at most 3 um,
+# and each forward-metric SRAM with its pins towards its LLR unit.
 set halo_limit 3.0
 foreach name {LDET_MACRO_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   report [expr {[setting $name] <= $halo_limit}] "setting $name = [setting $name] um, at most $halo_limit"
@@ -91,7 +102,7 @@ foreach inst $macros {
   lassign [$inst getLocation] x y
   report [expr {$x % $grid == 0 && $y % $grid == 0}] "$name on the manufacturing grid"
 
-  # Halo: the nearest rows beside and above the SRAM
+  # Nearest rows beside and above
   set west_gap ""
   set east_gap ""
   set north_gap ""
@@ -119,7 +130,7 @@ foreach inst $macros {
     }
   }
 
-  # Pins face the LLR unit of the engine: its registers lie on the pin side
+  # LLR registers on the pin side
   if {[regexp {g_engine\\?\[(\d+)\\?\].*u_forward_ram} $name -> engine]} {
     set sum 0
     set count 0
@@ -142,7 +153,7 @@ foreach inst $macros {
   }
 }
 
-# Slices, from west to east, as the floorplan derives them
+# Centre slice, derived as the floorplan derives it
 set engines 0
 foreach inst $macros {
   if {[string match *u_forward_ram* [$inst getName]]} { incr engines }
@@ -157,8 +168,7 @@ set centre_ux [expr {$centre_lx + $centre_slice}]
 
 set pin_sides {}
 
-# Pins: samples and soft decisions on the north edge above the centre slice; APB, clocks,
-# resets and scan on the west edge
+# Pin edges
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -198,7 +208,7 @@ dict for {want count} $pin_sides {
   report 1 "$count ports on the $want"
 }
 
-# Routing layers: signals on M1 to M7, supply pins on M9
+# Routing layers
 report [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] "top signal layer set to [setting MAX_ROUTING_LAYER] (plan: M7)"
 set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
 set high_signals 0
@@ -234,8 +244,9 @@ foreach net_name {VDD VSS} {
   report [expr {$layers eq "M9"}] "$net_name pins on [expr {[llength $layers] ? $layers : "no layer"}] (plan: M9)"
 }
 
-# Scan chains: from scan_in[k] through SI and QN, past buffers only, to scan_out[k]. Seven hold
-# the core_clk flops and one the pclk flops; none ends on a flop that takes data from another
+# Scan chains
+# Each runs from scan_in[k] through SI and QN, past buffers only, to scan_out[k]. Seven hold the
+# core_clk flops and one the pclk flops. None may end on a flop that takes data from another
 # clock or from a port, as a synchronizer's first stage does.
 proc is_register {inst} {
   set master [$inst getMaster]
@@ -254,7 +265,7 @@ proc is_buffer {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# Loads reached from a net through buffers and inverters: {pin inst} and port names
+# Loads past buffers and inverters
 proc reach {net} {
   set found {}
   set todo [list $net]
@@ -299,7 +310,7 @@ proc clock_root {inst} {
   return ""
 }
 
-# The registers and ports in the data cone of a flop's D pin, through up to eight gates
+# Registers and ports up to eight gates before D
 proc data_sources {inst} {
   set sources {}
   set todo [list [list [[$inst findITerm D] getNet] 0]]
@@ -396,7 +407,7 @@ foreach inst [$block getInsts] {
 }
 report [expr {$unchained == 0 && $plain == 0}] "[dict size $chained] flops chained, $unchained scan flops outside a chain, $plain flops without scan"
 
-# Centre slice: the output stage lies inside it, and it is not overfull
+# Centre slice contents
 set inside_area 0.0
 set output_inside 0
 set output_outside {}
