@@ -153,8 +153,8 @@ clean-layout:
 #   make check-scan     scan shift through every chain (SCAN_NETLIST=..., a stitched netlist)
 #   make own-checks     those of the four that apply to the latest layout stage
 #
-# Each has a -bad target that makes a broken input from the built files and passes only if the
-# check rejects it; own-checks-bad runs them all.
+# Each has a -bad target, which makes a broken input from the built files and passes only if the
+# check rejects it. own-checks-bad runs them all.
 
 include tools/scan_sim.mk
 
@@ -225,10 +225,12 @@ $(SCAN_DIR)/cells/cells.f:
 check-scan: $(SCAN_DIR)/cells/cells.f
 	@test -f "$(SCAN_NETLIST)" || { echo "FAIL: no stitched netlist ($(SCAN_NETLIST))"; exit 1; }
 	tclsh scripts/scan_shift/trace_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains
-	$(SCAN_SIM_COMMAND) -f $(SCAN_DIR)/cells/cells.f macros/fakeregfile_64x64.v $(SCAN_NETLIST) \
+	@echo "Scan shift simulation of $(SCAN_NETLIST)"
+	@$(SCAN_SIM_COMMAND) -f $(SCAN_DIR)/cells/cells.f macros/fakeregfile_64x64.v $(SCAN_NETLIST) \
 		scripts/scan_shift/ldet_scan_tb.sv -f $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains \
 		> $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log 2>&1; status=$$?; \
-		cat $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log; exit $$status
+		cat $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log; \
+		[ $$status -eq 0 ] && grep -q "^Scan shift: .* none lost" $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log
 
 # Every check that applies to the latest layout stage
 own-checks:

@@ -1,0 +1,214 @@
+# Scan chains of a flat ASAP7 netlist, traced from SI to QN through buffers and inverters
+
+if {[llength $argv] != 2} {
+  puts stderr "usage: trace_chains.tcl NETLIST CHAIN_FILE"
+  exit 2
+}
+lassign $argv netlist_file chain_file
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL: $text"
+  incr failures
+}
+
+set output_pins {Y QN Q GCLK CON SN H L rdata_out}
+
+# Netlist
+set handle [open $netlist_file]
+set text [read $handle]
+close $handle
+
+set module_count [regexp -all {(?n)^\s*module\s} $text]
+if {$module_count != 1} {
+  puts "FAIL: $netlist_file holds $module_count modules, not one flat module"
+  exit 1
+}
+
+set ports {}
+foreach {match direction name} [regexp -all -inline {(?n)^\s*(input|output)\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;} $text] {
+  dict set ports $name $direction
+}
+foreach name {scan_in scan_out scan_en core_clk pclk} {
+  if {![dict exists $ports $name]} {
+    puts "FAIL: the netlist has no port $name"
+    exit 1
+  }
+}
+
+# Instances: pins by net, drivers and loads
+set master_of {}
+set pins_of {}
+set driver_of {}
+set loads_of {}
+set unread 0
+set assigns 0
+set body [string range $text [string first ";" $text]+1 end]
+foreach statement [split $body ";"] {
+  set statement [string trim $statement]
+  if {$statement eq "" || [regexp {^(wire|input|output|endmodule)\M} $statement]} continue
+  if {[regexp {^assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$} $statement -> target source]} {
+    set name "assign [incr assigns]"
+    set target [string trimleft $target "\\"]
+    set source [string trimleft $source "\\"]
+    dict set master_of $name ASSIGN
+    dict set pins_of $name [dict create A $source Y $target]
+    dict set driver_of $target [list $name Y]
+    dict lappend loads_of $source [list $name A]
+    continue
+  }
+  if {![regexp {^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$} $statement -> master name connections]} {
+    if {[regexp {^\w+\s+(\\\S+|\w+)$} $statement]} continue
+    incr unread
+    if {$unread <= 5} { puts "FAIL: unread statement: [string range $statement 0 120]" }
+    continue
+  }
+  set name [string trimleft $name "\\"]
+  dict set master_of $name $master
+  foreach {match pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^()]*?)\s*\)} $connections] {
+    if {$net eq "" || [string index $net 0] eq "\{"} continue
+    set net [string trimleft $net "\\"]
+    dict set pins_of $name $pin $net
+    if {$pin in $output_pins} {
+      dict set driver_of $net [list $name $pin]
+    } else {
+      dict lappend loads_of $net [list $name $pin]
+    }
+  }
+}
+if {$unread} {
+  puts "FAIL: $unread statements of the netlist could not be read"
+  exit 1
+}
+
+proc is_buffer {master} { regexp {^((BUF|HB)\w*_ASAP7_75t_\w+|ASSIGN)$} $master }
+proc is_inverter {master} { regexp {^INV\w*_ASAP7_75t_\w+$} $master }
+proc is_scan_flop {master} { regexp {^SDFH\w*_ASAP7_75t_\w+$} $master }
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {net} {
+  global driver_of master_of pins_of ports
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[dict exists $ports $net]} { return $net }
+    if {![dict exists $driver_of $net]} { return "" }
+    lassign [dict get $driver_of $net] inst pin
+    set master [dict get $master_of $inst]
+    if {[string match ICG* $master]} {
+      set net [dict get $pins_of $inst CLK]
+    } elseif {[is_buffer $master] || [is_inverter $master]} {
+      set net [dict get $pins_of $inst A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Next scan stage after a net: the SI pin or scan output reached through buffers and inverters
+proc next_stage {net} {
+  global loads_of master_of pins_of
+  set found {}
+  set queue [list [list $net 0]]
+  set seen [dict create $net 1]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    if {[regexp {^scan_out\[\d+\]$} $net]} {
+      lappend found [list port $net $inversions]
+    }
+    if {![dict exists $loads_of $net]} continue
+    foreach load [dict get $loads_of $net] {
+      lassign $load inst pin
+      set master [dict get $master_of $inst]
+      if {$pin eq "SI" && [is_scan_flop $master]} {
+        lappend found [list flop $inst $inversions]
+      } elseif {$pin eq "A" && ([is_buffer $master] || [is_inverter $master])} {
+        set output [dict get $pins_of $inst Y]
+        if {[dict exists $seen $output]} continue
+        dict set seen $output 1
+        lappend queue [list $output [expr {$inversions + [is_inverter $master]}]]
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops [lsort [dict keys [dict filter $master_of script {name master} { is_scan_flop $master }]]]
+set chained {}
+set lines {}
+puts [format "%-6s %-9s %7s %10s %9s  %s" chain clock flops inversions output "last flop"]
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net "scan_in\[$chain\]"
+  set length 0
+  set inversions 0
+  set clocks {}
+  set last ""
+  set complete 0
+  while {1} {
+    set stages [next_stage $net]
+    if {[llength $stages] == 0} {
+      fail "chain $chain is broken after [expr {$last eq "" ? "scan_in\[$chain\]" : $last}] (net $net reaches no SI pin or scan output)"
+      break
+    }
+    if {[llength $stages] > 1} {
+      fail "chain $chain forks after net $net: [lmap stage $stages { lindex $stage 1 }]"
+      break
+    }
+    lassign [lindex $stages 0] kind target path_inversions
+    incr inversions $path_inversions
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends on $target"
+        break
+      }
+      set complete 1
+      break
+    }
+    if {[dict exists $chained $target]} {
+      fail "flop $target is on chain [dict get $chained $target] and on chain $chain"
+      break
+    }
+    dict set chained $target $chain
+    incr length
+    incr inversions
+    set last $target
+    dict set clocks [clock_root [dict get $pins_of $target CLK]] 1
+    if {![dict exists $pins_of $target QN]} {
+      fail "flop $target of chain $chain has no QN connection"
+      break
+    }
+    set net [dict get $pins_of $target QN]
+  }
+  if {!$complete} continue
+
+  set clock_names [dict keys $clocks]
+  if {[llength $clock_names] != 1 || [lindex $clock_names 0] ni {core_clk pclk}} {
+    fail "chain $chain has flops clocked from [join [lmap clock $clock_names { expr {$clock eq "" ? "no port" : $clock} }] {, }]"
+    continue
+  }
+  set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
+  puts [format "%-6d %-9s %7d %10d %9s  %s" $chain $clock_names $length $inversions $polarity $last]
+  lappend lines "+chain${chain}_length=$length +chain${chain}_inverted=[expr {$inversions % 2}] +chain${chain}_pclk=[expr {$clock_names eq "pclk"}]"
+}
+
+set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
+puts "Scan flops: [llength $scan_flops], on chains: [dict size $chained]"
+if {$unchained > 0} {
+  set examples [lrange [lmap flop $scan_flops { if {[dict exists $chained $flop]} continue; set flop }] 0 2]
+  fail "$unchained scan flops are on no chain (for example $examples)"
+}
+if {[llength [dict keys [dict filter $master_of script {name master} { regexp {^DFF} $master }]]]} {
+  fail "the netlist still holds flops without scan"
+}
+
+if {$failures} {
+  puts "Chain trace: $failures failures"
+  exit 1
+}
+# Length, output polarity and clock of each chain, as plusargs of the scan testbench
+set handle [open $chain_file w]
+puts $handle [join $lines "\n"]
+close $handle
+puts "Chain trace: 8 chains written to $chain_file"
