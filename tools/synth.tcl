@@ -46,12 +46,12 @@ close $list_file
 read_rtl -top ldet -parameter ENGINES=$env(ENGINES) {*}$includes {*}$sources
 
 # Hierarchy
-# The output stage, the sequencer and the LLR units keep their names on every cell, for the
+# The output stage and the LLR units keep their names on every cell, for the
 # floorplan's regions. SYNTH_BY_UNIT=1 keeps every module, for a count of cells by unit only.
 if {[info exists env(SYNTH_BY_UNIT)] && $env(SYNTH_BY_UNIT) eq "1"} {
   set_keep_hierarchy -all -across
 } else {
-  set_keep_hierarchy {ldet_output ldet_sequencer ldet_llr}
+  set_keep_hierarchy {ldet_output ldet_llr}
 }
 
 # Registers under their RTL names and polarity

@@ -18,7 +18,7 @@ PNR_SCRIPT_COMMAND = $(PIN) $(PNR_EXE) -exit -no_init -threads $(THREADS)
 # laypnr settings for every stage of the flow
 PNR_FLOW_SETTINGS = OPENROAD_EXE=$(PNR_EXE) \
 	PNR_TOOL=laypnr \
-	PNR_SEED=$(PLACE_SEED)
+	GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)"
 
 # laypnr writes a database that openroad can't read, so pictures and checks read DEF.
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THREADS)
