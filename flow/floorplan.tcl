@@ -144,9 +144,10 @@ place_edge_pins {core_clk core_rst_n} west M4 [expr {$mid_y - 1 * $dbu}] [expr {
 place_edge_pins $upper_pins west M4 [expr {$mid_y + 2 * $dbu}] $core_uy
 
 # Regions
-# The output stage and the sequencer (the input register) fill the centre slice, and each LLR
-# unit stands beside the pins of the forward-metric SRAM that it reads. The placer keeps all
-# other cells out of a region, so each is only as large as its cells need.
+# The output stage fills the centre slice, and each LLR unit stands beside the pins of the
+# forward-metric SRAM that it reads. The placer keeps all other cells out of a region, so an
+# LLR region is only as large as its cells need. The sequencer stays free: held in the centre
+# too, it was pulled apart between the configuration at the west end and the engines.
 proc fence {name lx ly ux uy pattern} {
   upvar block block dbu dbu
   set region [odb::dbRegion_create $block $name]
@@ -166,7 +167,7 @@ proc fence {name lx ly ux uy pattern} {
   return $area
 }
 
-fence centre_slice $centre_lx $core_ly [expr {$centre_lx + $centre_slice}] $core_uy {^(u_output|u_sequencer)\.}
+fence centre_slice $centre_lx $core_ly [expr {$centre_lx + $centre_slice}] $core_uy {^u_output\.}
 
 # LLR regions, at half density beside the SRAM's halo
 set llr_fill 0.5
