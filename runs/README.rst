@@ -19,5 +19,5 @@ r06   4        detailed placement  see record: 15 placements of region and synth
 r07   4        detailed placement  +50       0       -6.5 / -377 (154)      0.096     --   9,069 (58.3%)
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
-Records: ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
+Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
 ``r05_clock_tree_trial.rst`` and ``r06_centre_region.rst`` (r06, r07).
