@@ -19,7 +19,7 @@ output stage                       2,741     2,206     3,500
 sequencer                          320       346
 level broadcast                    259       222
 APB and configuration              915       914       1,200
-top level (transport, resets)      731       720
+top level and sample SRAM wrappers 902       760
 total                              43,817    34,167    46,000
 =================================  ========  ========  ============
 
