@@ -15,7 +15,7 @@ r02   4        detailed placement  +37       0       -5.9 / -466 (177)      0.09
 r03   3        detailed placement  +40       0       -6.2 / -420 (140)      0.095     --   7,105 (58.3%)
 r04   3        detailed placement  +46       0       -6.6 / -245 (99)       0.096     --   7,101 (58.3%)
 r05   4        clock tree (trial)  +20       0       +9.8 / 0 (0)           --        --   9,222
-r06   4        detailed placement  see record: 15 placements of region and synthesis settings
+r06   4        detailed placement  -164..64  --      see record             --        --   15 placements
 r07   4        detailed placement  +50       0       -6.5 / -377 (154)      0.096     --   9,069 (58.3%)
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
