@@ -180,30 +180,392 @@ all zeros if there is none since the core reset.
 Implementation
 --------------
 
-The implementation sections (units, window schedule, SRAM use, floorplan and clocking) follow.
+The block is one flat hierarchy of the modules below, one module per file in ``rtl/``.
+``rtl/files.f`` lists them in compile order, relative to the repository root. The SRAM's
+simulation model (``macros/fakeregfile_64x64.v``) is not in the list.
+
+Units
+~~~~~
+
+======================= ============================================================ =======
+module                  contents                                                     cells
+======================= ============================================================ =======
+``ldet``                reset synchronizers, one transport register and one beat
+                        information register per engine, and the units below
+``ldet_pkg``            slot pattern, window schedule and read leads (a package)
+``ldet_sequencer``      slot counter and ``out_accept``, input register, window          331
+                        count, bank tags and switch, ``bank_free``, DROPPED
+``ldet_broadcast``      level broadcast, one register stage per engine                   374
+``ldet_sample_buffer``  per engine pair: write staging, beat valid ring, read          1,365
+                        schedule of six streams, SRAM, read data register
+``ldet_engine``         read buffers, two level banks, three metric units, three       9,396
+                        recursions and their clock gates, forward-metric SRAM,
+                        LLR unit, control
+``ldet_bmu``            16 branch metrics and 8 candidate differences per cycle        1,364
+``ldet_acs``            eight-state add-compare-select, one step per cycle               545
+``ldet_llr``            16 branch sums, two 8-input minima, saturated difference       1,406
+``ldet_output``         lane registers, reversal buffers, tanh tables, valid           2,786
+                        delay line, output register
+``ldet_apb``            APB3 slave, register file, shadow levels
+``ldet_config``         level transfer handshake and copy register
+``ldet_sync``,          synchronizer, reset synchronizer, clock gate and SRAM
+``ldet_reset_sync``,    wrappers, tanh table
+``ldet_clock_gate``,
+``ldet_ram_64x64``,
+``ldet_tanh_table``
+======================= ============================================================ =======
+
+The cell counts come from synthesis of each module alone at the SS corner with a 1.111 ns
+clock (``ldet_engine`` includes its metric units, recursions and LLR unit). Each engine has
+three ``ldet_bmu`` and three ``ldet_acs`` instances. The whole block synthesizes to about
+46,000 cells and 9,300 flip-flops with four engines, and about 35,000 cells and 7,300
+flip-flops with three.
+
+Engines and windows
+~~~~~~~~~~~~~~~~~~~
+
+Engine ``e`` takes windows ``e``, ``e + ENGINES``, ``e + 2 ENGINES`` and so on, one every 32
+slots. Its windows start at slot ``8e`` of each epoch with four engines and at slots 0, 11 and
+22 with three. We call the windows of an engine even or odd by their position in that sequence.
+
+Each engine has one forward recursion and two backward units. In the 32 cycles in which the
+forward recursion runs over window ``w``, the backward unit of ``w``'s parity warms up over
+window ``w + 1``, and the other unit runs the backward pass over the engine's previous window.
+A unit's warm-up carries straight on into the backward pass over its own window, since the
+backward pass starts from the warm-up result, so no metrics are copied and no multiplexer
+sits in the recursion. The two units swap roles every 32 cycles.
+
+Every recursion restarts from zero metrics at an edge where it would otherwise compute a value
+that nothing uses. The forward recursion restarts instead of its 32nd step, and a backward
+unit instead of the step over sample 0 of its backward pass.
+
+Each recursion has its own metric unit, fed from a sample register that a read buffer of two
+SRAM words (16 samples and their four beat valid bits) loads every cycle. A metric unit
+scores with the bank tagged to the window it reads, so a backward unit changes bank when it
+moves from the warm-up to its own window.
+
+Window schedule
+~~~~~~~~~~~~~~~
+
+The table follows window ``w`` and counts edges from the edge at which its first beat enters
+the input register. Sample ``j`` is sample ``j`` of window ``w`` unless the row says ``w + 1``.
+With three engines every row from the forward pass on is three edges later; the first four
+rows do not move.
+
+=================================================================== =====================
+event (the edge at which the register is loaded)                    edge
+=================================================================== =====================
+beat ``b`` of ``w`` in the input register                           ``b``
+word ``i`` of ``w`` (beats ``2i`` and ``2i + 1``) written to the
+sample SRAM                                                         ``2i + 3``
+beats 6 and 7 of ``w + 1`` in the engine's transport register       15, 16
+beats 6 and 7 of ``w + 1`` in the warm-up unit's read buffer        16, 17
+forward: sample ``j`` into the metric unit's sample register        ``14 + j``
+forward: branch metrics of sample ``j`` registered                  ``15 + j``
+forward: restart from zero metrics                                  15
+forward: step over sample ``j`` (``j`` = 0 to 30)                   ``16 + j``
+forward metrics of sample ``j`` written to the forward SRAM         ``17 + j``
+warm-up: sample 31 of ``w + 1`` into the sample register, from the
+transport register                                                  17
+warm-up: restart from zero metrics                                  18
+warm-up: step over sample ``j`` of ``w + 1``                        ``50 - j``
+backward: step over sample ``j`` (``j`` = 31 to 1)                  ``82 - j``
+forward metrics of sample ``j`` read from the forward SRAM          ``80 - j``
+LLR unit: sums, minima and LLR of sample ``j``                      ``82 - j``, ``83 - j``,
+                                                                    ``84 - j``
+LLR of sample ``j`` in the lane register                            ``85 - j``
+LLR of sample ``j`` written to the reversal buffer                  ``86 - j``
+beat ``b`` of ``w`` in the read register                            ``86 + b``
+beat ``b`` of ``w`` in the output register                          ``87 + b``
+=================================================================== =====================
+
+A step at edge ``t`` uses the branch metrics registered at ``t - 1``. The SRAM rows give the
+edge at which the macro itself captures the write or the read address. Its address and data
+registers are loaded one edge earlier, and read data is registered one edge later.
+
+Latency
+~~~~~~~
+
+The longest wait is at the start of the backward pass: window ``w``'s soft decisions need the
+warm-up over ``w + 1``, which can only start when ``w + 1``'s last beat has arrived.
+
+============================================================= =========== ===========
+step on the critical path                                     4 engines   3 engines
+============================================================= =========== ===========
+beat 0 of ``w`` in the input register                         0           0
+last beat of ``w + 1`` in the input register                  15          18
+transport register at the engine                              16          19
+sample 31 of ``w + 1`` in the warm-up sample register         17          20
+its branch metrics                                            18          21
+first and last warm-up step                                   19, 50      22, 53
+LLR of sample 0 of ``w``                                      84          87
+lane register                                                 85          88
+reversal buffer and read register                             86          89
+output register                                               87          90
+============================================================= =========== ===========
+
+The latency is 87 cycles with four engines and 90 with three, against the bound of 92. The
+transport to the engines has one register stage, and the warm-up's sample register is the
+second stage at the engine, so sample 31 goes from the transport register straight into the
+sample register. With three engines, engine 2's next window starts 10 slots later instead of
+11; its sample 31 waits one edge in the read buffer, so that all engines keep one schedule.
+
+Sample 0 of a window reaches the reversal buffer at the same edge as the read register takes
+beat 0, so the read register takes lane 0 of beat 0 from the lane register.
+
+Sample SRAMs
+~~~~~~~~~~~~
+
+Each engine pair has one sample SRAM, and both SRAMs store every window. The SRAM is a ring of
+16 windows of four words, so window ``k`` uses words ``4 (k mod 16)`` to ``4 (k mod 16) + 3``
+and word ``i`` holds sample ``8i + s`` in bits ``8s + 7 : 8s``. The even beat of a
+word waits in a staging register, and the word is written with the odd beat. A ring of 64 pairs
+of flip-flops beside the SRAM holds the beat valid bits of every word.
+
+The read port serves six streams: for each engine of the pair, the forward recursion and the
+two backward units. A stream reads one word every eight cycles at a fixed phase. The forward
+stream reads words 0 to 3 of its window. A backward unit reads words 2, 1 and 0 of the next
+window for its warm-up and then words 3 to 0 of its own window, seven reads in 64 cycles, since
+word 3 of the next window comes from the transport register. A word reaches the stream's read
+buffer three edges after its address register is loaded (SRAM, read data register, read
+buffer). The lead of a stream is the number of edges between the loading of its address
+register and the edge at which the stream's sample register takes the word's first sample.
+The phase is the edge of the address register modulo 8, counted from slot 0.
+
+======== ======== ============== ===== ===== =============== ===== =====
+                  four engines               three engines
+----------------- -------------------------- ---------------------------
+engine   stream   lead           phase       engine          lead  phase
+======== ======== ============== ===== ===== =============== ===== =====
+0 and 2  forward  4              2           0               4     5
+0 and 2  unit 0   4              5           0               4     0
+0 and 2  unit 1   5              4           0               5     7
+1 and 3  forward  5              1           1               6     6
+1 and 3  unit 0   6              3           1               4     3
+1 and 3  unit 1   9              0           1               5     2
+                                             2               4     3
+                                             2               4     6
+                                             2               5     5
+======== ======== ============== ===== ===== =============== ===== =====
+
+The three rows of engine 2 with three engines are its forward stream, unit 0 and unit 1, on
+the second SRAM. Unit 0 serves the engine's even windows and unit 1 its odd ones. Phases 6
+and 7 of both SRAMs are free with four engines, and phases 1 and 4 of the first SRAM with
+three.
+
+Forward-metric SRAMs
+~~~~~~~~~~~~~~~~~~~~
+
+Each engine writes the eight forward metrics of sample ``j`` (state ``s`` in bits
+``8s + 7 : 8s``) to word ``32 (m mod 2) + j``, where ``m`` counts the engine's windows, and
+reads them back for the LLR unit in the next 32 cycles, sample 31 first. Both halves use the
+same address order in every window. At any cycle one half is being written and the other read,
+so a read never meets a write of its own word.
+
+Level banks and switching
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer tags each window with the active bank when its first beat enters the input
+register. When ``levels_load`` comes from ``ldet_config``, the broadcast sends the copy
+register as four words of four levels on four cycles down a chain of one register per engine,
+into the inactive bank of every engine. The last word reaches the last engine
+``ENGINES + 4`` edges after ``levels_load`` rises. From the next edge on, the sequencer switches
+the banks at the next window start, records that window's index as ``switch_window`` and
+pulses ``switch_done``.
+
+For each bank the sequencer counts the edges since the last window tagged with it entered,
+up to 127. A window takes its last branch metrics at edge 81 (84 with three engines), in its
+backward pass. ``bank_free`` is a register, high when the count of the inactive bank has
+reached that edge and no transfer is between ``levels_load`` and its switch. The next copy can
+therefore come 83 cycles after the last window with the old tag entered (75 after the switch
+with four engines), and its first bank write 3 cycles after the copy. Every engine, and the sequencer, checks that no bank is
+written while a window tagged with it is still scored.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each engine has three ``ldet_clock_gate`` instances, one per recursion, with ``scan_en`` as
+test enable. The gate of the forward recursion opens for the 32 edges of a window (restart and
+31 steps) only if the window has a valid beat, and each backward unit's gate opens for the 64
+edges of its window (restart, warm-up and backward pass) on the same condition. Soft decisions
+of a window without a valid beat are all zero at the output, so stopping its recursions changes
+no output. A warm-up over an erased next window of a valid window still runs, from its restart,
+and stays at zero metrics. The metric units, the LLR stages and the forward SRAM ports have
+enables under the same condition, and synthesis turns those and the other register enables
+into clock gates.
+
+Reversal buffers
+~~~~~~~~~~~~~~~~
+
+Each engine's LLRs arrive at the output stage sample 31 first and are written into a buffer
+of 32 entries, one sample per cycle, while beats are read out in slot order. An even window
+writes sample ``j`` to entry ``j``; an odd window writes it to entry ``j`` XOR 28, which
+reverses the order of beats and keeps the lanes. The read register reads entries
+``4b`` to ``4b + 3`` of the beat's row, with the row reversed for odd windows. Entry
+``4b + l`` of one window is overwritten by the next window ``4 + 3b - l`` edges after it was
+read, so at least one edge later.
+
+Resets
+~~~~~~
+
+The core reset from ``u_core_reset`` drives the sequencer, the broadcast, the beat information
+registers and the output stage. Each engine and sample buffer registers it once more beside
+its own logic, so it leaves reset one edge later than the centre. Slot 0 is captured one edge
+later still, and the outputs come from the output stage, so the difference is not seen at the
+ports.
+Control registers, counters, valid bits, enables and both level banks are reset; datapath
+registers are not. The local counters of the engines, sample buffers and output stage start
+from values that put their first window at slot 0.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Branch metrics are at most 31, and every state can be reached from every other in three steps,
+so after any number of steps the state metrics of one recursion lie within 93 of each other
+and two candidates within 124, inside the 128 that the modulo comparison needs. Referred to
+state 0, forward and backward metrics lie within -93 to +93, so a branch sum lies within -186
+to +217 (10 bits signed) and the difference of the two minima within -403 to +403 before
+saturation.
+
+==================================================== ============ ============
+margin                                               4 engines    3 engines
+==================================================== ============ ============
+latency against the bound of 92                      87 (5 spare) 90 (2 spare)
+forward metrics of sample 31, write to read          1 edge       1 edge
+forward SRAM word, last read to next write           1 edge       1 edge
+sample word, write to first read (forward stream)    7 edges      9 edges
+sample word of the next window, write to warm-up     2 edges      6 edges
+read
+sample ring slot, last read to next write            61 edges     100 edges
+sample ring windows live at once                     at most 9    at most 7
+read buffer word, arrival to first use               1 edge       1 edge
+reversal buffer entry, read to overwrite             1 edge       1 edge
+==================================================== ============ ============
+
+Leads from 4 to 12 edges keep both words of a read buffer in order; the SRAM write of the
+next window's words limits the leads of the backward units to 10 and those of the forward
+streams to 11.
+
+The add-compare-select loop is one register, a three-input sum for the compare beside the
+two candidate additions, and the select. Built for speed at the SS corner it takes about
+390 ps. Every other path has at most about 600 ps of logic when the block is built for a
+650 ps clock; the longest runs from a metric unit's bank tag through the level multiplexer,
+the branch metric and the candidate difference. At 1.111 ns synthesis trades that slack for
+area. These figures are from synthesis with an estimate of the wires, not from a layout.
+
+Floorplan and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+From west to east the core holds the APB and configuration slice, engine 0, the sample SRAM of
+engines 0 and 1, engine 1, the centre slice with the sequencer and output stage, engine 2, the
+sample SRAM of engines 2 and 3, and engine 3. With three engines, the second sample SRAM stands
+between the centre slice and engine 2. Each forward-metric SRAM sits in the middle of its
+engine, pins towards the engine's LLR unit. Sample and soft-decision pins are on the north
+edge above the centre, and APB, clocks, resets and scan on the west edge. The floorplan script
+finds the SRAMs by their instance names, ``g_engine[e].u_engine.u_forward_ram`` and
+``g_pair[p].u_sample_buffer.u_ram``.
+
+Wires longer than about 70 um get one register stage, the same for every engine: the transport
+and beat information registers between the input register and each engine, the lane registers
+between each engine and the output stage, and the broadcast stages. The sample buffer's read
+data register sits at its SRAM and drives both engines of the pair.
+
+``core_clk`` clocks everything but the APB slave and the ``pclk`` side of ``ldet_config``. The
+SRAMs take ``core_clk`` on both ports.
+
+Assertions
+~~~~~~~~~~
+
+The RTL checks the review findings in simulation. Each assertion holds from the first reset
+on and is off while its module is in reset.
+
+================================== ======================== ==============================================
+assertion                          module                   checks
+================================== ======================== ==============================================
+``broadcast_bank_drained``         ``ldet_sequencer``       the inactive bank has drained while a
+                                                            broadcast writes it (R1)
+``forward_bank_not_written``,      ``ldet_engine``          no bank is written while a recursion scores
+``unit_bank_not_written``                                   a window with it (R1)
+``one_read_per_cycle``             ``ldet_sample_buffer``   at most one stream reads the SRAM in a cycle
+                                                            (R4)
+``forward_word_in_time``,          ``ldet_engine``          every sample comes from the word it belongs
+``unit_word_in_time``                                       to, loaded since the previous word left (R4)
+``forward_word_not_early``,        ``ldet_engine``          no word overwrites a read buffer half whose
+``unit_word_not_early``                                     samples are still to be used (R4)
+``entry_read_before_write``        ``ldet_output``          no reversal buffer entry is written before it
+                                                            has been read (R5)
+``no_read_during_write``           ``ldet_sample_buffer``   the sample SRAM never reads and writes one
+                                                            word at the same edge
+``metric_read_apart_from_write``   ``ldet_engine``          the forward SRAM is read and written in
+                                                            different halves
+================================== ======================== ==============================================
 
 Module interfaces
 ~~~~~~~~~~~~~~~~~
 
-Every module is SystemVerilog, one module per file in ``rtl/``, named as its file.
+Every module has a clock named ``clk`` (``pclk`` and ``core_clk`` where it has both) and an
+active-high synchronous reset named ``reset``, already synchronized and registered by
+``ldet_reset_sync``. There are no asynchronous resets, because the ASAP7 scan flip-flops have
+none. RTL has no system task outside assertions, no ``translate_off``, no ``ifdef`` on a tool
+and no ``initial``.
 
+=========================== ===================================================================
+module                      ports and behaviour
+=========================== ===================================================================
+``ldet_sync``               parameter ``WIDTH`` (1); ``clk``, ``d``, ``q``. Two flip-flops per
+                            bit, no reset; the first stage feeds only the second.
+``ldet_reset_sync``         ``clk``, ``reset_n``, ``scan_mode``, ``reset``. An ``ldet_sync``
+                            and one register; ``reset`` is active high. With ``scan_mode``
+                            high, ``reset`` follows ``!reset_n`` through a multiplexer after
+                            the register. The registers see a pin change at edge 3, edge 0
+                            being the first edge that samples the new level.
+``ldet_clock_gate``         ``clk``, ``enable``, ``test_enable``, ``gated_clk``; the kit cell
+                            ``ICGx1_ASAP7_75t_R`` as instance ``u_cell``.
+``ldet_ram_64x64``          ``clk``, ``read_enable``, ``read_address`` (6), ``read_data`` (64),
+                            ``write_enable``, ``write_address`` (6), ``write_data`` (64); the
+                            macro ``fakeregfile_64x64`` as instance ``u_macro`` (pins ``rclk``,
+                            ``wclk``, ``ren_in``, ``wen_in``, ``raddr_in``, ``waddr_in``,
+                            ``wdata_in``, ``rdata_out``, and ``wmask_in`` tied high). Read data
+                            appears after the edge that captured ``read_enable`` and holds
+                            until the next read. A read and a write of one word in the same
+                            cycle are not allowed; the simulation model returns the old word.
+``ldet_tanh_table``         ``index`` (6), ``value`` (5); combinational, generated by
+                            ``model/gen_tanh_table.py``.
+``ldet_apb``                ``pclk`` side: the APB3 slave and registers of the interface
+                            description, with the four shadow level registers (no reset).
+``ldet_config``             the handshake through an ``ldet_sync`` in each direction, the copy
+                            register, the reload after a core reset, and the crossings of BUSY,
+                            LOADED, CORE_RESET, DROPPED and SWITCH.
+``ldet``                    parameter ``ENGINES`` (4, or 3), ports as in the interface
+                            description; ``scan_out`` is tied low and ``scan_in`` unread in RTL.
+=========================== ===================================================================
 
-Conventions: active-high synchronous reset inputs named `reset` (already synchronized and registered by ldet_reset_sync); clock `clk`; no asynchronous resets anywhere (ASAP7 scan flops have none); no system tasks, no translate_off, no `ifdef` on a tool in RTL (assertions aside); no `initial` in RTL.
+The core side of ``ldet_config`` is fixed:
 
-- `ldet_sync #(parameter int WIDTH = 1) (input logic clk, input logic [WIDTH-1:0] d, output logic [WIDTH-1:0] q);` two-flop synchronizer, no reset, first stage feeds only the second.
-- `ldet_reset_sync (input logic clk, input logic reset_n, input logic scan_mode, output logic reset);` two-flop synchronizer (an ldet_sync) plus one register; `reset` is active high and synchronous to clk; with scan_mode high, reset = !reset_n directly (mux after the register). Timing: edge 0 = first edge that samples the pin at its new level; the domain's registers see the new reset value at edge 3.
-- `ldet_clock_gate (input logic clk, input logic enable, input logic test_enable, output logic gated_clk);` wraps the kit cell `ICGx1_ASAP7_75t_R` (pins ENA, SE, CLK, GCLK) as instance `u_cell`.
-- `ldet_ram_64x64 (input logic clk, input logic read_enable, input logic [5:0] read_address, output logic [63:0] read_data, input logic write_enable, input logic [5:0] write_address, input logic [63:0] write_data);` wraps the kit macro `fakeregfile_64x64` as instance `u_macro` (macro pins: rclk, wclk, ren_in, wen_in, raddr_in[5:0], waddr_in[5:0], wdata_in[63:0], wmask_in[63:0] tied all ones, rdata_out[63:0]). Read data appears after the edge that captured read_enable and holds until the next read. A read and a write of the same address in one cycle is not allowed (the datapath must avoid it; the model returns the old word).
-- `ldet_apb` (pclk domain): the APB3 slave and the register file of the interface description (doc/interface.rst), two-cycle transfers, decode and effect at the edge ending the setup phase (apb_sel high and apb_ready low), registered apb_rdata/apb_ready/apb_slverr. It holds the four shadow LEVEL registers (no reset) and the pclk side of the transfer state, or delegates the handshake to ldet_config; the split between ldet_apb and ldet_config is up to their author, but the core-domain interface below is fixed.
-- `ldet_config` (both domains): the request/acknowledge four-phase handshake through ldet_sync in each direction, the core-domain copy register, the reload after core reset, LOADED, BUSY, CORE_RESET and DROPPED status crossings, SWITCH capture. Its core-domain ports, fixed:
-    - `input logic core_clk, input logic core_reset`
-    - `output logic levels_load` one-cycle pulse in the cycle after the copy register was loaded (copy happens in the first core cycle that sees the synchronized request while `bank_free` is 1 and no transfer is pending)
-    - `output logic [127:0] levels` the copy register, level p in bits 8p+7:8p, stable from levels_load until the next copy
-    - `input logic bank_free` from the datapath: 1 when a new set may be copied (the inactive bank has drained and no transfer is pending in the datapath)
-    - `input logic switch_done` one-cycle pulse from the datapath when the new set took effect at a window boundary
-    - `input logic [15:0] switch_window` index of the first window scored with the new set; stable from switch_done until the next switch_done
-    - `input logic dropped` core-domain sticky DROPPED flag (cleared by core reset)
-    - `input logic core_in_reset` = the core's registered reset, crossed to pclk for CORE_RESET (may simply be core_reset)
-  After switch_done the core raises its acknowledge; the pclk side captures switch_window (qualified by the synchronized acknowledge) into SWITCH, drops the request; the core drops the acknowledge when it sees the request low; BUSY clears when the synchronized acknowledge is low.
-- `ldet_tanh_table (input logic [5:0] index, output logic [4:0] value);` combinational, generated by model/gen_tanh_table.py (values in doc/specification.rst, Soft symbol).
-- `ldet` top, parameter `int ENGINES = 4` (legal 3 or 4), ports exactly as doc/interface.rst lists (scan_out tied to zero in RTL; scan_in read by nothing in RTL; the chains are stitched in layout). Instance names: `u_core_reset` and `u_apb_reset` (ldet_reset_sync), `u_apb`, `u_config`, engines as `g_engine[E].u_engine` (each with forward-metric SRAM `u_forward_ram`), sample buffers `g_pair[P].u_sample_buffer` (with `u_ram`), output stage `u_output`.
+=================== ===== ============================================================================
+port                dir   function
+=================== ===== ============================================================================
+``core_clk``        in    core clock
+``core_reset``      in    core reset from ``u_core_reset``
+``levels_load``     out   one-cycle pulse in the cycle after the copy register was loaded; the copy
+                          is made in the first cycle that sees the synchronized request while
+                          ``bank_free`` is high and no transfer is pending
+``levels``          out   copy register, level ``p`` in bits ``8p + 7 : 8p``, stable from
+                          ``levels_load`` until the next copy
+``bank_free``       in    a new set may be copied: the inactive bank has drained and no transfer is
+                          in the datapath
+``switch_done``     in    one-cycle pulse when the new set has taken effect at a window start
+``switch_window``   in    index of the first window scored with the new set, stable from
+                          ``switch_done`` until the next one
+``dropped``         in    sticky DROPPED flag of the core, cleared by core reset
+``core_in_reset``   in    the core's registered reset, crossed to ``pclk`` for CORE_RESET
+=================== ===== ============================================================================
+
+After ``switch_done`` the core raises its acknowledge. The ``pclk`` side captures
+``switch_window`` into SWITCH, qualified by the synchronized acknowledge, and drops the request;
+the core drops the acknowledge when it sees the request low, and BUSY clears when the
+synchronized acknowledge is low.
+
+The top's instances are ``u_core_reset`` and ``u_apb_reset`` (``ldet_reset_sync``), ``u_apb``,
+``u_config``, ``u_sequencer``, ``u_broadcast``, the engines ``g_engine[e].u_engine``, the sample
+buffers ``g_pair[p].u_sample_buffer`` and the output stage ``u_output``.
