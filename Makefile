@@ -145,6 +145,79 @@ clean-layout:
 	rm -rf $(ORFS_WORK) $(LAYOUT_DIR)
 
 # ---------------------------------------------------------------------------
+# Clock tree, routing and GDS
+#
+#   make cts            clock trunk and trees, SRAM clocks, timing repair on the built tree
+#   make global-route   global route and its repair, with the congestion report
+#   make route          detailed route
+#   make eco            timing repair on the extracted routes, then filler cells
+#   make final          final database, DEF, netlist, GDS and a picture of the layout
+#   make layout-picture the picture of the routed layout for the documents (doc/ldet_layout.png)
+#
+# Each stage writes NAME.def and NAME.v under build/layout.
+
+GDS := $(RESULTS)/6_final.gds
+
+.PHONY: cts global-route route eco final layout-picture
+
+cts: $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.png
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_trunk.tcl flow/cts_repair.tcl $(CONSTRAINTS)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) do-cts
+
+$(LAYOUT_DIR)/cts.def: $(RESULTS)/4_cts.odb flow/write_def.tcl
+	$(call stage_def,$<,cts)
+
+global-route: $(LAYOUT_DIR)/global_route.def
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route_layers.tcl
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(FLOW) do-5_1_grt
+
+$(LAYOUT_DIR)/global_route.def: $(RESULTS)/5_1_grt.odb flow/write_def.tcl
+	$(call stage_def,$<,global_route)
+
+route: $(LAYOUT_DIR)/route.def
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(FLOW) do-5_2_route
+
+$(LAYOUT_DIR)/route.def: $(RESULTS)/5_2_route.odb flow/write_def.tcl
+	$(call stage_def,$<,route)
+
+eco: $(LAYOUT_DIR)/eco.def
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/eco_timing.tcl
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LAYOUT_DIR)/eco.def: $(RESULTS)/5_route.odb flow/write_def.tcl
+	$(call stage_def,$<,eco)
+
+final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/grid_rc.tcl
+	rm -f $(RESULTS)/6_*
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(GDS): $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+$(LAYOUT_DIR)/final.def: $(RESULTS)/6_final.def
+	cp $(RESULTS)/6_final.def $@
+	cp $(RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+
+$(LAYOUT_DIR)/final.gds: $(GDS)
+	cp $< $@
+
+layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
+	LEFS="$(PLATFORM_LEFS)" DEF=$(LAYOUT_DIR)/final.def IMAGE=$(abspath doc/ldet_layout.png) IMAGE_WIDTH=800 \
+		QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -gui -no_init flow/layout_picture.tcl \
+		> $(LAYOUT_DIR)/layout_picture.log 2>&1
+
+# ---------------------------------------------------------------------------
 # Own sign-off scripts: the targets that the sign-off command does not measure
 #
 #   make check-slvt     SLVT share of a netlist or DEF (NETLIST=..., the latest layout netlist)
@@ -282,3 +355,119 @@ check-scan-bad: tests/cases/scan_pin_tied_low.tcl $(SCAN_DIR)/cells/cells.f
 	@$(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(OWN_DIR)/bad/scan_se_low.v,$(OWN_DIR)/bad/scan_se_low.log,Scan shift: [1-9][0-9]* of [0-9]+ bits lost,a netlist with one flop that does not shift)
 
 own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-scan-bad
+
+# ---------------------------------------------------------------------------
+# Verification: reference model, testbench and simulations
+#
+#   make tanh           write rtl/ldet_tanh_table.sv from its generator
+#   make tanh-check     fail if the committed table differs from the generator or the specification
+#   make model-check    the reference model's self-test on a noiseless stream
+#   make bench          every run of the testbench in design.json, in Verilator
+#   make bench3         the same runs on the three-engine build
+#   make bench-sim      the same runs in the four-state simulator
+#   make bench-random   the reset runs from random start states and from all ones
+#   make xcheck         no control output unknown after reset, in four states
+#   make xcheck-bad     the same check on a copy whose valid pipeline has no reset; must fail
+#
+# A run passes when it exits 0 with BENCH PASS as its last line.
+
+include tools/sim.mk
+
+VERIFICATION_DIR := $(BUILD)/verification
+CORE_PERIOD_NS ?= 1.111
+BENCH_FILES := model/ldet_model_pkg.sv tb/ldet_tb_pkg.sv tb/ldet_bench.sv
+BENCH_MODELS := macros/fakeregfile_64x64.v tb/ldet_cell_models.v
+VERILATOR_BENCH = $(PIN) verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
+
+# Plusargs of each run, spaces turned to commas
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+RANDOM_RUNS := +test=resets,+seed=6 +test=apb_reset_sweep,+seed=7 +test=core_reset_sweep,+seed=8
+START_STATES ?= random:1 random:2 random:3 1
+
+# Runs a command once for each run: $(call bench_loop,RUNS,COMMAND,LOG_DIR)
+# The command gets the run's plusargs in $$args.
+bench_loop = mkdir -p $(3); failed=""; \
+	if [ -z "$(strip $(1))" ]; then echo "no runs to make"; exit 1; fi; \
+	for run in $(1); do \
+		args="$${run//,/ } +period_ns=$(CORE_PERIOD_NS)"; name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+		started=$$(date +%s%N); $(2) > $(3)/$$name.log 2>&1; status=$$?; \
+		milliseconds=$$(( ($$(date +%s%N) - started) / 1000000 )); \
+		last=$$(grep -v -E '^(- |$$)' $(3)/$$name.log | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+			printf "%-40s pass  %7d ms\n" "$$name" "$$milliseconds"; \
+		else \
+			printf "%-40s FAIL  %7d ms  (%s)\n" "$$name" "$$milliseconds" "$(3)/$$name.log"; \
+			grep -m 5 -E "ERROR|MISMATCH|Error" $(3)/$$name.log; failed="$$failed $$name"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: tanh tanh-check model-check bench bench3 bench-sim bench-random xcheck xcheck-bad design-files-check
+
+tanh:
+	python3 model/gen_tanh_table.py
+
+tanh-check:
+	python3 model/gen_tanh_table.py --check
+
+model-check: $(VERIFICATION_DIR)/model/Vldet_model_tb
+	$< > $(VERIFICATION_DIR)/model/self_test.log 2>&1; grep -v -E '^- ' $(VERIFICATION_DIR)/model/self_test.log
+	grep -q '^BENCH PASS' $(VERIFICATION_DIR)/model/self_test.log
+
+$(VERIFICATION_DIR)/model/Vldet_model_tb: model/ldet_model_pkg.sv tb/ldet_tb_pkg.sv tb/ldet_model_tb.sv
+	mkdir -p $(@D)
+	$(VERILATOR_BENCH) --top-module ldet_model_tb -Mdir $(@D) $^ > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+# design.json repeats the RTL file list, so the two are held equal
+design-files-check:
+	@python3 -c 'import json, sys; listed = json.load(open("design.json"))["files"]; \
+		built = [l.strip() for l in open("$(RTL_FILE_LIST)") if l.strip()]; \
+		sys.exit(0 if listed == built else "design.json files differ from $(RTL_FILE_LIST)")'
+
+$(VERIFICATION_DIR)/bench4/Vldet_tb: $(RTL_FILE_LIST) $(RTL_SOURCES) $(BENCH_MODELS) $(BENCH_FILES) tb/ldet_tb.sv
+	mkdir -p $(@D)
+	$(VERILATOR_BENCH) --top-module ldet_tb -Mdir $(@D) -f $(RTL_FILE_LIST) $(BENCH_MODELS) $(BENCH_FILES) \
+		tb/ldet_tb.sv > $(@D)/build.log 2>&1 || (grep -A3 %Error $(@D)/build.log; exit 1)
+
+$(VERIFICATION_DIR)/bench3/Vldet_tb3: $(RTL_FILE_LIST) $(RTL_SOURCES) $(BENCH_MODELS) $(BENCH_FILES) tb/ldet_tb3.sv
+	mkdir -p $(@D)
+	$(VERILATOR_BENCH) --top-module ldet_tb3 -Mdir $(@D) -f $(RTL_FILE_LIST) $(BENCH_MODELS) $(BENCH_FILES) \
+		tb/ldet_tb3.sv > $(@D)/build.log 2>&1 || (grep -A3 %Error $(@D)/build.log; exit 1)
+
+bench: design-files-check $(VERIFICATION_DIR)/bench4/Vldet_tb
+	@$(call bench_loop,$(BENCH_RUNS),$(VERIFICATION_DIR)/bench4/Vldet_tb $$args,$(VERIFICATION_DIR)/bench4)
+
+bench3: $(VERIFICATION_DIR)/bench3/Vldet_tb3
+	@$(call bench_loop,$(BENCH_RUNS),$(VERIFICATION_DIR)/bench3/Vldet_tb3 $$args,$(VERIFICATION_DIR)/bench3)
+
+bench-sim:
+	@$(call bench_loop,$(BENCH_RUNS),$(SIM_COMMAND) --top ldet_tb -f $(RTL_FILE_LIST) $(BENCH_MODELS) $(BENCH_FILES) tb/ldet_tb.sv $$args,$(VERIFICATION_DIR)/sim)
+
+# The reset runs, with every register and memory of the block starting from random values and
+# from all ones
+bench-random:
+	@failed=""; for state in $(START_STATES); do \
+		echo "start state $$state"; \
+		( $(call bench_loop,$(RANDOM_RUNS),$(SIM_COMMAND) $(call sim_start,$$state) --top ldet_tb_random -f $(RTL_FILE_LIST) $(BENCH_MODELS) $(BENCH_FILES) tb/ldet_tb_random.sv $$args,$(VERIFICATION_DIR)/start_$${state/:/_}) ) || failed="$$failed $$state"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed from start state:$$failed"; exit 1; fi
+
+# Four-state check on the RTL, and on a copy that must fail it
+xcheck_run = mkdir -p $(2); $(SIM_COMMAND) --top ldet_xcheck_tb -f $(1) $(BENCH_MODELS) tb/ldet_xcheck_tb.sv \
+	> $(2)/xcheck.log 2>&1; status=$$?; grep -E "ERROR|XCHECK|four-state" $(2)/xcheck.log | head -12; \
+	[ $$status -eq 0 ] && [ "$$(grep -v -E '^(- |$$)' $(2)/xcheck.log | tail -1)" = "XCHECK PASS" ]
+
+xcheck:
+	@$(call xcheck_run,$(RTL_FILE_LIST),$(VERIFICATION_DIR)/xcheck)
+
+xcheck-bad: tests/cases/unreset_valid_pipeline.py
+	@mkdir -p $(VERIFICATION_DIR)/xcheck_bad
+	python3 tests/cases/unreset_valid_pipeline.py rtl $(VERIFICATION_DIR)/xcheck_bad/rtl
+	sed 's@^rtl/@$(VERIFICATION_DIR)/xcheck_bad/rtl/@' $(RTL_FILE_LIST) > $(VERIFICATION_DIR)/xcheck_bad/files.f
+	@if ($(call xcheck_run,$(VERIFICATION_DIR)/xcheck_bad/files.f,$(VERIFICATION_DIR)/xcheck_bad)); then \
+		echo "the four-state check passed a valid pipeline without reset"; exit 1; \
+	elif grep -q "out_valid x" $(VERIFICATION_DIR)/xcheck_bad/xcheck.log; then \
+		echo "the four-state check rejects a valid pipeline without reset"; \
+	else \
+		echo "the four-state check failed for another reason"; exit 1; \
+	fi

@@ -1,0 +1,66 @@
+{
+  "top": "ldet",
+  "files": [
+    "rtl/ldet_pkg.sv",
+    "rtl/ldet_sync.sv",
+    "rtl/ldet_reset_sync.sv",
+    "rtl/ldet_clock_gate.sv",
+    "rtl/ldet_ram_64x64.sv",
+    "rtl/ldet_tanh_table.sv",
+    "rtl/ldet_apb.sv",
+    "rtl/ldet_config.sv",
+    "rtl/ldet_acs.sv",
+    "rtl/ldet_bmu.sv",
+    "rtl/ldet_llr.sv",
+    "rtl/ldet_engine.sv",
+    "rtl/ldet_sample_buffer.sv",
+    "rtl/ldet_sequencer.sv",
+    "rtl/ldet_broadcast.sv",
+    "rtl/ldet_output.sv",
+    "rtl/ldet.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ldet_tb",
+    "files": [
+      "model/ldet_model_pkg.sv",
+      "tb/ldet_tb_pkg.sv",
+      "tb/ldet_bench.sv",
+      "tb/ldet_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=noiseless +seed=2",
+      "+test=erasures +seed=3",
+      "+test=extremes +seed=4",
+      "+test=load +seed=5",
+      "+test=resets +seed=6",
+      "+test=apb_reset_sweep +seed=7",
+      "+test=core_reset_sweep +seed=8",
+      "+test=apb +seed=9",
+      "+test=slots +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ldet_model_pkg.sv",
+  "macros": ["macros/fakeregfile_64x64.v"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": ["constraints/ldet_func.sdc", "constraints/ldet_shift.sdc"]
+  },
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
