@@ -166,7 +166,11 @@ module ldet_engine
       for (int k = 0; k < 8; k++) begin
         forward_buffer[8 * word_index[0] + k] <= word_data[8 * k +: 8];
       end
-      forward_buffer_valid[2 * word_index[0] +: 2] <= word_valid;
+      if (word_index[0]) begin
+        forward_buffer_valid[3:2] <= word_valid;
+      end else begin
+        forward_buffer_valid[1:0] <= word_valid;
+      end
     end
   end
 
@@ -277,7 +281,11 @@ module ldet_engine
         for (int k = 0; k < 8; k++) begin
           buffer[8 * word_index[0] + k] <= word_data[8 * k +: 8];
         end
-        buffer_valid[2 * word_index[0] +: 2] <= word_valid;
+        if (word_index[0]) begin
+          buffer_valid[3:2] <= word_valid;
+        end else begin
+          buffer_valid[1:0] <= word_valid;
+        end
       end
       if (step == TRANSPORT_FIRST) begin
         for (int k = 0; k < 4; k++) begin

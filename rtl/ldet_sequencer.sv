@@ -121,7 +121,6 @@ module ldet_sequencer
       active <= 1'b0;
       switch_pending <= 1'b0;
       switch_done <= 1'b0;
-      switch_window <= 16'd0;
     end else begin
       switch_done <= 1'b0;
       if (broadcast_count == 4'd1) begin
@@ -133,9 +132,16 @@ module ldet_sequencer
           active <= !active;
           switch_pending <= 1'b0;
           switch_done <= 1'b1;
-          switch_window <= window_count;
         end
       end
+    end
+  end
+
+  // The switch window has no reset: the APB side may be capturing it while a core reset
+  // arrives, and it must not change under that capture.
+  always_ff @(posedge clk) begin
+    if (!reset && window_start_next && switch_pending) begin
+      switch_window <= window_count;
     end
   end
 

@@ -1049,6 +1049,10 @@ module ldet_bench
 
     start_up();
     channel = new(random, 10, 16, 6, -4, 9);
+
+    // Two transfers before the first beat: only slot boundaries can switch the banks, and the
+    // second must still finish within 250 ns
+    transfer_levels(random_target_set(), window);
     transfer_levels(channel.levels(), window);
     traffic = TRAFFIC_CONTINUOUS;
     wait_core(40);
