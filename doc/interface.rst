@@ -182,23 +182,27 @@ reloaded. Firmware writes the four LEVEL registers and LOAD after CORE_RESET has
 Where requests meet
 -------------------
 
-============================================== ==================================================
-case                                           outcome
-============================================== ==================================================
-level write or LOAD while BUSY                 refused with ``apb_slverr``, no effect
-LOAD while CORE_RESET                          refused with ``apb_slverr``, no effect
-LOAD accepted just before a core reset         the request stays raised, or the reload is made,
-                                               and the core copies the set after its reset
-LOAD and core reset release on one edge        LOAD is refused if CORE_RESET was still 1 at
-                                               that edge, else accepted; with LOADED set,
-                                               exactly one request reaches the core
-APB reset during a LOAD transfer               either no request was raised, or the core copies
-                                               the whole set; SWITCH then reads 0
-second LOAD just after BUSY falls              accepted; the core waits until its inactive bank
-                                               is free, so BUSY stays high longer
-LOAD just after an APB reset that withdrew a   accepted; the core first finishes the copied
-request the core had already copied           set without acknowledging it, then copies the
-                                               new one, so BUSY stays high longer
-beat offered in an idle slot (three engines)   dropped, DROPPED set, its output cycle is zero
-both resets released in either order           the core runs with zero levels until a LOAD
-============================================== ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - level write or LOAD while BUSY
+     - refused with ``apb_slverr``, no effect
+   * - LOAD while CORE_RESET
+     - refused with ``apb_slverr``, no effect
+   * - LOAD accepted just before a core reset
+     - the request stays raised, or the reload is made, and the core copies the set after its reset
+   * - LOAD and core reset release on one edge
+     - LOAD is refused if CORE_RESET was still 1 at that edge, else accepted; with LOADED set, exactly one request reaches the core
+   * - APB reset during a LOAD transfer
+     - either no request was raised, or the core copies the whole set; SWITCH then reads 0
+   * - second LOAD just after BUSY falls
+     - accepted; the core waits until its inactive bank is free, so BUSY stays high longer
+   * - LOAD just after an APB reset that withdrew a request the core had already copied
+     - accepted; the core first finishes the copied set without acknowledging it, then copies the new one, so BUSY stays high longer
+   * - beat offered in an idle slot (three engines)
+     - dropped, DROPPED set, its output cycle is zero
+   * - both resets released in either order
+     - the core runs with zero levels until a LOAD

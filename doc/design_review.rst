@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan of ``ldet`` was given, with the requirements only, to reviewers who had no part in
+it. They worked concrete cases through it and reported the faults they could show. Each row
+below is one such case, with the fix that is now in the specification and the test or run that
+covers it. Bench runs are named by their plusargs (``make bench`` runs them all).
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - LOAD B is copied and the banks switch; the handshake closes about 50 cycles later and
+       LOAD C is broadcast into the inactive bank while windows tagged with it are still in
+       their backward pass, so their last steps use set C.
+     - serious
+     - The core copies a request only when its inactive bank has drained, and APB stays busy
+       until then.
+     - bench ``test=load`` (LOAD in mid-traffic, back-to-back LOAD at 16 window phases,
+       bare and after one shadow write); RTL assertions ``broadcast_bank_drained``,
+       ``forward_bank_not_written`` and ``unit_bank_not_written``
+   * - R2
+     - With three engines and the eight idle slots together, the third window waits 23 cycles
+       for its successor (latency 94), and the DSP cannot tell the idle slots.
+     - serious
+     - Idle slots between windows (3, 3, 2), windows at slots 0, 11 and 22, latency 90.
+       Slots count from the end of core reset and ``out_accept`` announces each accepted slot.
+     - ``make bench3``, run ``test=slots`` (first beat at 15 offsets after a core reset,
+       latency 90, ``out_valid`` against ``in_valid``, a beat sent into an idle slot sets
+       DROPPED)
+   * - R3
+     - The LLR unit took maxima of cost sums, so 7.6% of noiseless decisions were wrong.
+     - moderate
+     - Minima in the ACS and the LLR unit, LLR = minimum over bit 0 minus minimum over bit 1.
+     - bench ``test=noiseless`` and ``make model-check`` (every LLR sign equals the written
+       bit; a model variant with maxima fails it), and the bit-exact comparison in every run
+   * - R4
+     - The three read streams of an engine need their words in one phase of the eight-cycle
+       word period, so four sample-SRAM reads fall on one cycle.
+     - moderate
+     - A two-word read buffer per stream and a fixed read phase per stream.
+     - RTL assertions ``one_read_per_cycle`` (sample buffer) and ``forward_word_in_time``,
+       ``unit_word_in_time`` (engine) in every bench run
+   * - R5
+     - With entry = sample index in every window, window w+4 overwrites reversal-buffer
+       entries 31 to 26 before window w has read them.
+     - moderate
+     - Alternate write order window by window.
+     - bench ``test=workload`` lane-by-lane comparison; RTL assertion
+       ``entry_read_before_write`` (output stage) in every run
+   * - R6
+     - An APB reset in the middle of a LOAD cleared the shadow registers while the core still
+       copied from them, so the banks held a torn set.
+     - moderate
+     - The core copies once, in the first cycle that sees the request with a free bank. The
+       shadow registers have no reset.
+     - bench ``test=apb_reset_sweep`` (APB reset at each ``pclk`` edge of a LOAD, banks hold
+       the old or the new set whole); ``ldet_config`` assertion that the shadow never changes
+       while the synchronized request is high
+   * - R7
+     - A LOAD answered OKAY between ``core_rst_n`` falling and the ``pclk`` side seeing it was
+       cancelled by the core reset.
+     - moderate
+     - A core reset does not cancel a raised request, and the ``pclk`` side reloads the set
+       once the core reset ends. LOAD is refused only once CORE_RESET shows.
+     - bench ``test=core_reset_sweep`` (LOAD moved from 36 ns before to 12 ns after the
+       reset in 1 ns steps, at the 40 ns minimum length; 45 accepted and served, 4 refused)
+   * - R8
+     - With ``scan_en`` held high in the flow's SDC, the clock gates pass no edge in the timer
+       and the stitched chains get no hold repair.
+     - moderate
+     - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; the sign-off mode files set
+       them.
+     - shift-mode hold at FF in the routed sign-off run
+   * - R9
+     - The output stage needs about 640 um2, 59% of a 20 um centre slice before buffering.
+     - moderate
+     - A centre slice of about 25 um.
+     - the floorplan check (centre-slice density, output-stage cells outside the slice)
+   * - R10
+     - Eight placement-stitched chains plus a ``pclk`` chain make nine, against eight scan port
+       pairs.
+     - moderate
+     - Seven ``core_clk`` chains and one ``pclk`` chain.
+     - ``make check-scan`` (a shift through all eight chains, no bit lost), and the
+       floorplan check's chain count
+
+Findings on the revised plan
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - Slot 0 was the first valid beat after core reset, so with the front end idle no window
+       boundary existed. A second LOAD after reset waited for a bank switch that never came,
+       and BUSY stayed high indefinitely.
+     - serious
+     - Slots, and with them window boundaries, run from the end of core reset whether or not
+       beats are valid, so a switch happens within one window.
+     - bench ``test=load`` (two LOADs after reset with the front end idle, BUSY falls within
+       250 ns)
+   * - R12
+     - Three engines: after a core reset alone, the core's slot 0 fell on the DSP's slot 5, so
+       a third of the beats landed in idle slots and were dropped until the next reset.
+     - serious
+     - Slots run from the end of core reset, and the registered ``out_accept`` output
+       announces each accepted slot two edges ahead.
+     - ``make bench3`` (core reset in mid-traffic, DSP following ``out_accept``)
