@@ -136,6 +136,7 @@ module ldet_bench
   logic [7:0] window_mask = 8'hFF;
   bit obey_accept = 1'b0;
   bit rogue_request = 1'b0;
+  bit written_zero = 1'b0;
   ldet_random random;
   ldet_channel channel;
   logic [3:0] in_bits;
@@ -178,6 +179,16 @@ module ldet_bench
     return segment.model.beat_count() / 8;
   endfunction
 
+  // Zero in the first six beats of a window, a few spread values in the last two
+  function automatic logic [7:0] tied_sample();
+    ldet_segment segment;
+    int values[6];
+    values = '{8, 12, 16, -8, -12, -16};
+    segment = open_segment();
+    if (segment == null || segment.model.beat_count() % 8 < 6) return 8'h00;
+    return 8'(values[random.below(6)]);
+  endfunction
+
   function automatic logic [7:0] extreme_sample();
     int kind;
     kind = extreme_kind >= 0 ? extreme_kind : random.below(5);
@@ -186,6 +197,7 @@ module ldet_bench
       1: return 8'(random.next());
       2: return 8'h80;
       3: return 8'h7F;
+      5: return tied_sample();
       default: return channel.sample(random.next()[3]);
     endcase
   endfunction
@@ -273,7 +285,7 @@ module ldet_bench
     bits = 4'b0;
     if (want)
       for (int l = 0; l < 4; l++) begin
-        bits[l] = random.next()[9];
+        bits[l] = random.next()[9] && !written_zero;
         data[8 * l +: 8] = traffic == TRAFFIC_EXTREME ? extreme_sample() : channel.sample(bits[l]);
       end
     in_valid <= want;
@@ -998,6 +1010,7 @@ module ldet_bench
     int window;
     level_set_t sets[$];
     level_set_t by_bit;
+    level_set_t tied;
     start_up();
     channel = new(random, 10, 16, 6, -4, 60);
 
@@ -1019,6 +1032,15 @@ module ldet_bench
       end
     end
 
+    // Ties that never resolve. Labels whose newest and oldest bits agree sit near zero and the
+    // others far away, so every state has one cheap branch and zero samples only rotate the
+    // states. What the last two beats of a window set up then reaches the window boundary, and
+    // the soft decisions of the previous window depend on those eight samples.
+    for (int p = 0; p < 16; p++) tied[p] = p[3] == p[0] ? 8'(p % 8 - 3) : 8'd100;
+    transfer_levels(tied, window);
+    extreme_kind = 5;
+    wait_core(512);
+
     // A strong target under rising noise spreads the LLRs over their whole range
     channel = new(random, 24, 36, 20, -14, 2);
     transfer_levels(channel.levels(), window);
@@ -1031,9 +1053,11 @@ module ldet_bench
     wait_core(LATENCY + 40);
   endtask
 
-  // Test: LOAD in mid-traffic, and a second LOAD at the first cycle APB accepts it (R1)
-  task automatic test_load();
-    int window;
+  // A LOAD of a new set, then a second LOAD retried until APB takes it, with one shadow write
+  // retried in between unless shadow_word is negative. SWITCH gives the second switch, and the
+  // first is found from the outputs.
+  task automatic load_pair(input level_set_t levels, input int shadow_word, input int pause, input string what,
+                           output int first_window, output int second_edge);
     int second;
     bit slverr;
     int load_edge;
@@ -1043,9 +1067,69 @@ module ldet_bench
     int refused;
     logic [31:0] status;
     int last_busy;
-    level_set_t levels;
     ldet_segment segment;
     logic [31:0] value;
+
+    write_levels(levels);
+    register_write(CONTROL, 32'h1, slverr);
+    if (slverr) fail("first LOAD of a back-to-back pair refused");
+    load_edge = last_decode_edge;
+    first_core_edge = record_pclk_core_edge[load_edge];
+    segment = open_segment();
+    add_switch(-1, levels);
+    entry = segment.model.switch_window.size() - 1;
+
+    refused = 0;
+    apb_idle(pause);
+    if (shadow_word >= 0) begin
+      forever begin
+        register_write(LEVEL0 + 12'(4 * shadow_word), 32'(random.next()), slverr);
+        if (!slverr) break;
+        refused++;
+      end
+      levels = shadow_levels();
+    end
+    forever begin
+      register_write(CONTROL, 32'h1, slverr);
+      if (!slverr) break;
+      refused++;
+    end
+    if (refused == 0) fail("second LOAD accepted without waiting for BUSY");
+    second = last_decode_edge;
+    candidates.delete();
+    for (int w = 0; w <= current_window() + 1; w++) begin
+      int start;
+      start = window_start_edge(segment, w);
+      if (start > first_core_edge && start <= record_pclk_core_edge[second]) candidates.push_back(w);
+    end
+    if (candidates.size() == 0) fail("no window between the first and second LOAD");
+
+    wait_not_busy(1000.0, status, last_busy);
+    if (last_busy >= 0 && pclk_edge_time(last_busy) - pclk_edge_time(second) > 250.0)
+      fail($sformatf("BUSY read high %0.1f ns after the second LOAD", pclk_edge_time(last_busy) - pclk_edge_time(second)));
+    $display("%s: second LOAD %0d ns after the first, %0d refusals, BUSY read high until %0d ns after it", what,
+             (second - load_edge) * 10, refused, last_busy < 0 ? 0 : (last_busy - second) * 10);
+    register_read(SWITCH, value);
+    check_switch(int'(value[15:0]), record_pclk_core_edge[second], "second LOAD");
+    add_switch(int'(value[15:0]), levels);
+
+    wait_core(LATENCY + 24);
+    if (candidates.size() > 0)
+      resolve_window(segment, entry, candidates, first_core_edge, core_edge, $sformatf("back-to-back LOAD at %s", what));
+    first_window = segment.model.switch_window[entry];
+    second_edge = record_pclk_core_edge[second];
+  endtask
+
+  // Test: LOAD in mid-traffic, and a second LOAD at the first cycle APB accepts it (R1)
+  task automatic test_load();
+    int window;
+    int first_window;
+    int second_edge;
+    int lead;
+    int switches;
+    int missing;
+    bit reached[4][2];
+    level_set_t far;
 
     start_up();
     channel = new(random, 10, 16, 6, -4, 9);
@@ -1057,63 +1141,41 @@ module ldet_bench
     traffic = TRAFFIC_CONTINUOUS;
     wait_core(40);
 
+    // A plain transfer, then a pair back to back: bare, or after one shadow write
     for (int phase = 0; phase < 16; phase++) begin
-      // A plain transfer with SWITCH read back
       wait_core(phase * 3 % 17);
       transfer_levels(random_target_set(), window);
-
-      // Back to back: bare, or after one shadow write
       wait_core(phase);
-      levels = random_target_set();
-      write_levels(levels);
-      register_write(CONTROL, 32'h1, slverr);
-      if (slverr) fail("first LOAD of a back-to-back pair refused");
-      load_edge = last_decode_edge;
-      first_core_edge = record_pclk_core_edge[load_edge];
-      segment = open_segment();
-      add_switch(-1, levels);
-      entry = segment.model.switch_window.size() - 1;
-
-      refused = 0;
-      if (phase % 2 == 1) begin
-        // one shadow write, retried until BUSY lets it through
-        forever begin
-          register_write(LEVEL0 + 12'(4 * (phase / 2 % 4)), 32'(random.next()), slverr);
-          if (!slverr) break;
-          refused++;
-        end
-        levels = shadow_levels();
-      end
-      forever begin
-        register_write(CONTROL, 32'h1, slverr);
-        if (!slverr) break;
-        refused++;
-      end
-      if (refused == 0) fail("second LOAD accepted without waiting for BUSY");
-      second = last_decode_edge;
-      candidates.delete();
-      for (int w = 0; w <= current_window() + 1; w++) begin
-        int start;
-        start = window_start_edge(segment, w);
-        if (start > first_core_edge && start <= record_pclk_core_edge[second]) candidates.push_back(w);
-      end
-      if (candidates.size() == 0) fail("no window between the first and second LOAD");
-
-      wait_not_busy(1000.0, status, last_busy);
-      if (last_busy >= 0 && pclk_edge_time(last_busy) - pclk_edge_time(second) > 250.0)
-        fail($sformatf("BUSY read high %0.1f ns after the second LOAD", pclk_edge_time(last_busy) - pclk_edge_time(second)));
-      $display("phase %0d: second LOAD %0d ns after the first, %0d refusals, BUSY read high until %0d ns after it", phase,
-               (second - load_edge) * 10, refused, last_busy < 0 ? 0 : (last_busy - second) * 10);
-      register_read(SWITCH, value);
-      check_switch(int'(value[15:0]), record_pclk_core_edge[second], "second LOAD");
-      add_switch(int'(value[15:0]), levels);
-
-      // The first switch of the pair is found from the outputs
-      wait_core(LATENCY + 24);
-      if (candidates.size() > 0)
-        resolve_window(segment, entry, candidates, first_core_edge, core_edge,
-                       $sformatf("back-to-back LOAD at phase %0d", phase));
+      load_pair(random_target_set(), phase % 2 == 1 ? phase / 2 % 4 : -1, 0, $sformatf("phase %0d", phase), first_window,
+                second_edge);
     end
+
+    // Bare pairs between two sets far apart. The second LOAD reaches the core well before the
+    // old set's last window has taken its last branch metrics (edge 81, 84 with three engines),
+    // and its copy must wait for that. A bank freed early changes the last soft decisions of
+    // that window. The traffic writes zeros, so those decisions depend on levels 0 to 3, the
+    // first word of the broadcast. The delays are swept until that window has fallen on every
+    // engine with both parities of the switch count.
+    far = target_set(-10, 16, 6, -4);
+    written_zero = 1'b1;
+    switches = open_segment().model.switch_window.size();
+    foreach (reached[e, b]) reached[e][b] = 1'b0;
+    missing = 2 * ENGINES;
+    for (int phase = 0; phase < 64 && missing > 0; phase++) begin
+      wait_core(phase);
+      transfer_levels(channel.levels(), window);
+      load_pair(far, -1, phase % 2, $sformatf("drain phase %0d", phase), first_window, second_edge);
+      switches += 3;
+      lead = second_edge - window_start_edge(open_segment(), first_window - 1);
+      $display("drain phase %0d: last window of the old set %0d, second LOAD %0d edges after its start", phase,
+               first_window - 1, lead);
+      if (lead <= (ENGINES == 3 ? 84 : 81) - 8) reached[(first_window - 1) % ENGINES][switches % 2] = 1'b1;
+      missing = 0;
+      for (int e = 0; e < ENGINES; e++) missing += 2 - reached[e][0] - reached[e][1];
+    end
+    if (missing != 0) fail($sformatf("drain sweep: %0d of %0d engine and switch parity cases never had an early second LOAD",
+                                     missing, 2 * ENGINES));
+    written_zero = 1'b0;
     stop_traffic();
     wait_core(LATENCY + 40);
   endtask
