@@ -15,10 +15,13 @@ SYNTH_COMMAND = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_FILE_LIST=$(RTL_FILE_LIST) \
 PNR_EXE := $(LAYPNR)
 PNR_SCRIPT_COMMAND = $(PIN) $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
-# laypnr settings for every stage of the flow
+# laypnr settings for every stage of the flow. Its clock-tree builder spends skew on setup
+# slack unless -max_skew bounds it; 25 ps leaves the port registers well inside the 5% of the
+# period that sign-off allows around the mean arrival.
 PNR_FLOW_SETTINGS = OPENROAD_EXE=$(PNR_EXE) \
 	PNR_TOOL=laypnr \
-	GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)"
+	GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)" \
+	PNR_CTS_OPTIONS="-max_skew 25"
 
 # laypnr writes a database that openroad can't read, so pictures and checks read DEF.
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THREADS)
