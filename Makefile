@@ -37,6 +37,7 @@ ORFS_LOGS := $(ORFS_WORK)/logs/asap7/ldet/base
 
 include tools/tools.mk
 include tools/eqcheck.mk
+include tools/check.mk
 
 # The platform's list of cells that routing or scan can't use, plus DFFHQx4, which has no scan
 # twin; it must be given here, as the platform sets the variable after the design's settings.
@@ -471,3 +472,38 @@ xcheck-bad: tests/cases/unreset_valid_pipeline.py
 	else \
 		echo "the four-state check failed for another reason"; exit 1; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Sign-off: every result from the RTL to the GDS, then the sign-off command and the own checks
+#
+#   make signoff        the layout through the final GDS, the whole sign-off run, the own checks
+#   make signoff-record the same, and the run's figures written to runs/signoff.csv
+#
+# The sign-off command's verdict is its last line; SIGNOFF PASS alone is signed off.
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff/ldet
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-record signoff-own
+
+signoff: final
+	signoff run signoff/ldet.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+		2>&1 | tee $(BUILD)/signoff.log; status=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	tail -1 $(BUILD)/signoff.log; exit $$status
+
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+
+# The project's own checks of what the sign-off command does not measure
+signoff-own:
+	@failed=""; \
+	for check in own-checks xcheck bench3 model-check tanh-check; do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "=== check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan DEF=$(LAYOUT_DIR)/final.def || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"

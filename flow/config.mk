@@ -49,10 +49,20 @@ export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree: port budgets follow the tree, so timing repair runs in the hook after it
+# Clock tree: a trunk by script, trees below its taps by the builder. Port budgets follow the
+# tree, so timing repair runs in the hook after it.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# Timing repair on the routed design, ahead of the filler cells. Hold keeps 6 ps in hand, as
+# the flat timing of the chip reads a block's hold a few ps worse than the block alone.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_timing.tcl
+export LDET_ECO_HOLD_MARGIN = 6
 
 # Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/grid_rc.tcl

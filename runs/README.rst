@@ -2,10 +2,12 @@ Runs
 ====
 
 Each run of the flow on the block's RTL, with the figures of the last stage it reached. Timing
-is at the SS corner with 5% OCV, 35 ps of setup uncertainty, scan flops and clock gates, with
-ideal clocks before the clock tree and estimated wires throughout; hold is at the FF corner.
-The figures rest on the SRAM's typical-only model and are estimates. No run was routed, so
-there is no DRC count. The RTL was still changing between runs (46,189 to 46,511 cells).
+is at the SS corner with 5% OCV, 35 ps of setup uncertainty, scan flops and clock gates; hold is
+at the FF corner. Before the clock tree the clocks are ideal, and up to global routing the
+wires are estimated. The figures of routed runs are sign-off's, on its own extraction, and
+their hold is the worse of the func and shift modes. All figures rest on the SRAM's
+typical-only model and are estimates. The RTL was still changing between runs (45,002 to
+46,511 cells).
 
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 Run   Engines  Stage reached       WNS (ps)  TNS     Hold WNS / TNS (ends)  Overflow  DRC  Area (um2), utilization
@@ -17,7 +19,15 @@ r04   3        detailed placement  +46       0       -6.6 / -245 (99)       0.09
 r05   4        clock tree (trial)  +20       0       +9.8 / 0 (0)           --        --   9,222
 r06   4        detailed placement  -164..64  --      see record             --        --   15 placements
 r07   4        detailed placement  +50       0       -6.5 / -377 (154)      0.096     --   9,069 (58.3%)
+r08   4        clock tree          +21       0       +10.0 / 0 (0)          --        --   9,512 (61.2%)
+r09   4        routed, sign-off    +19.5     0       +0.9 / 0 (0)           0         0    9,555 (61.5%)
+r10   4        routed, sign-off    +29.6     0       +8.8 / 0 (0)           0         0    9,749 (62.7%)
+r11   4        routed, sign-off    +32.3     0       +8.8 / 0 (0)           0         0    9,728 (62.6%)
+r12   4        routed, sign-off    +27.4     0       +9.1 / 0 (0)           0         0    9,587 (62.8%)
+r13   4        routed, sign-off    +29.7     0       +9.8 / 0 (0)           0         0    9,596 (62.9%)
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
-``r05_clock_tree_trial.rst`` and ``r06_centre_region.rst`` (r06, r07).
+``r05_clock_tree_trial.rst``, ``r06_centre_region.rst`` (r06, r07), ``r08_clock_trunk.rst``,
+``r09_first_route.rst``, ``r10_routed_repair.rst`` and ``r13_branch_balance.rst`` (r11 to r13).
+``signoff.csv`` holds r13's sign-off figures.
