@@ -4,7 +4,7 @@
 
 EQCHECK ?= eqcheck
 EQ_NETLIST ?= $(BUILD)/layout/global_place.v
-EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_DIR ?= $(realpath $(BUILD))/eqcheck
 EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS := $(foreach vt,LVT RVT SLVT, \
 	$(EQ_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -16,7 +16,6 @@ EQ_LIBS := $(foreach vt,LVT RVT SLVT, \
 
 .PHONY: eqcheck
 eqcheck: $(EQ_NETLIST)
-	mkdir -p $(BUILD)/eqcheck
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/report.json
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top ldet $(addprefix --lib ,$(EQ_LIBS)) --blackbox fakeregfile_64x64 \
@@ -44,3 +43,18 @@ eqcheck: $(EQ_NETLIST)
 	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(PIN) $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -E "Verdict" run.log; exit $$status
+
+# The same check on a copy of the netlist with one AND gate turned into an OR; it must fail.
+.PHONY: eqcheck-bad
+eqcheck-bad: $(EQ_NETLIST)
+	mkdir -p $(BUILD)/eqcheck-bad
+	awk '!done && /^ *AND2x2_ASAP7_75t_R / { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); done = 1 } { print }' \
+		$(EQ_NETLIST) > $(BUILD)/eqcheck-bad/and_made_or.v
+	@if $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/eqcheck-bad/and_made_or.v \
+			EQ_DIR=$(realpath $(BUILD))/eqcheck-bad/check > $(BUILD)/eqcheck-bad/run.log 2>&1; then \
+		cat $(BUILD)/eqcheck-bad/run.log; echo "the equivalence check passed a netlist with an AND made OR"; exit 1; \
+	elif grep -q "NOT EQUIVALENT\|exit 1)" $(BUILD)/eqcheck-bad/run.log; then \
+		grep Verdict $(BUILD)/eqcheck-bad/run.log; echo "the equivalence check rejects the altered netlist, as it should"; \
+	else \
+		cat $(BUILD)/eqcheck-bad/run.log; echo "the equivalence check failed for another reason"; exit 1; \
+	fi
