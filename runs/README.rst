@@ -29,5 +29,6 @@ r13   4        routed, sign-off    +29.7     0       +9.8 / 0 (0)           0   
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
 ``r05_clock_tree_trial.rst``, ``r06_centre_region.rst`` (r06, r07), ``r08_clock_trunk.rst``,
-``r09_first_route.rst``, ``r10_routed_repair.rst`` and ``r13_branch_balance.rst`` (r11 to r13).
+``r09_first_route.rst``, ``r10_routed_repair.rst``, ``r13_branch_balance.rst`` (r11 to r13) and
+``r13_signoff.rst`` (the passing sign-off run and the loop slack per engine).
 ``signoff.csv`` holds r13's sign-off figures.

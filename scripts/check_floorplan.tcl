@@ -214,13 +214,6 @@ set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
 set high_signals 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_signals }
-    }
-  }
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
@@ -229,6 +222,24 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Signal wires: the database offers no shape list of a routed wire here, so read the DEF's
+# NETS section, which holds the signal routes (supplies are in SPECIALNETS).
+set high_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high_layers [$layer getName] }
+}
+set def_file [open $::env(DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS\s} $line]} { set in_nets 1; continue }
+  if {[regexp {^END NETS} $line]} { set in_nets 0; continue }
+  if {!$in_nets} continue
+  foreach layer $high_layers {
+    if {[regexp "(ROUTED|NEW|FIXED|COVER)\\s+$layer\\M" $line]} { incr high_signals }
+  }
+}
+close $def_file
 report [expr {$high_signals == 0}] "$high_signals signal shapes above M7"
 foreach net_name {VDD VSS} {
   set layers {}
