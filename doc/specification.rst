@@ -180,6 +180,9 @@ all zeros if there is none since the core reset.
 Implementation
 --------------
 
+The RTL was frozen at commit ``2efb36e``. From then on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit.
+
 The block is one flat hierarchy of the modules below, one module per file in ``rtl/``.
 ``rtl/files.f`` lists them in compile order, relative to the repository root. The SRAM's
 simulation model (``macros/fakeregfile_64x64.v``) is not in the list.
@@ -457,13 +460,23 @@ Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
 
 From west to east the core holds the APB and configuration slice, engine 0, the sample SRAM of
-engines 0 and 1, engine 1, the centre slice with the sequencer and output stage, engine 2, the
+engines 0 and 1, engine 1, the centre slice with the output stage, engine 2, the
 sample SRAM of engines 2 and 3, and engine 3. With three engines, the second sample SRAM stands
 between the centre slice and engine 2. Each forward-metric SRAM sits in the middle of its
 engine, pins towards the engine's LLR unit. Sample and soft-decision pins are on the north
 edge above the centre, and APB, clocks, resets and scan on the west edge. The floorplan script
 finds the SRAMs by their instance names, ``g_engine[e].u_engine.u_forward_ram`` and
 ``g_pair[p].u_sample_buffer.u_ram``.
+
+The outline follows from the synthesized area. At RTL freeze the cells take about
+6,530 um2 and the six SRAMs 1,404 um2 (8.36 by 28 um each). At the starting utilization of 52%
+that asks for a core of 15,258 um2, and a 5:1 rectangle of whole rows and sites gives a core of
+275.67 by 55.35 um inside a 2.16 um margin, so the die is 279.99 by 59.67 um (16,707 um2). The
+APB slice is 10 um wide and the centre slice 25 um. The centre slice must hold the output
+stage, about 2,800 cells and 640 um2 before buffering, which fills 46% of it. The engines share
+the rest, about 54 um each. The SRAMs stand upright on the south edge, flush with the core,
+with a 2 um halo for pin access and hold buffers. After the scan swap, the clock tree and
+repair the routed core is 62.9% full (run r13).
 
 Wires longer than about 70 um get one register stage, the same for every engine: the transport
 and beat information registers between the input register and each engine, the lane registers
