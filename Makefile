@@ -507,3 +507,73 @@ signoff-own:
 	$(MAKE) --no-print-directory check-floorplan DEF=$(LAYOUT_DIR)/final.def || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# ---------------------------------------------------------------------------
+# Hand-off views: what the SoC integrators take from the final layout
+#
+#   make handoff        GDS, abstract LEF, timing views at SS, TT and FF, netlist, SPEF and the
+#                       functional-mode SDC, in build/handoff, then the checks of the views
+#   make handoff-check  the checks alone: pins of every view against the netlist's ports, and
+#                       the timing views read back in the timer against the block's own figures
+#
+# The targets read the final layout and never rebuild it: run make final first.
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_SDC ?= constraints/ldet_func.sdc
+HANDOFF_THREADS ?= 4
+FINAL_SPEF := $(RESULTS)/6_final.spef
+STA ?= sta
+
+# The cell libraries of one corner, as the flow reads them, and the SRAM's typical view:
+# $(call corner_libs,CORNER)
+corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+HANDOFF_ENV = LEFS="$(PLATFORM_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_DIR)/final.def SPEF=$(FINAL_SPEF)
+
+# One corner's timing view, in a session of its own, because with several corners loaded the
+# fast view gets the slow clock-to-output: $(call timing_view,CORNER,NAME)
+timing_view = echo "timing view $(2).lib"; \
+	$(HANDOFF_ENV) LIBS="$(call corner_libs,$(1))" SDC=$(HANDOFF_SDC) VIEW_LIB=$(HANDOFF_DIR)/$(2).lib \
+	VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/$(2).ports $(PNR_SCRIPT_COMMAND) flow/handoff_timing.tcl \
+	> $(HANDOFF_CHECK_DIR)/$(2).log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/$(2).log; exit 1; }
+
+.PHONY: handoff handoff-check
+
+handoff handoff-check: THREADS = $(HANDOFF_THREADS)
+
+handoff:
+	@for file in $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.gds $(FINAL_SPEF); do \
+		test -f $$file || { echo "FAIL: no $$file (make final)"; exit 1; }; \
+	done
+	@test ! $(FINAL_SPEF) -ot $(RESULTS)/6_final.def || { echo "FAIL: $(FINAL_SPEF) is older than the final layout"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/ldet.gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/ldet.v
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/ldet.spef
+	$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" SDC=$(HANDOFF_SDC) VIEW_LEF=$(HANDOFF_DIR)/ldet.lef \
+		VIEW_SDC=$(HANDOFF_DIR)/ldet_func.sdc $(PNR_SCRIPT_COMMAND) flow/handoff_abstract.tcl \
+		> $(HANDOFF_CHECK_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/abstract.log; exit 1; }
+	@$(call timing_view,SS,ldet_ss)
+	@$(call timing_view,TT,ldet_tt)
+	@$(call timing_view,FF,ldet_ff)
+	$(MAKE) --no-print-directory handoff-check
+	@ls -l $(HANDOFF_DIR)
+
+handoff-check:
+	@for view in ldet.lef ldet_ss.lib ldet_tt.lib ldet_ff.lib ldet.v ldet_func.sdc \
+			check/ldet_ss.ports check/ldet_tt.ports check/ldet_ff.ports; do \
+		test -f $(HANDOFF_DIR)/$$view || { echo "FAIL: no $(HANDOFF_DIR)/$$view (make handoff)"; exit 1; }; \
+	done
+	$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" NETLIST=$(HANDOFF_DIR)/ldet.v HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/pins.log 2>&1; \
+		status=$$?; grep -E "^(FAIL|Netlist|Views|ldet|Error)|not found" $(HANDOFF_CHECK_DIR)/pins.log; \
+		! grep -q "not found" $(HANDOFF_CHECK_DIR)/pins.log && exit $$status || exit 1
+	NETLIST=$(HANDOFF_DIR)/ldet.v HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+		$(PIN) $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/handoff_check_timing.tcl \
+		> $(HANDOFF_CHECK_DIR)/timing.log 2>&1; \
+		status=$$?; grep -E "^(FAIL|view|ldet|Timing)" $(HANDOFF_CHECK_DIR)/timing.log; exit $$status
