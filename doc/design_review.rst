@@ -80,18 +80,19 @@ Findings on the plan
      - moderate
      - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; the sign-off mode files set
        them.
-     - shift-mode hold at FF in the routed sign-off run
+     - shift-mode hold at FF in the routed sign-off run (r13: +9.8 ps)
    * - R9
      - The output stage needs about 640 um2, 59% of a 20 um centre slice before buffering.
      - moderate
      - A centre slice of about 25 um.
-     - the floorplan check (centre-slice density, output-stage cells outside the slice)
+     - the floorplan check (r13: the centre slice is 49.4% dense, no output-stage cell
+       outside it)
    * - R10
      - Eight placement-stitched chains plus a ``pclk`` chain make nine, against eight scan port
        pairs.
      - moderate
      - Seven ``core_clk`` chains and one ``pclk`` chain.
-     - ``make check-scan`` (a shift through all eight chains, no bit lost), and the
+     - ``make check-scan`` (r13: 9,557 bits through all eight chains, none lost), and the
        floorplan check's chain count
 
 Findings on the revised plan
