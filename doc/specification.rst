@@ -25,9 +25,9 @@ Beat slots and windows
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every ``core_clk`` edge at which the input register captures ``in_valid`` and ``in_data`` is
-a beat slot. Slots are numbered from the end of core reset: slot 0 is the beat captured at
-the fifth rising edge after ``core_rst_n`` is first sampled high (see Resets in the
-interface description), and the slot
+a beat slot. Slots are numbered from the end of core reset: counting the first rising edge
+that samples ``core_rst_n`` high as edge 0, slot 0 is the beat captured at edge 5 (see Resets
+in the interface description), and the slot
 number then increases by one every cycle until the next core reset.
 
 With four engines every slot is accepted. With three engines an epoch of 32 slots carries
