@@ -54,7 +54,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 # Write a stage's database as DEF and Verilog: $(call stage_def,DB,NAME)
-stage_def = STAGE_DB=$(1) STAGE_DEF=$(LAYOUT_DIR)/$(2).def STAGE_NETLIST=$(LAYOUT_DIR)/$(2).v \
+stage_def = mkdir -p $(LAYOUT_DIR) && STAGE_DB=$(1) STAGE_DEF=$(LAYOUT_DIR)/$(2).def STAGE_NETLIST=$(LAYOUT_DIR)/$(2).v \
 	$(PNR_SCRIPT_COMMAND) flow/write_def.tcl > $(LAYOUT_DIR)/$(2).def.log 2>&1
 
 # A picture of a DEF: $(call picture,NAME)
@@ -207,10 +207,12 @@ $(GDS): $(RESULTS)/6_final.def
 	$(FLOW) do-gds
 
 $(LAYOUT_DIR)/final.def: $(RESULTS)/6_final.def
+	mkdir -p $(LAYOUT_DIR)
 	cp $(RESULTS)/6_final.def $@
 	cp $(RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 
 $(LAYOUT_DIR)/final.gds: $(GDS)
+	mkdir -p $(LAYOUT_DIR)
 	cp $< $@
 
 layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
