@@ -8,7 +8,9 @@ With the crossing entry naming the renamed reset register (``u_core_reset.reset_
     PASS  mutants      2 of 2 items passed, 869 s
     SIGNOFF PASS ldet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run took 15 minutes at six jobs. Mutants caught are 30 of 30 over all modules and 18 of 20
+The run took 15 minutes at six jobs. ``make signoff`` from a clean checkout of commit ``fb4bfd9``
+rebuilt the layout from the RTL in about 3 minutes at six threads and gave SIGNOFF PASS again,
+with every figure equal to r13's (setup +29.711 ps, hold +9.778 ps, 70.485 mW). Mutants caught are 30 of 30 over all modules and 18 of 20
 in control logic. The two survivors change no output: one is the reset value of a clock-gate
 enable, the other a read-buffer bit that is always rewritten before it is read. Coverage is
 100% of lines and branches with four points excluded, each with its reason in
