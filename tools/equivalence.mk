@@ -14,8 +14,8 @@ EQ_LIBS := $(foreach vt,LVT RVT SLVT, \
 	$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(EQ_LIB_DIR)/fakeregfile_64x64.lib
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/report.json
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top ldet $(addprefix --lib ,$(EQ_LIBS)) --blackbox fakeregfile_64x64 \
@@ -45,12 +45,12 @@ eqcheck: $(EQ_NETLIST)
 		grep -E "Verdict" run.log; exit $$status
 
 # The same check on a copy of the netlist with one AND gate turned into an OR; it must fail.
-.PHONY: eqcheck-bad
-eqcheck-bad: $(EQ_NETLIST)
+.PHONY: equivalence-bad
+equivalence-bad: $(EQ_NETLIST)
 	mkdir -p $(BUILD)/eqcheck-bad
 	awk '!done && /^ *AND2x2_ASAP7_75t_R / { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); done = 1 } { print }' \
 		$(EQ_NETLIST) > $(BUILD)/eqcheck-bad/and_made_or.v
-	@if $(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/eqcheck-bad/and_made_or.v \
+	@if $(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/eqcheck-bad/and_made_or.v \
 			EQ_DIR=$(realpath $(BUILD))/eqcheck-bad/check > $(BUILD)/eqcheck-bad/run.log 2>&1; then \
 		cat $(BUILD)/eqcheck-bad/run.log; echo "the equivalence check passed a netlist with an AND made OR"; exit 1; \
 	elif grep -q "NOT EQUIVALENT\|exit 1)" $(BUILD)/eqcheck-bad/run.log; then \
