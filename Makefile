@@ -36,7 +36,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/ldet/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/ldet/base
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/check.mk
 
 # The platform's list of cells that routing or scan can't use, plus DFFHQx4, which has no scan
