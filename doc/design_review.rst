@@ -123,3 +123,31 @@ Findings on the revised plan
      - Slots run from the end of core reset, and the registered ``out_accept`` output
        announces each accepted slot two edges ahead.
      - ``make bench3`` (core reset in mid-traffic, DSP following ``out_accept``)
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - Synthesis built the reset bypass multiplexer with a consensus term, so ``core_rst_n``
+       reached every engine's reset register in functional mode, whatever ``scan_mode`` held,
+       and the crossing check took those registers for synchronizer stages.
+     - moderate
+     - The bypass select is a kit AND-OR cell inside ``ldet_reset_sync``.
+     - sign-off ``crossings`` (reset scheme, functional mode), r13
+   * - R14
+     - A core reset right after a bank switch cleared the switch window while the ``pclk``
+       side could be capturing it under the acknowledge, so SWITCH could read a torn value
+       until the reload.
+     - minor
+     - The switch window has no reset and changes only at a switch.
+     - bench ``test=resets`` and ``test=core_reset_sweep`` check SWITCH after every reload;
+       no run aims a reset at the capture itself
