@@ -67,3 +67,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 92
+
+# outline at RTL freeze: 52% starting utilization in a 5:1 core,
+# die 279.99 x 59.67 um
+[[goal]]
+figure = "die_area_um2"
+max = 16708
