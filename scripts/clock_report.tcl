@@ -48,25 +48,47 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # The derates come off, because they would widen every spread by 10%. Delays are nominal at SS.
 unset_timing_derate
 
-# Rising-edge arrival at each register's clock pin, by clock and engine (SRAMs and clock gates
-# left out)
+# Rising-edge arrival at each flip-flop's clock pin, by clock, engine and gating. The SRAM clock
+# pins are reported apart, because they end the tree later than any flip-flop and are no
+# register of the block's own.
+proc behind_clock_gate {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  while {$driver ne ""} {
+    set cell [get_property [$driver instance] ref_name]
+    if {[string match ICG* $cell]} { return 1 }
+    set inputs [get_pins -of_objects [$driver instance] -filter "direction == input"]
+    if {[llength $inputs] != 1} { return 0 }
+    set driver [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+  }
+  return 0
+}
+
 set groups {}
 set unclocked 0
 foreach clock {core_clk pclk} {
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set inst [$pin instance]
-    if {[get_property $inst is_macro]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || ![string is double -strict $arrival]} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
       incr unclocked
       continue
     }
     set name [get_full_name $inst]
-    dict lappend groups [list $clock all] $arrival
+    if {[string match fakeregfile* [get_property $inst ref_name]]} {
+      dict lappend groups [list $clock sram] [list $late $early]
+      continue
+    }
+    dict lappend groups [list $clock flops] [list $late $early]
     if {[regexp {^g_engine\[(\d+)\]\.} $name -> engine]} {
-      dict lappend groups [list $clock engine$engine] $arrival
+      dict lappend groups [list $clock engine$engine] [list $late $early]
     } else {
-      dict lappend groups [list $clock other] $arrival
+      dict lappend groups [list $clock other] [list $late $early]
+    }
+    if {[behind_clock_gate $pin]} {
+      dict lappend groups [list $clock gated] [list $late $early]
+    } else {
+      dict lappend groups [list $clock ungated] [list $late $early]
     }
   }
 }
@@ -75,26 +97,35 @@ if {$unclocked} {
   exit 1
 }
 foreach clock {core_clk pclk} {
-  if {![dict exists $groups [list $clock all]]} {
-    puts "FAIL: no registers on $clock"
+  if {![dict exists $groups [list $clock flops]]} {
+    puts "FAIL: no flip-flops on $clock"
     exit 1
   }
 }
 
 puts "Layout [file tail $::env(DEF)], parasitics $parasitics, SS corner without derates, times in ps"
-puts [format "%-9s %-8s %9s %8s %8s %8s %8s" clock group registers min mean max skew]
+puts "Skew is the spread of late arrivals over the group; the block's figure is its flip-flops."
+puts [format "%-9s %-8s %6s %8s %8s %8s %8s %12s" clock group pins min mean max skew "early skew"]
 foreach key [lsort [dict keys $groups]] {
   lassign $key clock group
-  set arrivals [dict get $groups $key]
-  set min [tcl::mathfunc::min {*}$arrivals]
-  set max [tcl::mathfunc::max {*}$arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set late [lmap pair [dict get $groups $key] {lindex $pair 0}]
+  set early [lmap pair [dict get $groups $key] {lindex $pair 1}]
+  set min [tcl::mathfunc::min {*}$late]
+  set max [tcl::mathfunc::max {*}$late]
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
   set skew [expr {$max - $min}]
-  puts [format "%-9s %-8s %9d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $arrivals] $min $mean $max $skew]
-  set label [expr {$group eq "all" ? $clock : "${clock}_$group"}]
+  set early_skew [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
+  puts [format "%-9s %-8s %6d %8.1f %8.1f %8.1f %8.1f %12.1f" $clock $group [llength $late] $min $mean $max $skew $early_skew]
+  set label [expr {$group eq "flops" ? $clock : "${clock}_$group"}]
   foreach {figure value} [list min $min mean $mean max $max] {
     puts [format "FIGURE clock_insertion_ps_%s_%s %.1f" $label $figure $value]
   }
   puts [format "FIGURE clock_skew_ps_%s %.1f" $label $skew]
+  puts [format "FIGURE clock_early_skew_ps_%s %.1f" $label $early_skew]
+}
+foreach clock {core_clk pclk} {
+  set late [lmap pair [dict get $groups [list $clock flops]] {lindex $pair 0}]
+  puts [format "%s: skew %.1f ps over its %d flip-flops, SRAM clock pins apart" $clock \
+    [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] [llength $late]]
 }
 puts "Clock report: trees of core_clk and pclk reported"
