@@ -3,20 +3,17 @@
 # Clocks
 if {$ldet_mode eq "shift"} {
   set core_period 10000
-  set apb_period 10000
-  set apb_setup_uncertainty 35
 } else {
   set core_period 1111
-  set apb_period 10000
-  set apb_setup_uncertainty 300
 }
+set apb_period 10000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 create_clock -name pclk -period $apb_period [get_ports pclk]
-set_clock_uncertainty -setup $apb_setup_uncertainty [get_clocks pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # Scan controls
