@@ -226,6 +226,7 @@ layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 #   make check-slvt     SLVT share of a netlist or DEF (NETLIST=..., the latest layout netlist)
 #   make check-loops    worst add-compare-select loop slack per engine (LOOP_DEF=..., SPEF=...)
 #   make check-clocks   insertion delay and skew of both clocks, after the tree (CLOCK_DEF=...)
+#   make check-hold     hold at FF against the clock transition and sign-off's extraction
 #   make check-scan     scan shift through every chain (SCAN_NETLIST=..., a stitched netlist)
 #   make own-checks     those of the four that apply to the latest layout stage
 #
@@ -268,10 +269,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed $(4)
 	elif grep -q -E "$(3)" $(2); then grep -E "FAIL|ERROR" $(2); echo "the check rejects $(4)"; \
 	else cat $(2); echo "the check failed on $(4) for another reason"; exit 1; fi
 
-.PHONY: check-slvt check-loops check-clocks check-scan own-checks
-.PHONY: check-slvt-bad check-loops-bad check-clocks-bad check-scan-bad own-checks-bad
+.PHONY: check-slvt check-loops check-clocks check-hold check-scan own-checks
+.PHONY: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad own-checks-bad
 
-check-loops check-clocks check-scan check-loops-bad check-clocks-bad check-scan-bad: THREADS = $(OWN_THREADS)
+check-loops check-clocks check-hold check-scan check-loops-bad check-clocks-bad check-hold-bad check-scan-bad: THREADS = $(OWN_THREADS)
 
 check-slvt:
 	@test -f "$(NETLIST)" || { echo "FAIL: no netlist ($(NETLIST))"; exit 1; }
@@ -282,6 +283,32 @@ check-loops:
 
 check-clocks:
 	@$(call layout_check,$(CLOCK_DEF),$(SPEF),scripts/clock_report.tcl,$(OWN_DIR)/clock_report.log)
+
+# Hold at FF on the final layout, against the top's clock transition and against sign-off's
+# extraction, for the routed repair's margin (LDET_ECO_HOLD_MARGIN). It reads the fast-corner
+# extraction of the last sign-off run.
+SIGNOFF_FAST_SPEF := $(BUILD)/signoff/ldet/parasitics/FF.spef
+HOLD_MARGIN ?= $(shell sed -n 's/^export LDET_ECO_HOLD_MARGIN = //p' flow/config.mk)
+CLOCK_TRANSITIONS := 5 10 20 40 80 120
+
+check-hold:
+	@test -f $(SIGNOFF_FAST_SPEF) || { echo "FAIL: no sign-off extraction ($(SIGNOFF_FAST_SPEF)); run make signoff"; exit 1; }
+	@test -n "$(HOLD_MARGIN)" || { echo "FAIL: no LDET_ECO_HOLD_MARGIN in flow/config.mk"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	for mode in func shift; do \
+		log=$(OWN_DIR)/hold_margin_$$mode.log; \
+		$(LAYOUT_CHECK_ENV) DEF=$(LAYOUT_DIR)/final.def SPEF=$(FINAL_SPEF) SIGNOFF_SPEF=$(SIGNOFF_FAST_SPEF) \
+			LIBS="$(call corner_libs,FF)" SDC=constraints/ldet_$$mode.sdc TRANSITIONS="$(CLOCK_TRANSITIONS)" \
+			HOLD_MARGIN=$(HOLD_MARGIN) \
+			$(PNR_SCRIPT_COMMAND) scripts/hold_margin.tcl > $$log 2>&1 || status=1; \
+		grep -v -E '^(read |wrote |generated-by|\[INFO |\[WARNING STA-1140)' $$log; \
+	done; \
+	exit $$status
+
+check-hold-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@$(call expect_failure,$(MAKE) --no-print-directory check-hold HOLD_MARGIN=1,$(OWN_DIR)/bad/hold_margin.log,^FAIL: the routed repair's hold margin of 1 ps,a margin of 1 ps)
 
 # The kit's cell models cover RVT only. Run-time copies serve LVT and SLVT, renamed and without
 # the primitives that the RVT files already define.
@@ -501,7 +528,7 @@ signoff-record:
 # The project's own checks of what the sign-off command does not measure
 signoff-own:
 	@failed=""; \
-	for check in own-checks xcheck bench3 model-check tanh-check; do \
+	for check in own-checks check-hold xcheck bench3 model-check tanh-check; do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

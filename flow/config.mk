@@ -59,8 +59,9 @@ export HOLD_SLACK_MARGIN = 10
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
-# Timing repair on the routed design, ahead of the filler cells. Hold keeps 6 ps in hand, as
-# the flat timing of the chip reads a block's hold a few ps worse than the block alone.
+# Timing repair on the routed design, ahead of the filler cells. Hold keeps 6 ps in hand,
+# because the repair reads the router's extraction, which gave some ends up to 4.3 ps more
+# hold than sign-off's fast-corner extraction (make check-hold on r13).
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_timing.tcl
 export LDET_ECO_HOLD_MARGIN = 6
 
