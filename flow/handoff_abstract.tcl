@@ -1,10 +1,12 @@
-# Abstract LEF and the functional-mode SDC of the routed block
+# Abstract LEF and one mode's SDC of the routed block
 
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_def $::env(DEF)
 
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
 
 # The sign-off constraints, with the port budgets resolved against this layout's clock tree
 set ::clock_tree_built 1

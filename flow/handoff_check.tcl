@@ -18,15 +18,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "Netlist: [dict size $ports] ports"
 
-# Functional-mode SDC, whose every object must be in the netlist
-read_sdc $::env(HANDOFF_DIR)/ldet_func.sdc
-foreach {clock period} {core_clk 1111 pclk 10000} {
-  set found [get_clocks -quiet $clock]
-  if {$found eq "" || abs([get_property $found period] - $period) > 0.01} {
-    fail "ldet_func.sdc does not give $clock a period of $period ps"
+# Each mode's SDC, whose every object must be in the netlist
+foreach {mode core_period apb_period} {func 1111 10000 shift 10000 10000} {
+  read_sdc $::env(HANDOFF_DIR)/ldet_$mode.sdc
+  foreach {clock period} [list core_clk $core_period pclk $apb_period] {
+    set found [get_clocks -quiet $clock]
+    if {$found eq "" || abs([get_property $found period] - $period) > 0.01} {
+      fail "ldet_$mode.sdc does not give $clock a period of $period ps"
+    }
   }
+  puts "ldet_$mode.sdc: [llength [all_clocks]] clocks"
 }
-puts "ldet_func.sdc: [llength [all_clocks]] clocks"
 
 # Abstract: size of the die, signal pins as the ports, supplies on M9
 read_lef $::env(HANDOFF_DIR)/ldet.lef
@@ -76,20 +78,20 @@ if {$master eq "NULL"} {
 
 # Timing views: the cell's bit pins
 set views [list ldet.lef $pins]
-foreach corner {ss tt ff} {
-  read_liberty $::env(HANDOFF_DIR)/ldet_$corner.lib
-  set cell [get_lib_cells -quiet ldet_$corner/ldet]
+foreach view $::env(VIEWS) {
+  read_liberty $::env(HANDOFF_DIR)/ldet_$view.lib
+  set cell [get_lib_cells -quiet ldet_$view/ldet]
   if {$cell eq ""} {
-    fail "ldet_$corner.lib has no cell ldet in a library ldet_$corner"
+    fail "ldet_$view.lib has no cell ldet in a library ldet_$view"
     continue
   }
   set lib_pins {}
-  foreach pin [get_lib_pins ldet_$corner/ldet/*] {
+  foreach pin [get_lib_pins ldet_$view/ldet/*] {
     if {![$pin is_bus]} {
       dict set lib_pins [get_name $pin] [get_property $pin direction]
     }
   }
-  lappend views ldet_$corner.lib $lib_pins
+  lappend views ldet_$view.lib $lib_pins
 }
 
 foreach {view view_pins} $views {
@@ -110,4 +112,4 @@ if {$failures} {
   puts "Views: $failures failures"
   exit 1
 }
-puts "Views: pins of the abstract and of the three timing views match the netlist"
+puts "Views: pins of the abstract and of the [llength $::env(VIEWS)] timing views match the netlist"

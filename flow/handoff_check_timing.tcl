@@ -1,9 +1,9 @@
-# Timing views read back in the timer, against the block's own figures at each corner
+# One mode's timing views read back in the timer, against the block's own figures at each corner
 
-set corners {ss tt ff}
-define_corners {*}$corners
-foreach corner $corners {
-  read_liberty -corner $corner $::env(HANDOFF_DIR)/ldet_$corner.lib
+set views $::env(VIEWS)
+define_corners {*}$views
+foreach view $views {
+  read_liberty -corner $view $::env(HANDOFF_DIR)/ldet_$view.lib
 }
 
 # A wrapper with the netlist's ports, each tied to the pin of the same name
@@ -29,7 +29,8 @@ close $wrapper
 read_verilog $wrapper_file
 link_design ldet_wrapper
 
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+set core_period [expr {$::env(MODE) eq "shift" ? 10000 : 1111}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_groups -asynchronous -group core_clk -group pclk
 set_propagated_clock [all_clocks]
@@ -41,8 +42,8 @@ set_timing_derate -late -cell_delay 1.05
 
 set tolerance 2.0
 set failures 0
-puts [format "%-8s %10s %10s %10s %10s %12s" view "late out" "early out" "setup in" "hold in" "worst error"]
-foreach corner $corners {
+puts [format "%-14s %10s %10s %10s %10s %12s" view "late out" "early out" "setup in" "hold in" "worst error"]
+foreach corner $views {
   set block_file [open $::env(CHECK_DIR)/ldet_$corner.ports]
   set block [read $block_file]
   close $block_file
@@ -82,12 +83,12 @@ foreach corner $corners {
   set early($corner) [tcl::mathfunc::min {*}[dict get $collected early]]
   set setup [tcl::mathfunc::min {*}[dict get $collected setup]]
   set hold [tcl::mathfunc::min {*}[dict get $collected hold]]
-  puts [format "%-8s %10.1f %10.1f %10.1f %10.1f %8.2f ps (%s)" ldet_$corner $late($corner) $early($corner) \
+  puts [format "%-14s %10.1f %10.1f %10.1f %10.1f %8.2f ps (%s)" ldet_$corner $late($corner) $early($corner) \
     $setup $hold $worst_error $worst_port]
 }
 
-# Fast must come out faster than typical, and typical faster than slow.
-foreach {faster slower} {ff tt tt ss} {
+# Each view in the list (slow to fast) must come out faster than the one before.
+foreach slower [lrange $views 0 end-1] faster [lrange $views 1 end] {
   foreach figure {late early} {
     if {[set ${figure}($faster)] >= [set ${figure}($slower)]} {
       puts "FAIL: $figure output of ldet_$faster.lib ([set ${figure}($faster)] ps) is not before that of ldet_$slower.lib"
@@ -99,4 +100,4 @@ if {$failures} {
   puts "Timing views: $failures failures"
   exit 1
 }
-puts "Timing views: every port within $tolerance ps of the block, and outputs earlier from SS to TT to FF"
+puts "Timing views: every port of [join $views {, }] within $tolerance ps of the block, and outputs earlier at each faster corner"

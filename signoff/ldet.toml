@@ -18,6 +18,15 @@ sdc = ["constraints/ldet_func.sdc"]
 name = "shift"
 sdc = ["constraints/ldet_shift.sdc"]
 
+# hand-off views: the committed copies equal those of the layout just built
+[[rebuilt]]
+committed = "views/ldet.lef"
+built = "build/handoff/ldet.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
