@@ -384,7 +384,7 @@ check-scan-bad: tests/cases/scan_pin_tied_low.tcl $(SCAN_DIR)/cells/cells.f
 	tclsh tests/cases/scan_pin_tied_low.tcl $(SCAN_NETLIST) $(OWN_DIR)/bad/scan_se_low.v SE
 	@$(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(OWN_DIR)/bad/scan_se_low.v,$(OWN_DIR)/bad/scan_se_low.log,Scan shift: [1-9][0-9]* of [0-9]+ bits lost,a netlist with one flop that does not shift)
 
-own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-scan-bad
+own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad
 
 # ---------------------------------------------------------------------------
 # Verification: reference model, testbench and simulations
@@ -398,6 +398,8 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-scan-bad
 #   make bench-random   the reset runs from random start states and from all ones
 #   make xcheck         no control output unknown after reset, in four states
 #   make xcheck-bad     the same check on a copy whose valid pipeline has no reset; must fail
+#   make gates-bad      the testbench on a copy that clocks an engine through core reset; must fail
+#   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
 
@@ -405,7 +407,10 @@ include tools/sim.mk
 
 VERIFICATION_DIR := $(BUILD)/verification
 CORE_PERIOD_NS ?= 1.111
-BENCH_FILES := model/ldet_model_pkg.sv tb/ldet_tb_pkg.sv tb/ldet_bench.sv
+# The clock-gate and read-buffer checkers are bound into the design, which the bench of design.json
+# must not be, so only these runs compile them
+BENCH_FILES := model/ldet_model_pkg.sv tb/ldet_tb_pkg.sv tb/ldet_gate_monitor.sv tb/ldet_buffer_check.sv \
+	tb/ldet_bench.sv
 BENCH_MODELS := macros/fakeregfile_64x64.v tb/ldet_cell_models.v
 VERILATOR_BENCH = $(PIN) verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
 
@@ -414,12 +419,15 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",")
 RANDOM_RUNS := +test=resets,+seed=6 +test=apb_reset_sweep,+seed=7 +test=core_reset_sweep,+seed=8
 START_STATES ?= random:1 random:2 random:3 1
 
+# RTL runs fail if a checker bound into the design is missing
+RTL_BENCH_ARGS := +rtl_checks
+
 # Runs a command once for each run: $(call bench_loop,RUNS,COMMAND,LOG_DIR)
 # The command gets the run's plusargs in $$args.
 bench_loop = mkdir -p $(3); failed=""; \
 	if [ -z "$(strip $(1))" ]; then echo "no runs to make"; exit 1; fi; \
 	for run in $(1); do \
-		args="$${run//,/ } +period_ns=$(CORE_PERIOD_NS)"; name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+		args="$${run//,/ } +period_ns=$(CORE_PERIOD_NS) $(RTL_BENCH_ARGS)"; name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
 		started=$$(date +%s%N); $(2) > $(3)/$$name.log 2>&1; status=$$?; \
 		milliseconds=$$(( ($$(date +%s%N) - started) / 1000000 )); \
 		last=$$(grep -v -E '^(- |$$)' $(3)/$$name.log | tail -1); \
@@ -433,6 +441,7 @@ bench_loop = mkdir -p $(3); failed=""; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: tanh tanh-check model-check bench bench3 bench-sim bench-random xcheck xcheck-bad design-files-check
+.PHONY: gates-bad buffer-check-bad
 
 tanh:
 	python3 model/gen_tanh_table.py
@@ -501,6 +510,32 @@ xcheck-bad: tests/cases/unreset_valid_pipeline.py
 	else \
 		echo "the four-state check failed for another reason"; exit 1; \
 	fi
+
+# The testbench on a copy of the RTL with a patch from tests/cases applied. Every run must fail
+# and print the check's own message, whatever else stops it: $(call bench_bad,NAME,PATCH,MESSAGE,CASE)
+bench_bad = dir=$(VERIFICATION_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	patch -s -p1 -d $$dir < $(2) || exit 1; \
+	sed "s@^rtl/@$$dir/rtl/@" $(RTL_FILE_LIST) > $$dir/files.f; \
+	$(VERILATOR_BENCH) --top-module ldet_tb -Mdir $$dir/obj -f $$dir/files.f $(BENCH_MODELS) $(BENCH_FILES) \
+		tb/ldet_tb.sv > $$dir/build.log 2>&1 || { grep -A3 %Error $$dir/build.log; exit 1; }; \
+	missed=""; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+		$$dir/obj/Vldet_tb $${run//,/ } +period_ns=$(CORE_PERIOD_NS) $(RTL_BENCH_ARGS) > $$dir/$$name.log 2>&1; status=$$?; \
+		if { [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$dir/$$name.log; } && grep -q -E "$(3)" $$dir/$$name.log; then \
+			printf "%-40s rejected\n" "$$name"; \
+		else \
+			printf "%-40s MISSED  (%s)\n" "$$name" "$$dir/$$name.log"; missed="$$missed $$name"; \
+		fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "the testbench missed $(4) in:$$missed"; exit 1; fi; \
+	grep -h -m 1 -E "$(3)" $$dir/*.log | sort -u | head -3; echo "the testbench rejects $(4) in every run"
+
+gates-bad: tests/cases/forward_gate_open_in_reset.patch
+	@$(call bench_bad,gates_bad,$<,clock gate g_engine\[1\]\.u_engine\.u_forward_gate passed an edge in an idle cycle,an engine clocked through core reset)
+
+buffer-check-bad: tests/cases/unit_word_early.patch
+	@$(call bench_bad,buffer_check_bad,$<,read buffer: engine 1 unit 1 read entry 6 for a used result,a read buffer half loaded early)
 
 # ---------------------------------------------------------------------------
 # Sign-off: every result from the RTL to the GDS, then the sign-off command and the own checks

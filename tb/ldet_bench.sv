@@ -50,6 +50,11 @@ module ldet_bench
   localparam real RESET_NS = 40.0;
   localparam int REPORT_LIMIT = 30;
 
+  // Gated edges of a window with a valid beat, counted from the edge of its first beat: the
+  // forward restart to the last backward step
+  localparam int GATE_FIRST = ENGINES == 3 ? 18 : 15;
+  localparam int GATE_LAST = ENGINES == 3 ? 84 : 81;
+
   // Run settings
   string test_name;
   int seed;
@@ -57,6 +62,7 @@ module ldet_bench
   int core_period_ps;
   int core_high_ps;
   bit settings_ready = 1'b0;
+  bit rtl_checks;
 
   // Failure reporting
   int failures = 0;
@@ -269,8 +275,12 @@ module ldet_bench
     segment = open_segment();
     if (segment != null && core_edge >= segment.slot0_edge) begin
       slot = core_edge - segment.slot0_edge;
-      if (slot_accepted(slot, ENGINES)) segment.model.push_beat(in_valid === 1'b1, in_data);
-      else if (in_valid === 1'b1) segment.dropped_edges.push_back(core_edge);
+      if (slot_accepted(slot, ENGINES)) begin
+        if (in_valid === 1'b1) note_gate_window(window_start_edge(segment, segment.model.beat_count() / 8));
+        segment.model.push_beat(in_valid === 1'b1, in_data);
+      end else if (in_valid === 1'b1) begin
+        segment.dropped_edges.push_back(core_edge);
+      end
     end
 
     // Next beat, captured at the following edge
@@ -357,6 +367,85 @@ module ldet_bench
     end
     accept_seen = out_accept === 1'b1;
   end
+
+  // Clock-gate idle cycles
+  // A gate may pass an edge only while some window with a valid beat is between its forward
+  // restart and its last backward step. Every gate is closed from the fifth edge after the one
+  // that first samples core_rst_n low, because the engines take the reset one edge after the
+  // centre, and their enables follow an edge later.
+  int gate_window_first[$];
+  int gate_window_last[$];
+  bit gate_window_seen = 1'b0;
+  int idle_reset_cycles = 0;
+  int idle_start_cycles = 0;
+  int idle_drained_cycles = 0;
+
+  function automatic void note_gate_window(int start);
+    if (gate_window_first.size() > 0 && gate_window_first[$] == start + GATE_FIRST) return;
+    gate_window_first.push_back(start + GATE_FIRST);
+    gate_window_last.push_back(start + GATE_LAST);
+    gate_window_seen = 1'b1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int next;
+    while (check_errors.size() > 0) fail(check_errors.pop_front());
+    next = core_edge + 1;
+    gates_idle = 1'b0;
+    if (next >= 5 && !record_pin[next - 5]) begin
+      gate_window_first.delete();
+      gate_window_last.delete();
+      gate_window_seen = 1'b0;
+      gates_idle = 1'b1;
+      idle_reset_cycles++;
+    end else if (next >= 5) begin
+      while (gate_window_last.size() > 0 && gate_window_last[0] < next) begin
+        void'(gate_window_first.pop_front());
+        void'(gate_window_last.pop_front());
+      end
+      if (gate_window_first.size() == 0 || gate_window_first[0] > next) begin
+        gates_idle = 1'b1;
+        if (gate_window_seen) idle_drained_cycles++;
+        else idle_start_cycles++;
+      end
+    end
+  end
+
+  // Summary of the bound checkers. They are compiled only where the design may be looked into, and
+  // a netlist that has no kit cell instances or no RTL engines leaves them without instances, so
+  // the RTL runs ask for both with +rtl_checks.
+  function automatic void report_checks();
+    int edges;
+    int idle_edges;
+    int fewest;
+    int most;
+    while (check_errors.size() > 0) fail(check_errors.pop_front());
+    edges = 0;
+    idle_edges = 0;
+    fewest = 32'h7fff_ffff;
+    most = 0;
+    for (int g = 0; g < gate_count; g++) begin
+      edges += gate_edges[g];
+      idle_edges += gate_idle_edges[g];
+      if (gate_edges[g] < fewest) fewest = gate_edges[g];
+      if (gate_edges[g] > most) most = gate_edges[g];
+      if (gate_idle_edges[g] > 0) $display("clock gate %s: %0d edges in idle cycles", gate_names[g], gate_idle_edges[g]);
+    end
+    if (gate_count == 0) $display("clock gates: no gate monitor in this simulation, none checked");
+    else $display("clock gates: %0d monitored, idle cycles %0d in core reset, %0d before traffic, %0d after it; %0d edges (%0d to %0d per gate), %0d in idle cycles",
+                  gate_count, idle_reset_cycles, idle_start_cycles, idle_drained_cycles, edges, fewest, most, idle_edges);
+    if (idle_edges > 0) fail($sformatf("clock gates passed %0d edges in idle cycles", idle_edges));
+    if (idle_reset_cycles == 0 || idle_start_cycles == 0) fail("no idle cycle of the clock gates checked in and after a core reset");
+    if (gate_count != 0 && gate_count != 3 * ENGINES) fail($sformatf("%0d clock gates monitored, %0d expected", gate_count, 3 * ENGINES));
+    if (rtl_checks && gate_count == 0) fail("no clock gate monitored in an RTL run");
+
+    if (buffer_check_count == 0) $display("read buffers: no read-buffer checker in this simulation, none checked");
+    else $display("read buffers: %0d engines, %0d used reads of entries 6 and 7 checked, %0d used reads of entries 0 to 5 after a high-half load",
+                  buffer_check_count, buffer_reads_checked, buffer_reads_late);
+    if (buffer_check_count != 0 && buffer_check_count != ENGINES)
+      fail($sformatf("%0d read-buffer checkers, %0d expected", buffer_check_count, ENGINES));
+    if (rtl_checks && (buffer_check_count == 0 || buffer_reads_checked == 0)) fail("read buffers not checked in an RTL run");
+  endfunction
 
   quiet_outputs: assert property (@(posedge core_clk) disable iff (core_edge < 3)
                                   !out_valid |-> (out_llr == '0 && out_soft == '0))
@@ -1767,6 +1856,7 @@ module ldet_bench
     random = new(seed);
     channel = new(random, 10, 16, 6, -4, 9);
     obey_accept = ENGINES != 4;
+    rtl_checks = $test$plusargs("rtl_checks");
     settings_ready = 1'b1;
     $display("ldet bench: test %s, seed %0d, %0d engines, core period %0.3f ns", test_name, seed, ENGINES, period_ns);
 
@@ -1779,6 +1869,7 @@ module ldet_bench
     compared_cycles = record_out.size() - 3;
     $display("compared %0d core cycles with the model: %0d mismatches", compared_cycles, mismatches);
     report_table_reach();
+    report_checks();
     if (mismatches > 0) fail($sformatf("%0d output cycles differ from the model", mismatches));
     if (failures == 0) begin
       $display("BENCH PASS");

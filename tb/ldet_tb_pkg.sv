@@ -83,4 +83,38 @@ package ldet_tb_pkg;
     endfunction
   endclass
 
+  // Checkers bound into the design report through here, so that the bench fails on them
+  string check_errors[$];
+
+  function automatic void check_error(string message);
+    check_errors.push_back(message);
+  endfunction
+
+  // The bench sets gates_idle before every core edge at which no clock gate may pass an edge,
+  // and the monitor of each cell counts its edges
+  localparam int GATES_MAX = 64;
+
+  bit gates_idle = 1'b0;
+  int gate_count = 0;
+  string gate_names[GATES_MAX];
+  int gate_edges[GATES_MAX];
+  int gate_idle_edges[GATES_MAX];
+
+  function automatic int gate_register(string name);
+    if (gate_count == GATES_MAX) begin
+      check_error($sformatf("more than %0d clock gates", GATES_MAX));
+      return GATES_MAX - 1;
+    end
+    gate_names[gate_count] = name;
+    gate_edges[gate_count] = 0;
+    gate_idle_edges[gate_count] = 0;
+    gate_count++;
+    return gate_count - 1;
+  endfunction
+
+  // Read-buffer checkers, one per engine
+  int buffer_check_count = 0;
+  longint buffer_reads_checked = 0;
+  longint buffer_reads_late = 0;
+
 endpackage
