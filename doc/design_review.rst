@@ -151,3 +151,44 @@ Found during implementation
      - The switch window has no reset and changes only at a switch.
      - bench ``test=resets`` and ``test=core_reset_sweep`` check SWITCH after every reload;
        no run aims a reset at the capture itself
+   * - R15
+     - Two control mutants survived every run: the reset value of engine 1's forward clock
+       enable stuck at 1, so its gate stayed open after a core reset until the first window,
+       and a read-buffer mask bit in engine 2, so that every high-half SRAM load also wrote
+       bit 4 of entry 6. That neither changes an output was argued but not shown, and the
+       first breaks clock gating, which the specification requires.
+     - minor
+     - No design change. A second testbench binds a monitor to every clock-gate cell, which
+       fails on any gated edge in a cycle where no engine has a window, and it catches the
+       first mutant. Its read-buffer checker asserts that entries 6 and 7 are never read for
+       a used result between a high-half load and the next low-half load. It never fired, so
+       the second mutant changes a bit that no used read sees. The schedule is fixed by the
+       step counters, and the runs cover every unit's schedule, but no formal proof was run.
+     - sign-off ``mutants`` with the extra testbench (93 caught, 97 survives), ``make bench``,
+       ``make gates-bad``, ``make buffer-check-bad``, r14
+   * - R16
+     - The clock report took the six SRAM clock pins for registers, and the latest of them
+       (engine 0's forward SRAM, 408.7 ps) set its ``core_clk`` skew of 60 ps, beside
+       sign-off's 47 ps over the flip-flops. Two skew figures of one layout disagreed, with
+       neither population named.
+     - minor
+     - The report gives the flip-flops (9,110 on ``core_clk``), the gated and ungated leaves
+       and the SRAM clock pins as separate rows and names the population beside the figure.
+       Over the flip-flops it reads 48.8 ps, on the router's extraction without derates.
+     - ``make check-clocks`` on r14, against sign-off's ``clock_skew_ns`` (46.7 ps)
+   * - R17
+     - The routed repair kept 6 ps of hold in hand on the grounds that flat chip timing reads
+       a block's hold worse than the block alone, which no run had shown.
+     - minor
+     - Measured instead. Hold between the block's registers stays at 9.6 ps at FF for any
+       clock transition from 5 to 120 ps at the pins, so the top's clock takes nothing from
+       it. The repair reads the router's extraction, which put some ends up to 4.3 ps above
+       sign-off's fast extraction, and the 6 ps margin now rests on that figure.
+     - ``make check-hold`` (fails when the margin is below the router's optimism, shown by
+       ``make check-hold-bad``), r14
+   * - R18
+     - In shift mode ``pclk`` carried 35 ps of setup uncertainty, while the APB clock's
+       figure is 300 ps in every mode.
+     - minor
+     - ``pclk`` keeps 300 ps in both modes. Shift still has 3.66 ns of setup slack at SS.
+     - sign-off ``slack`` in shift mode, r14

@@ -3,40 +3,56 @@ ldet integration
 
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
 its signal pins on the west and north edges and its supplies on M9. The top places it as a
-macro from the views below, which are written from the routed layout of run r13. Every figure
-here is from r13, either from its sign-off or from the views of its layout.
+macro from the views below, which are written from the routed layout by ``make signoff``.
+Every figure here is from run r14, the release run (runs/r14_release.rst), either from its
+sign-off or from the views of its layout.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout, so ``make
-final`` must have run first. It then checks them, and ``make handoff-check`` repeats the checks
-alone. Neither target rebuilds the layout.
+``make signoff`` builds the layout from the RTL, writes the views into ``build/handoff``,
+checks them, and then runs sign-off. ``make handoff`` writes and checks the views of a layout
+that is already built, and ``make handoff-check`` repeats the checks alone. The abstract and
+the five timing views are also committed in ``views/``. Sign-off holds each committed file
+equal to the one just built, so the committed views always belong to the signed-off layout.
+``make views`` copies a new set into ``views/`` after a change of the layout.
 
-=================== ==========================================================================
-file                contents
-=================== ==========================================================================
-``ldet.gds``        the block's GDS, a copy of the final layout's
-``ldet.lef``        abstract: outline, signal and supply pins, every layer obstructed
-``ldet_ss.lib``     timing view at SS (0.63 V, 100 C), library ``ldet_ss``
-``ldet_tt.lib``     timing view at TT (0.70 V, 25 C), library ``ldet_tt``
-``ldet_ff.lib``     timing view at FF (0.77 V, 0 C), library ``ldet_ff``
-``ldet.v``          the routed netlist, with the scan flops and the clock tree
-``ldet.spef``       parasitics of the routed layout, for flat timing of the chip
-``ldet_func.sdc``   the block's functional-mode constraints, resolved against the layout
-=================== ==========================================================================
+=================== ========= ======= ========= ===============================================
+file                mode      corner  committed contents
+=================== ========= ======= ========= ===============================================
+``ldet.gds``                                    the block's GDS, a copy of the final layout's
+``ldet.lef``                          yes       abstract: outline, signal and supply pins,
+                                                every layer obstructed
+``ldet_func_ss.lib`` function SS      yes       library ``ldet_func_ss``
+``ldet_func_tt.lib`` function TT      yes       library ``ldet_func_tt``
+``ldet_func_ff.lib`` function FF      yes       library ``ldet_func_ff``
+``ldet_shift_ss.lib`` shift   SS      yes       library ``ldet_shift_ss``
+``ldet_shift_ff.lib`` shift   FF      yes       library ``ldet_shift_ff``
+``ldet.v``                                      routed netlist, with the scan flops and the
+                                                clock tree
+``ldet.spef``                                   parasitics of the routed layout, for flat
+                                                timing of the chip
+``ldet_func.sdc``   function                    the block's constraints, resolved against the
+                                                layout
+``ldet_shift.sdc``  shift                       the same for scan shift
+=================== ========= ======= ========= ===============================================
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The reference
+model (``model/ldet_model_pkg.sv``) is part of the delivery, see below.
 
 Each timing view is written in a session with its corner alone, because with several corners
-loaded the fast view gets the slow clock-to-output. The views are written from the functional
+loaded the fast view gets the slow clock-to-output. The views are written from the mode's
 constraints without the input driver, since the model would count the driver's delay into
-every arc, and the top counts its own driver anyway. They carry no clock uncertainty, and
+every arc and the top counts its own driver anyway. They carry no clock uncertainty, and
 their delay arcs carry no OCV derate, so the top's own derate applies to them as to any cell.
-With the 5% that the block was signed off with, every port of every view lies within 2 ps of
-the block's own timing (``build/handoff/check/timing.log``).
+With the 5% that the block was signed off with, every port of every view lies within 0.9 ps
+of the block's own timing in r14 (``build/handoff/check/timing_func.log`` and
+``timing_shift.log``). A shift view models the block with ``scan_en`` and ``scan_mode`` held high and both clocks
+at 10 ns, as ``ldet_shift.sdc`` constrains it.
 
-In ``ldet_func.sdc`` the port budgets are resolved against the layout's clock tree, so it needs
-none of the sign-off tool's files. It keeps the driver (``BUFx4_ASAP7_75t_L``) and the 4 fF load that
-sign-off assumed at every port.
+In ``ldet_func.sdc`` and ``ldet_shift.sdc`` the port budgets are resolved against the layout's
+clock tree, so neither needs the sign-off tool's files. They keep the driver
+(``BUFx4_ASAP7_75t_L``) and the 4 fF load that sign-off assumed at every port.
 
 Pins
 ----
@@ -58,18 +74,26 @@ north   M5     x 132.7 to 157.4  ``in_data``, ``in_valid``, ``out_accept``, ``ou
 sample and decision pins lie above the block's centre slice, so the front-end DSP and the
 timing and gain loops should be placed north of it.
 
+Power
+-----
+
 The supplies are ``VDD`` and ``VSS``, each 13 straps on M9, 1.6 um wide and 21.6 um apart,
 running north to south. The ``VDD`` straps start at x = 8.56 um and the ``VSS`` straps at
 x = 5.36 um, and all run from y = 2.15 um to 57.5 um. The abstract obstructs M1 to M9 over the
-whole block, so the top routes no wire across it and joins the supplies with M9 straps laid on
-the block's own, on the same 21.6 um pitch.
+whole block, so the top routes no wire across it. The top joins the supplies with its own M9
+straps laid on the block's, on the same 21.6 um pitch, or with M9 wires that end on them.
+
+The block used 70.5 mW at TT in r14, 41.9 mW of it in the six SRAMs at 2 mW each. The drop
+budget is 3% of the supply on each rail. The block's own static drop, fed at its 13 M9 pins
+of each rail, was 1.56% on ``VDD`` and 1.42% on ``VSS``, so the top's grid and bumps must keep
+their drop up to the block's pins within the remaining 1.44% and 1.58%.
 
 Clocks
 ------
 
-The two clocks are asynchronous to each other. Their latency is the delay from the block's
-clock pin to its registers, and the top's clock tree must allow for it. The views give it for
-the earliest and the latest register.
+The two clocks are asynchronous to each other, and the top must not time paths between them.
+Their latency is the delay from the block's clock pin to its registers, and the top's clock
+tree must allow for it. The views give it for the earliest and the latest register.
 
 ============ ============ ================ ================ ================
 clock        period       latency, SS      latency, TT      latency, FF
@@ -78,14 +102,22 @@ clock        period       latency, SS      latency, TT      latency, FF
 ``pclk``     10 ns        99 to 105 ps     72 to 76 ps      56 to 60 ps
 ============ ============ ================ ================ ================
 
-At sign-off, the mean ``core_clk`` arrival at the registers was 358 ps at SS, with 47 ps of
-skew and 17 ps of skew across the port registers.
+At sign-off, the mean ``core_clk`` arrival at the block's 9,110 flip-flops was 358 ps at SS,
+with 47 ps of skew between them and 17 ps across the port registers. The SRAM clock pins are
+not counted in either figure. The clock report (``make check-clocks``) gives 48.8 ps over the
+same flip-flops on the router's extraction without derates, and 53.8 ps over the six SRAM
+clock pins, the latest of which is 408.7 ps.
 
 Because of that latency, an input that changes at the clock edge as seen at the pin misses
 hold inside the block, by up to 279 ps at SS and 177 ps at FF in the views. The top's tree
 must therefore reach the block's clock pins earlier than the top's own registers, by about the
 block's latency. The port budgets below count from the arrival at the block's registers for
 the same reason.
+
+Hold inside the block does not depend on the clock's transition at the pin. With a transition
+from 5 to 120 ps at ``core_clk`` and ``pclk``, the worst hold slack between the block's
+registers stays at 9.6 ps at FF in both modes (``make check-hold``), because the clock path
+up to the first branch is common to both ends of every path.
 
 Port budgets
 ------------
@@ -95,42 +127,100 @@ the port's clock at the block's registers. An input budget is the latest arrival
 after that edge, and an output budget is the time that the outside needs before the next edge.
 Every minimum is 0, so the block meets hold with no delay outside it.
 
-======================================= ========== ================ ================
-ports                                   clock      input, max       output, max
-======================================= ========== ================ ================
-``in_valid``, ``in_data``               core_clk   450 ps
-``out_accept``, ``out_valid``,          core_clk                    500 ps
+======================================= ========== ============== ============== ==============
+ports                                   clock      function, in   function, out  shift, in/out
+======================================= ========== ============== ============== ==============
+``in_valid``, ``in_data``               core_clk   450 ps                        450 ps
+``out_accept``, ``out_valid``,          core_clk                  500 ps         500 ps
 ``out_llr``, ``out_soft``
-``apb_*``                               pclk       5.5 ns           5.5 ns
-``scan_in[6:0]``, ``scan_out[6:0]``     core_clk   222 ps           222 ps
-``scan_in[7]``, ``scan_out[7]``         pclk       2 ns             2 ns
-======================================= ========== ================ ================
+``apb_*``                               pclk       5.5 ns         5.5 ns         5.5 ns
+``scan_in[6:0]``, ``scan_out[6:0]``     core_clk   222 ps         222 ps         2 ns
+``scan_in[7]``, ``scan_out[7]``         pclk       2 ns           2 ns           2 ns
+======================================= ========== ============== ============== ==============
 
-In functional operation ``scan_en`` and ``scan_mode`` are held low, and the views time no path
-from them. In the block the reset pins are bounded by one ``core_clk`` period with the clock
-latency ignored, while the views give them an ordinary setup check against their clock.
-Neither has a hold check. The top should time them as the asynchronous inputs that they are.
+In functional operation ``scan_en`` and ``scan_mode`` are held low, and the functional views
+time no path from them. In the block the reset pins are bounded by one ``core_clk`` period with
+the clock latency ignored, while the views give them an ordinary setup check against their
+clock. Neither has a hold check. The top should time them as the asynchronous inputs that they
+are.
 
 Resets
 ------
 
-``core_rst_n`` and ``presetn`` are asynchronous and active low, each is synchronized inside the
-block, and each must stay low for at least 40 ns. The sequence is given in ldet interface,
-section Resets.
+``core_rst_n`` and ``presetn`` are asynchronous and active low. Each is synchronized inside
+the block by two flip-flops and one more register, and each must stay low for at least 40 ns.
+Either may be asserted alone. ldet interface, section Resets, gives what each does alone and
+together, and the first cycle in which each port accepts a transfer again.
 
-Power and IR drop
------------------
+Scan
+----
 
-The block used 70.5 mW at TT in r13. The drop budget is 3% of the supply on each rail. The
-block's own static drop, fed at its 13 M9 ``VDD`` pins, was 1.56% in r13, so the top's grid
-and bumps must keep their drop up to the block's pins within the remaining 1.44%.
+Every flip-flop of the block is a scan flop on one of eight chains. The chains are stitched
+by location after placement, and each holds the flops of one clock, so no chain needs a
+lockup latch. The kit's scan flop has only an inverting output, so every chain inverts from
+``scan_in`` to ``scan_out``.
 
-Limits of the views
--------------------
+=========== ============ =========== ======== ============
+chain       input        output      clock    flops
+=========== ============ =========== ======== ============
+0           scan_in[0]   scan_out[0] core_clk 1,301
+1           scan_in[1]   scan_out[1] core_clk 1,301
+2           scan_in[2]   scan_out[2] core_clk 1,302
+3           scan_in[3]   scan_out[3] core_clk 1,301
+4           scan_in[4]   scan_out[4] core_clk 1,302
+5           scan_in[5]   scan_out[5] core_clk 1,301
+6           scan_in[6]   scan_out[6] core_clk 1,302
+7           scan_in[7]   scan_out[7] pclk     191
+=========== ============ =========== ======== ============
 
-The SRAM (``fakeregfile_64x64``) has a typical view only. The block times it at every corner
-with that view and twice the derate, so any figure of a path through the SRAM, at SS and FF
-in particular, is an estimate.
+The controls are held as follows:
 
-The exceptions on the crossings between ``pclk`` and ``core_clk`` end on registers inside the
-block and concern no port, so the views leave them out.
+========== ======== =========== ===============================================================
+mode       scan_en  scan_mode   effect
+========== ======== =========== ===============================================================
+function   0        0           reset pins through their synchronizers, clock gates follow
+                                their enables
+shift      1        1           every flop shifts, every clock gate is open, both clocks at
+                                100 MHz
+capture    0        1           flops capture, clock gates follow their enables, resets come
+                                from the pins directly
+========== ======== =========== ===============================================================
+
+Under ``scan_mode`` a kit AND-OR cell in each reset synchronizer passes the reset pin straight
+to the domain's registers, so that the tester controls every reset without waiting for a
+synchronizer. The SRAMs are not on any chain and are not tested through scan. ``make
+check-scan`` shifts a pattern through every chain of the routed netlist, 9,557 bits in r14,
+and none was lost. No ATPG was run, so fault coverage is not known.
+
+Timing the chip
+---------------
+
+The top can time the block from the timing views, as a cell, in function and in shift. It can
+also time it flat, from ``ldet.v`` and ``ldet.spef`` read for the block's instance, with the
+block's SDC of the mode. Flat timing also shows the paths inside the block, which the views
+leave out. The exceptions on the crossings between ``pclk`` and ``core_clk`` end on
+registers inside the block and concern no port, so the views leave them out, while a flat run
+must take them from the block's SDC.
+
+Reference model
+---------------
+
+``model/ldet_model_pkg.sv`` is a SystemVerilog package that computes every soft decision of
+the block from the beats and the levels in force. A test of the top creates an ``ldet_model``
+object for the engine count, pushes each beat that the block accepts with ``push_beat``,
+registers every bank switch with ``add_switch``, and compares each beat's four LLRs and soft
+symbols from ``beat`` with the block's output ``LATENCY`` cycles after the beat was captured.
+``latency`` and ``slot_accepted`` give the delay and, with three engines, the slot pattern.
+``make model-check`` runs the model's self-test on a noiseless stream, and ``make bench``
+runs the block's testbench, which compares every output bit in every cycle with the model.
+
+Estimates and what was not run
+------------------------------
+
+- The SRAM (``fakeregfile_64x64``) has a typical view only. The block times it at every corner
+  with that view and twice the derate, so every figure of a path through the SRAM is an
+  estimate, at SS and FF in particular, as are the power and drop figures.
+- The drop was fed at every M9 pin of the block. The chip's bumps were not modelled.
+- No flat timing of a chip was run. The views were checked against the block's own timing
+  at every port, but not in a top.
+- No ATPG was run, and the SRAMs have no test access.
