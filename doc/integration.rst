@@ -85,8 +85,8 @@ straps laid on the block's, on the same 21.6 um pitch, or with M9 wires that end
 
 The block used 70.5 mW at TT in r14, 41.9 mW of it in the six SRAMs at 2 mW each. The drop
 budget is 3% of the supply on each rail. The block's own static drop, fed at its 13 M9 pins
-of each rail, was 1.56% on ``VDD`` and 1.42% on ``VSS``, so the top's grid and bumps must keep
-their drop up to the block's pins within the remaining 1.44% and 1.58%.
+of each rail, was 1.56% on ``VDD`` and 1.38% on ``VSS``, so the top's grid and bumps must keep
+their drop up to the block's pins within the remaining 1.44% and 1.62%.
 
 Clocks
 ------

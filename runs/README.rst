@@ -25,10 +25,12 @@ r10   4        routed, sign-off    +29.6     0       +8.8 / 0 (0)           0   
 r11   4        routed, sign-off    +32.3     0       +8.8 / 0 (0)           0         0    9,728 (62.6%)
 r12   4        routed, sign-off    +27.4     0       +9.1 / 0 (0)           0         0    9,587 (62.8%)
 r13   4        routed, sign-off    +29.7     0       +9.8 / 0 (0)           0         0    9,596 (62.9%)
+r14   4        routed, release     +29.7     0       +9.8 / 0 (0)           0         0    9,596 (62.9%)
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
 ``r05_clock_tree_trial.rst``, ``r06_centre_region.rst`` (r06, r07), ``r08_clock_trunk.rst``,
-``r09_first_route.rst``, ``r10_routed_repair.rst``, ``r13_branch_balance.rst`` (r11 to r13) and
-``r13_signoff.rst`` (the passing sign-off run and the loop slack per engine).
-``signoff.csv`` holds r13's sign-off figures.
+``r09_first_route.rst``, ``r10_routed_repair.rst``, ``r13_branch_balance.rst`` (r11 to r13),
+``r13_signoff.rst`` (the passing sign-off run and the loop slack per engine) and
+``r14_release.rst`` (release 1.0, built from a clean checkout). ``signoff.csv`` holds r14's
+sign-off figures, which equal r13's.
