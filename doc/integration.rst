@@ -17,25 +17,21 @@ the five timing views are also committed in ``views/``. Sign-off holds each comm
 equal to the one just built, so the committed views always belong to the signed-off layout.
 ``make views`` copies a new set into ``views/`` after a change of the layout.
 
-=================== ========= ======= ========= ===============================================
-file                mode      corner  committed contents
-=================== ========= ======= ========= ===============================================
-``ldet.gds``                                    the block's GDS, a copy of the final layout's
-``ldet.lef``                          yes       abstract: outline, signal and supply pins,
-                                                every layer obstructed
-``ldet_func_ss.lib`` function SS      yes       library ``ldet_func_ss``
-``ldet_func_tt.lib`` function TT      yes       library ``ldet_func_tt``
-``ldet_func_ff.lib`` function FF      yes       library ``ldet_func_ff``
-``ldet_shift_ss.lib`` shift   SS      yes       library ``ldet_shift_ss``
-``ldet_shift_ff.lib`` shift   FF      yes       library ``ldet_shift_ff``
-``ldet.v``                                      routed netlist, with the scan flops and the
-                                                clock tree
-``ldet.spef``                                   parasitics of the routed layout, for flat
-                                                timing of the chip
-``ldet_func.sdc``   function                    the block's constraints, resolved against the
-                                                layout
-``ldet_shift.sdc``  shift                       the same for scan shift
-=================== ========= ======= ========= ===============================================
+======================= ========= ======= ========== ==================================================================
+file                    mode      corner  committed  contents
+======================= ========= ======= ========== ==================================================================
+``ldet.gds``                                         the block's GDS, a copy of the final layout's
+``ldet.lef``                              yes        abstract: outline, signal and supply pins, every layer obstructed
+``ldet_func_ss.lib``    function  SS      yes        library ``ldet_func_ss``
+``ldet_func_tt.lib``    function  TT      yes        library ``ldet_func_tt``
+``ldet_func_ff.lib``    function  FF      yes        library ``ldet_func_ff``
+``ldet_shift_ss.lib``   shift     SS      yes        library ``ldet_shift_ss``
+``ldet_shift_ff.lib``   shift     FF      yes        library ``ldet_shift_ff``
+``ldet.v``                                           routed netlist, with the scan flops and the clock tree
+``ldet.spef``                                        parasitics of the routed layout, for flat timing of the chip
+``ldet_func.sdc``       function                     the block's constraints, resolved against the layout
+``ldet_shift.sdc``      shift                        the same for scan shift
+======================= ========= ======= ========== ==================================================================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The reference
 model (``model/ldet_model_pkg.sv``) is part of the delivery, see below.
