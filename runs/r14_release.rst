@@ -33,6 +33,10 @@ and the release run on the same build gave::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS ldet: 30 passed; not applicable: frozen, antenna, levels, faults
 
+A clean checkout of the release commit (tag ``v1.0``, ``b6574f1``) then ran ``make signoff``
+with ``--release`` in 14.5 minutes at eight threads. It gave the same verdict, every figure of
+the report equal to the run above, and the own checks passed.
+
 At a release only the design's own testbench counts, so mutant 93, which the extra testbench
 catches in every other run, stands as a survivor there. The control draw is still 18 of 20
 (the bar is 14). Nothing is pending.
