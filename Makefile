@@ -400,6 +400,7 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make xcheck-bad     the same check on a copy whose valid pipeline has no reset; must fail
 #   make gates-bad      the testbench on a copy that clocks an engine through core reset; must fail
 #   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
+#   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
 
@@ -531,6 +532,43 @@ bench_bad = dir=$(VERIFICATION_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r rt
 	if [ -n "$$missed" ]; then echo "the testbench missed $(4) in:$$missed"; exit 1; fi; \
 	grep -h -m 1 -E "$(3)" $$dir/*.log | sort -u | head -3; echo "the testbench rejects $(4) in every run"
 
+# Proof that no backward unit reads entry 6 or 7 of its read buffer for a used result after a
+# high-half SRAM load, with both clocks free and from any state after reset. It reads the RTL of
+# RTL_DIR (rtl, or a patched copy) and passes only if every unit's property is proved.
+PROOF_DIR := $(BUILD)/proof
+PROOF_TIMEOUT ?= 1200
+PROOF_SOURCES = $(foreach file,$(RTL_SOURCES),$(patsubst rtl/%,$(1)/%,$(file))) tb/ldet_cell_models.v \
+	macros/fakeregfile_64x64.v scripts/buffer_proof/ldet_buffer_proof.sv
+
+# $(call buffer_proof,RTL_DIR,OUT_DIR,PDR_OPTIONS)
+buffer_proof = mkdir -p $(2); \
+	yosys -q -l $(2)/model.log -p "read_slang --ignore-assertions --ignore-timing $(call PROOF_SOURCES,$(1)) \
+		--top ldet_buffer_proof_top; hierarchy -top ldet_buffer_proof_top; proc; flatten; expose w:*proof_bad; \
+		opt_clean -purge; memory; opt -full; clk2fflogic; opt -fast; techmap; opt -fast; \
+		dfflegalize -cell \$$_DFF_P_ 01; abc -g AND; opt_clean; \
+		write_aiger -zinit -map $(2)/model.map $(2)/model.aig" || exit 1; \
+	outputs=$$(grep -c "^output" $(2)/model.map); \
+	[ "$$outputs" -eq $$((2 * $(ENGINES))) ] || { echo "FAIL: $$outputs properties in the model, not $$((2 * $(ENGINES)))"; exit 1; }; \
+	timeout $(PROOF_TIMEOUT) yosys-abc -c "read_aiger $(2)/model.aig; strash; scleanup; pdr $(3)" > $(2)/pdr.log 2>&1; \
+	grep -E "asserted|Properties:" $(2)/pdr.log || echo "FAIL: the model checker ended without a verdict"
+
+.PHONY: proof-buffer proof-buffer-bad
+
+proof-buffer:
+	@$(call buffer_proof,rtl,$(PROOF_DIR)/buffer,-a)
+	@grep -q "Properties:  All = $$((2 * $(ENGINES))). Proved = $$((2 * $(ENGINES))). Disproved = 0. Undecided = 0." \
+		$(PROOF_DIR)/buffer/pdr.log || { echo "FAIL: the read-buffer order is not proved"; exit 1; }
+	@echo "read-buffer order proved for all $$((2 * $(ENGINES))) backward units"
+
+# The same on the copy that loads a read buffer half early, which must give a counterexample
+proof-buffer-bad: tests/cases/unit_word_early.patch
+	@rm -rf $(PROOF_DIR)/bad && mkdir -p $(PROOF_DIR)/bad && cp -r rtl $(PROOF_DIR)/bad/rtl
+	@patch -s -p1 -d $(PROOF_DIR)/bad < $< || exit 1
+	@$(call buffer_proof,$(PROOF_DIR)/bad/rtl,$(PROOF_DIR)/bad,)
+	@grep -q "Output 3 of miter .* was asserted" $(PROOF_DIR)/bad/pdr.log \
+		|| { echo "the proof missed the early load of engine 1 unit 1"; exit 1; }
+	@echo "the proof rejects a read buffer half loaded early (engine 1, unit 1)"
+
 gates-bad: tests/cases/forward_gate_open_in_reset.patch
 	@$(call bench_bad,gates_bad,$<,clock gate g_engine\[1\]\.u_engine\.u_forward_gate passed an edge in an idle cycle,an engine clocked through core reset)
 
@@ -566,7 +604,7 @@ signoff-record:
 # The project's own checks of what the sign-off command does not measure
 signoff-own:
 	@failed=""; \
-	for check in own-checks check-hold xcheck bench3 model-check tanh-check; do \
+	for check in own-checks check-hold xcheck bench3 proof-buffer model-check tanh-check; do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
