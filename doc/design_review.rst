@@ -161,11 +161,13 @@ Found during implementation
      - No design change. A second testbench binds a monitor to every clock-gate cell, which
        fails on any gated edge in a cycle where no engine has a window, and it catches the
        first mutant. Its read-buffer checker asserts that entries 6 and 7 are never read for
-       a used result between a high-half load and the next low-half load. It never fired, so
-       the second mutant changes a bit that no used read sees. The schedule is fixed by the
-       step counters, and the runs cover every unit's schedule, but no formal proof was run.
+       a used result between a high-half load and the next low-half load. It never fired, and
+       a model checker proves the same property for every backward unit, from any state after
+       reset and with both clocks free, so the second mutant changes a bit that no used read
+       sees.
      - sign-off ``mutants`` with the extra testbench (93 caught, 97 survives), ``make bench``,
-       ``make gates-bad``, ``make buffer-check-bad``, r14
+       ``make gates-bad``, ``make buffer-check-bad``, ``make proof-buffer`` (and its bad case),
+       r14
    * - R16
      - The clock report took the six SRAM clock pins for registers, and the latest of them
        (engine 0's forward SRAM, 408.7 ps) set its ``core_clk`` skew of 60 ps, beside

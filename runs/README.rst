@@ -31,6 +31,7 @@ r14   4        routed, release     +29.7     0       +9.8 / 0 (0)           0   
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
 ``r05_clock_tree_trial.rst``, ``r06_centre_region.rst`` (r06, r07), ``r08_clock_trunk.rst``,
 ``r09_first_route.rst``, ``r10_routed_repair.rst``, ``r13_branch_balance.rst`` (r11 to r13),
-``r13_signoff.rst`` (the passing sign-off run and the loop slack per engine) and
-``r14_release.rst`` (release 1.0, built from a clean checkout). ``signoff.csv`` holds r14's
+``r13_signoff.rst`` (the passing sign-off run and the loop slack per engine),
+``r14_release.rst`` (release 1.0, built from a clean checkout), and ``buffer_proof.rst``
+(the proof behind mutant 97). ``signoff.csv`` holds r14's
 sign-off figures, which equal r13's.
