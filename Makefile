@@ -717,3 +717,8 @@ views:
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib
 	cp $(HANDOFF_DIR)/ldet.lef $(TIMING_VIEWS:%=$(HANDOFF_DIR)/ldet_%.lib) $(VIEWS_DIR)/
+
+# ---------------------------------------------------------------------------
+# Release 1.1: the soft-symbol scale, as an ECO on release 1.0's routed database
+
+include eco/eco.mk
