@@ -28,3 +28,20 @@ $(ECO_DIR)/tb/.patched: $(ECO_TB_FILES) $(wildcard $(ECO_TB_PATCH))
 	cp -r tb $(ECO_DIR)/tb
 	if [ -f $(ECO_TB_PATCH) ]; then patch -s -p1 -d $(ECO_DIR) < $(ECO_TB_PATCH); fi
 	touch $@
+
+# Synthesis of the patched RTL: the reference for equivalence and the source of the new cells
+#
+#   make eco-synth      netlist of release 1.1 at the SS corner, in build/eco/synth
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_DIR)/ldet.v
+
+$(ECO_SYNTH_DIR)/ldet.v: $(ECO_RTL_LIST) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+$(ECO_SYNTH_DIR)/ldet.v: RTL_FILE_LIST = $(ECO_RTL_LIST)
+$(ECO_SYNTH_DIR)/ldet.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
