@@ -5,6 +5,12 @@ ldet interface
 and scan ports. The two clocks are asynchronous. Everything here is seen at the block's pins,
 and the cycle numbers count rising edges of the clock named.
 
+This description covers releases 1.0 and 1.1, which have the same ports and timing. Release 1.1
+adds one register, SCALE, with which firmware scales the LLR magnitude before the soft-symbol
+table, and has a new version number in ID. Release 1.0 has no SCALE, refuses address ``0x020``
+like every other unmapped address, and forms every soft symbol as release 1.1 does with SCALE
+at 0.
+
 Ports
 -----
 
@@ -59,7 +65,8 @@ A beat captured at edge ``n`` in an accepted slot leaves at edge ``n + LATENCY``
 (87 with four engines, 90 with three): after that edge ``out_valid`` equals the beat's
 ``in_valid``, and ``out_llr`` and ``out_soft`` hold its four soft decisions. In every other
 cycle all three are zero. A beat with ``in_valid`` high in an idle slot is dropped and sets
-``DROPPED``.
+``DROPPED``. In release 1.1 ``out_soft`` also depends on the scale in force for the beat's
+window (see SCALE below), while ``out_llr`` does not.
 
 APB port
 --------
@@ -79,7 +86,7 @@ Registers
 ======= ========== ====== =====================================================================
 offset  name       access contents
 ======= ========== ====== =====================================================================
-0x000   ID         RO     ``0x4C44`` in bits 31:16, version ``0x01`` in 15:8, ``ENGINES`` in 7:0
+0x000   ID         RO     ``0x4C44`` in bits 31:16, version in 15:8, ``ENGINES`` in 7:0
 0x004   CONTROL    WO     bit 0 LOAD: write 1 to transfer the levels to the core; reads as 0
 0x008   STATUS     RO     bit 0 BUSY, bit 1 CORE_RESET, bit 2 DROPPED, bit 3 LOADED
 0x00C   SWITCH     RO     bits 15:0 index of the first window scored with the latest set
@@ -87,9 +94,31 @@ offset  name       access contents
 0x014   LEVEL1     RW     levels 4 to 7
 0x018   LEVEL2     RW     levels 8 to 11
 0x01C   LEVEL3     RW     levels 12 to 15
+0x020   SCALE      RW     release 1.1 only: bits 1:0 soft-symbol scale, reset value 0; bits
+                          31:2 read as 0
 ======= ========== ====== =====================================================================
 
-Level ``p`` is the reference level of branch label ``p`` (the specification, Trellis).
+The version field of ID reads ``0x01`` in release 1.0 and ``0x02`` in release 1.1. Level ``p``
+is the reference level of branch label ``p`` (the specification, Trellis).
+
+SCALE is the only word mapped above ``0x01C``. Bits 1:0 of ``apb_addr`` are ignored, so
+``0x020`` to ``0x023`` all reach it, while ``0x024`` and every higher address stay unmapped. A
+write stores ``apb_wdata[1:0]`` and ignores the other bits. SCALE weights the LLR before the
+soft-symbol table:
+
+======= ==========================================
+SCALE   soft symbol
+======= ==========================================
+0       release 1.0's, LLR weight 1
+1       LLR weight 2
+2       LLR weight 4
+3       LLR weight 1/2
+======= ==========================================
+
+The specification, Soft-symbol scale, gives the exact table index for each value and a worked
+example. SCALE is a shadow register like the LEVEL registers. It takes effect only through a
+level transfer, which copies it with the levels, and a read returns the value written, not the
+scale in force in the core.
 
 =============== ===============================================================================
 STATUS bit      meaning
@@ -103,8 +132,9 @@ LOADED          a LOAD has been accepted since the last APB reset
 
 ``SWITCH`` is updated when the core acknowledges a transfer, which is before BUSY falls, so
 it is valid for the latest transfer once BUSY reads 0. It resets to zero with ``presetn``.
-The shadow level registers have no reset. A write of CONTROL with bit 0 clear, and a read of
-CONTROL, are answered OKAY and do nothing.
+The shadow level registers have no reset. SCALE is cleared by an APB reset (see APB reset
+alone). A write of CONTROL with bit 0 clear, and a read of CONTROL, are answered OKAY and do
+nothing.
 
 CORE_RESET passes a two-flop synchronizer and one more register, so it changes three ``pclk``
 edges after the core's own reset register. DROPPED passes a two-flop synchronizer. Neither
@@ -115,26 +145,35 @@ Refused transfers
 
 A transfer gets ``apb_slverr`` and has no effect when:
 
-* its address is not in the table above (any address with a bit set in 11:5 included);
+* its address is not in the table above (in release 1.1 every address above ``0x023``, in
+  release 1.0 every address above ``0x01F``);
 * it writes ID, STATUS or SWITCH;
-* it writes a LEVEL register while BUSY is 1;
+* it writes a LEVEL register, or SCALE, while BUSY is 1;
 * it writes CONTROL with LOAD set while BUSY or CORE_RESET is 1.
 
 Level transfer
 --------------
 
-A LOAD that is accepted sets BUSY and LOADED and raises a request towards the core. The
-core copies all four shadow registers in the first ``core_clk`` cycle that sees the
-synchronized request while its inactive bank is free, broadcasts the set to the inactive bank
-of every engine, and switches banks at the next window boundary. It then records the index of
-the first window scored with the new set and raises its acknowledge. The ``pclk`` side
-captures the index into SWITCH, drops the request, and clears BUSY once the acknowledge has
-fallen again. The inactive bank becomes free only when the last window scored with it has
-left the engines, so a LOAD that follows a switch closely waits inside the handshake, and
-BUSY stays high for at most 250 ns.
+A LOAD that is accepted sets BUSY and LOADED and raises a request towards the core. The core
+copies all four shadow level registers, and in release 1.1 SCALE with them, in the first
+``core_clk`` cycle that sees the synchronized request while its inactive bank is free. It
+broadcasts the levels to the inactive bank of every engine and switches banks at the next
+window boundary. It then records the index of the first window scored with the new set and
+raises its acknowledge. The ``pclk`` side captures the index into SWITCH, drops the request,
+and clears BUSY once the acknowledge has fallen again. The inactive bank becomes free only when
+the last window scored with it has left the engines, so a LOAD that follows a switch closely
+waits inside the handshake, and BUSY stays high for at most 250 ns.
 
-Because level writes are refused while BUSY is high, the shadow registers never change while
-the core may copy them.
+Because level and SCALE writes are refused while BUSY is high, the shadow registers never
+change while the core may copy them. Firmware therefore writes the LEVEL registers and SCALE,
+in any order, and then LOAD.
+
+In release 1.1 the scale changes with the levels. Every soft symbol of a window scored with a
+set uses that set's scale, starting with the window numbered in SWITCH. The windows of the
+previous set that are still on their way to the output keep the previous scale, even when the
+next set has already been copied. The scale in force for window ``k`` is therefore the SCALE
+value of the latest transfer whose SWITCH index is at most ``k``, or 0 if there is none since
+the core reset.
 
 Resets
 ------
@@ -152,17 +191,21 @@ Core reset alone
 
 From edge 3 after ``core_rst_n`` falls, the core drops every beat in flight, holds
 ``out_accept``, ``out_valid``, ``out_llr`` and ``out_soft`` at zero, ignores ``in_valid``,
-clears both level banks, clears DROPPED and drops its acknowledge. Slot 0 is the beat
-captured at edge 5 after ``core_rst_n`` rises, and its soft decisions leave ``LATENCY``
-cycles later.
+clears both level banks, sets its scale to 0 (release 1.1), clears DROPPED and drops its
+acknowledge. Slot 0 is the beat captured at edge 5 after ``core_rst_n`` rises, and its soft
+decisions leave ``LATENCY`` cycles later.
 
-The ``pclk`` side shows the reset in CORE_RESET once its synchronizer sees it, and refuses
-LOAD from then until CORE_RESET falls. A request that is already raised is not cancelled: the
-core serves it when its reset ends. When CORE_RESET falls and LOADED is set, the ``pclk`` side
+The ``pclk`` side shows the reset in CORE_RESET once its synchronizer sees it, and refuses LOAD
+from then until CORE_RESET falls. A request that is already raised is not cancelled: the core
+serves it when its reset ends. When CORE_RESET falls and LOADED is set, the ``pclk`` side
 raises a request by itself at the same edge, so BUSY already reads 1 when CORE_RESET first
-reads 0, and the core copies the shadow registers again. After
-a core reset the levels in force are therefore the shadow registers' contents from the
-``SWITCH`` window of that reload on, and zero before it.
+reads 0, and the core copies the shadow registers, SCALE included, again. After a core reset
+the levels and scale in force are therefore the shadow registers' contents from the ``SWITCH``
+window of that reload on, and zero before it. SCALE keeps its value through a core reset, as
+the LEVEL registers do. LEVEL and SCALE writes are accepted while CORE_RESET is 1 and BUSY is
+0, and the reload copies them. With LOADED set, a write whose setup phase ends after CORE_RESET
+has fallen meets BUSY at 1 and is refused until the reload has finished, as in any other
+transfer.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -170,14 +213,24 @@ APB reset alone
 From edge 3 after ``presetn`` falls, the APB slave answers no transfer (``apb_ready`` stays
 low), and BUSY, LOADED, the request and SWITCH clear. A request that the core has not yet
 served is withdrawn. A request that the core has already seen is served in full, so the
-engines hold either the whole new set or the whole old one, and never a mix. The first
-transfer whose setup phase ends at edge 3 after ``presetn`` rises is answered normally.
+engines hold either the whole new set or the whole old one, and never a mix.
+
+SCALE clears at edge 3 when no request is raised, and otherwise at edge 4, one edge after the
+request, because the core may still be copying the set just after the request falls. The core
+therefore never copies a set whose scale was cleared under it. Because the reset lasts at
+least four ``pclk`` cycles, SCALE always reads 0 afterwards. The LEVEL registers keep their
+contents, and the core keeps the levels and scale in force. A LOAD after the reset that is not
+preceded by a SCALE write therefore transfers scale 0.
+
+The first transfer whose setup phase ends at edge 3 after ``presetn`` rises is answered
+normally, and this holds for SCALE as for every other register.
 
 Both resets
 ~~~~~~~~~~~
 
-With both resets applied, the core starts with zero levels and LOADED is clear, so nothing is
-reloaded. Firmware writes the four LEVEL registers and LOAD after CORE_RESET has fallen.
+With both resets applied, the core starts with zero levels and scale 0, and SCALE reads 0.
+LOADED is clear, so nothing is reloaded. Firmware writes the four LEVEL registers, SCALE if it
+needs a scale other than 0, and LOAD after CORE_RESET has fallen.
 
 Where requests meet
 -------------------
@@ -188,8 +241,14 @@ Where requests meet
 
    * - case
      - outcome
-   * - level write or LOAD while BUSY
+   * - level write, SCALE write or LOAD while BUSY
      - refused with ``apb_slverr``, no effect
+   * - SCALE written in the same sequence as the LEVEL writes and LOAD
+     - transferred with that LOAD when written before it; refused when written after it,
+       because BUSY is then 1, so it must be written again once BUSY has fallen
+   * - LEVEL or SCALE write in the transfer whose setup phase ends at the edge where
+       CORE_RESET falls and the reload is raised
+     - accepted, because BUSY was still 0, and the reload copies the new value
    * - LOAD while CORE_RESET
      - refused with ``apb_slverr``, no effect
    * - LOAD accepted just before a core reset
@@ -204,5 +263,10 @@ Where requests meet
      - accepted; the core first finishes the copied set without acknowledging it, then copies the new one, so BUSY stays high longer
    * - beat offered in an idle slot (three engines)
      - dropped, DROPPED set, its output cycle is zero
+   * - next set copied while the windows of the previous set are still leaving
+     - those windows keep the previous scale, and the new scale starts at the SWITCH window
+   * - APB reset while a request is raised
+     - SCALE clears one edge after the request, and the core copies either the whole set with
+       the scale that was written, or nothing
    * - both resets released in either order
-     - the core runs with zero levels until a LOAD
+     - the core runs with zero levels and scale 0 until a LOAD

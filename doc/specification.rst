@@ -15,6 +15,12 @@ three in the lower-rate build). Each engine runs one sample per cycle. The block
 as one flat ASAP7 macro of about 50,000 placed cells with six 64x64 SRAMs, signed off at
 900 MHz at the SS corner.
 
+Release 1.0 is signed off. Release 1.1 adds one function as a functional ECO on release 1.0's
+layout: firmware can scale the LLR magnitude before the soft-symbol table through a new
+register, SCALE. Its ports, latency, throughput and ``out_llr`` are those of release 1.0, and
+with SCALE at 0 every output is release 1.0's, bit for bit. This document covers both releases
+and says where release 1.1 differs.
+
 The ports and registers are given in the interface description (``interface.rst``). This
 document defines what the block computes, then how it is built.
 
@@ -146,6 +152,41 @@ index T[index]
 48-63 31 31 31 31 31 31 31 31 31 31 31 31 31 31 31 31
 ===== ============================================================
 
+Soft-symbol scale
+~~~~~~~~~~~~~~~~~
+
+The LLR is a difference of squared distances in branch-metric units, so it carries no noise
+variance, and the table above gives the expected symbol at one noise level only. Firmware knows
+the channel's noise level, because it writes the reference levels and runs the gain loop.
+Release 1.1 therefore lets it scale the LLR magnitude before the table with the 2-bit SCALE
+register. With ``m = |llr|`` (0 to 127) the index becomes:
+
+======= ==================== ===============================================
+SCALE   index                soft symbol
+======= ==================== ===============================================
+0       ``m >> 1``           release 1.0's, and the reset value
+1       ``min(63, m)``       about ``31 tanh(L)``, the LLR weighted by 2
+2       ``min(63, 2m)``      about ``31 tanh(2L)``, the LLR weighted by 4
+3       ``m >> 2``           about ``31 tanh(L/4)``, the LLR weighted by 1/2
+======= ==================== ===============================================
+
+The table and the sign are applied as before, and ``out_llr`` does not change. Scale 1
+saturates at entry 63 from ``m = 63`` on and scale 2 from ``m = 32`` on, so both reach entry
+63, and scale 2 reaches only the even entries below it. Release 1.0 behaves as scale 0 at all
+times. For example:
+
+===== ==== ====================== ======================
+llr   m    index for SCALE        soft symbol for SCALE
+           0, 1, 2, 3             0, 1, 2, 3
+===== ==== ====================== ======================
+-40   40   20, 40, 63, 10         -26, -31, -31, -18
++9    9    4, 9, 18, 2            8, 16, 25, 4
+-3    3    1, 3, 6, 0             -2, -6, -12, 0
+===== ==== ====================== ======================
+
+The scale in force for a window is the one of the level set that scores it (see `Reference
+levels and banks`_).
+
 Output order and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -173,15 +214,28 @@ the next window boundary. Every sample is scored with the bank that was active w
 entered, in all three recursions, so a window's branch metrics depend only on its own set.
 The ``SWITCH`` register gives the index of the first window scored with the new set.
 
-After a core reset both banks hold zero until a set is loaded. The levels in force for window
-``k`` are therefore the set of the latest transfer whose ``SWITCH`` index is at most ``k``, or
-all zeros if there is none since the core reset.
+In release 1.1 the set also holds the scale. SCALE is copied with the four level registers in
+the same ``core_clk`` cycle, and the scale switches with the level banks at the same window
+start, the window numbered in ``SWITCH``. Every soft symbol of a window scored with a set uses
+that set's scale. The scale travels with the windows, so the windows of the old set that are
+still leaving the output register keep the old scale even when the next set has already been
+copied into the inactive bank.
+
+After a core reset both banks hold zero and the scale is 0 until a set is loaded. The levels
+and scale in force for window ``k`` are therefore those of the latest transfer whose
+``SWITCH`` index is at most ``k``, or zero levels and scale 0 if there is none since the core
+reset.
 
 Implementation
 --------------
 
 The RTL was frozen at commit ``2efb36e``. From then on an RTL change needs a reason from a
 report, a review or a failing test, given in its commit.
+
+Release 1.1 leaves ``rtl/`` as it is, so that make still rebuilds release 1.0. Its RTL change
+is the patch ``eco/scale_rtl.patch``, which ``make eco-sources`` applies to a copy in
+``build/eco/rtl``. The sections below describe release 1.0 and mark what release 1.1 adds, and
+`Scale path`_ gives how it carries the scale.
 
 The block is one flat hierarchy of the modules below, one module per file in ``rtl/``.
 ``rtl/files.f`` lists them in compile order, relative to the repository root. The SRAM's
@@ -218,11 +272,11 @@ module                  contents                                                
 ``ldet_tanh_table``
 ======================= ============================================================ =======
 
-The cell counts come from synthesis of each module alone at the SS corner with a 1.111 ns
-clock (``ldet_engine`` includes its metric units, recursions and LLR unit). Each engine has
-three ``ldet_bmu`` and three ``ldet_acs`` instances. The whole block synthesizes to about
-46,000 cells and 9,300 flip-flops with four engines, and about 35,000 cells and 7,300
-flip-flops with three.
+The cell counts are release 1.0's and come from synthesis of each module alone at the SS corner
+with a 1.111 ns clock (``ldet_engine`` includes its metric units, recursions and LLR unit).
+Each engine has three ``ldet_bmu`` and three ``ldet_acs`` instances. The whole block
+synthesizes to about 46,000 cells and 9,300 flip-flops with four engines, and about 35,000
+cells and 7,300 flip-flops with three.
 
 Engines and windows
 ~~~~~~~~~~~~~~~~~~~
@@ -384,6 +438,29 @@ therefore come 83 cycles after the last window with the old tag entered (75 afte
 with four engines), and its first bank write 3 cycles after the copy. Every engine, and the sequencer, checks that no bank is
 written while a window tagged with it is still scored.
 
+Scale path
+~~~~~~~~~~
+
+In release 1.1 the APB slave keeps SCALE beside the shadow levels, and ``ldet_config`` loads it
+into a 2-bit copy register ``scale`` with ``levels`` at the copy. An APB reset clears SCALE one
+edge after the request has fallen, because the core may still copy the set for two core edges
+after that, and the shadow levels have no reset for the same reason.
+
+The sequencer takes the copy into ``beat_scale`` at the window start where it switches the
+banks. That is the edge at which the window's first beat enters the input register and
+``switch_done`` rises. The output stage then delays the scale by the latency instead of
+carrying a tag with every window. At ``switch_done`` it loads ``beat_scale`` into one of two
+pending slots with a count of ``LATENCY - 2``. The slot's scale moves into the scale register
+of the output stage ``LATENCY - 1`` edges after the switch edge, one edge before the first beat
+of the switch window reaches the output register, so that beat is the first to leave with the
+new scale. Two switches come at least 88 edges apart with four engines and 85 with three, which
+is less than the 90-cycle latency but more than half of it. One pending slot would therefore
+not be enough with three engines, and two always are. A core reset clears ``beat_scale``, both
+slots and the scale register.
+
+The index multiplexer sits between the LLR magnitude and the table in front of the output
+register, so the latency is unchanged.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -511,6 +588,8 @@ assertion                          module                   checks
                                                             word at the same edge
 ``metric_read_apart_from_write``   ``ldet_engine``          the forward SRAM is read and written in
                                                             different halves
+``pending_slot_free``              ``ldet_output``          release 1.1: a switch always finds a free
+                                                            pending scale slot
 ================================== ======================== ==============================================
 
 Module interfaces
@@ -545,7 +624,8 @@ module                      ports and behaviour
 ``ldet_tanh_table``         ``index`` (6), ``value`` (5); combinational, generated by
                             ``model/gen_tanh_table.py``.
 ``ldet_apb``                ``pclk`` side: the APB3 slave and registers of the interface
-                            description, with the four shadow level registers (no reset).
+                            description, with the four shadow level registers (no reset) and,
+                            in release 1.1, SCALE.
 ``ldet_config``             the handshake through an ``ldet_sync`` in each direction, the copy
                             register, the reload after a core reset, and the crossings of BUSY,
                             LOADED, CORE_RESET, DROPPED and SWITCH.
@@ -565,6 +645,7 @@ port                dir   function
                           ``bank_free`` is high and no transfer is pending
 ``levels``          out   copy register, level ``p`` in bits ``8p + 7 : 8p``, stable from
                           ``levels_load`` until the next copy
+``scale``           out   release 1.1: copy of SCALE, loaded with ``levels``
 ``bank_free``       in    a new set may be copied: the inactive bank has drained and no transfer is
                           in the datapath
 ``switch_done``     in    one-cycle pulse when the new set has taken effect at a window start
