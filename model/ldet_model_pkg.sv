@@ -70,11 +70,22 @@ package ldet_model_pkg;
     return int'($floor(31.0 * $tanh(centre) + 0.5));
   endfunction
 
-  function automatic int soft_symbol(int llr);
+  // Table index of a 7-bit LLR magnitude under a soft-symbol scale. Scale 0 is the plain
+  // index, and scales 1 and 2 saturate at entry 63.
+  function automatic int table_index(int magnitude, int scale);
+    case (scale)
+      1: return magnitude > 63 ? 63 : magnitude;
+      2: return 2 * magnitude > 63 ? 63 : 2 * magnitude;
+      3: return magnitude >> 2;
+      default: return magnitude >> 1;
+    endcase
+  endfunction
+
+  function automatic int soft_symbol(int llr, int scale = 0);
     int magnitude;
     int value;
     magnitude = llr < 0 ? -llr : llr;
-    value = tanh_entry(magnitude >> 1);
+    value = tanh_entry(table_index(magnitude, scale));
     return llr < 0 ? -value : value;
   endfunction
 
@@ -102,6 +113,7 @@ package ldet_model_pkg;
 
     int         switch_window[$];
     level_set_t switch_levels[$];
+    int         switch_scale[$];
 
     bit          window_known[int];
     logic [255:0] window_llr[int];
@@ -123,6 +135,7 @@ package ldet_model_pkg;
       beat_data.delete();
       switch_window.delete();
       switch_levels.delete();
+      switch_scale.delete();
       forget();
     endfunction
 
@@ -140,15 +153,18 @@ package ldet_model_pkg;
       return beat_valid.size();
     endfunction
 
-    function void add_switch(int first_window, level_set_t levels);
+    // A set scores every window from first_window on, its scale included, until the next switch.
+    function void add_switch(int first_window, level_set_t levels, int scale = 0);
       switch_window.push_back(first_window);
       switch_levels.push_back(levels);
+      switch_scale.push_back(scale);
       forget();
     endfunction
 
     function void clear_switches();
       switch_window.delete();
       switch_levels.delete();
+      switch_scale.delete();
       forget();
     endfunction
 
@@ -158,6 +174,15 @@ package ldet_model_pkg;
       foreach (switch_window[i])
         if (switch_window[i] <= window) levels = switch_levels[i];
       return levels;
+    endfunction
+
+    // Scale 0 before the first switch, as after a core reset
+    function int scale_of(int window);
+      int scale;
+      scale = 0;
+      foreach (switch_window[i])
+        if (switch_window[i] <= window) scale = switch_scale[i];
+      return scale;
     endfunction
 
     // Branch metrics of a window; beats not yet pushed count as erased
@@ -259,14 +284,16 @@ package ldet_model_pkg;
       beat_result_t result;
       logic [255:0] llrs;
       int llr;
+      int scale;
       result = '0;
       if (index < 0 || index >= beat_valid.size() || beat_valid[index] !== 1'b1) return result;
       llrs = window_result(index / BEATS);
+      scale = scale_of(index / BEATS);
       result.valid = 1'b1;
       for (int l = 0; l < LANES; l++) begin
         llr = signed8(llrs[8 * (LANES * (index % BEATS) + l) +: 8]);
         result.llr[8 * l +: 8] = 8'(llr);
-        result.symbol[6 * l +: 6] = 6'(soft_symbol(llr));
+        result.symbol[6 * l +: 6] = 6'(soft_symbol(llr, scale));
       end
       return result;
     endfunction
