@@ -45,3 +45,55 @@ $(ECO_SYNTH_DIR)/ldet.v: $(ECO_RTL_LIST) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/to
 
 $(ECO_SYNTH_DIR)/ldet.v: RTL_FILE_LIST = $(ECO_RTL_LIST)
 $(ECO_SYNTH_DIR)/ldet.v: SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_DIR)/ldet.v: FLOW_SDC = constraints/ldet_eco_synthesis.sdc
+
+# Setup slack of the soft-symbol index path at SS, on a final layout and its SPEF (the index
+# select may add no stage there): $(call index_path,DEF,SPEF,SDC,LOG)
+index_path = mkdir -p $(dir $(4)); DEF=$(1) SPEF=$(2) $(LAYOUT_CHECK_ENV) SDC="$(3)" \
+	$(PNR_SCRIPT_COMMAND) scripts/index_path.tcl > $(4) 2>&1; status=$$?; \
+	grep -E "^(FAIL|FIGURE|Layout|launch|  *-?[0-9.]+ ps)" $(4); exit $$status
+
+.PHONY: index-path
+
+index-path: THREADS = $(OWN_THREADS)
+index-path:
+	@$(call index_path,$(LAYOUT_DIR)/final.def,$(FINAL_SPEF),constraints/ldet_func.sdc,$(OWN_DIR)/index_path.log)
+
+# ECO layout: the patch from the synthesized netlist, then the ECO stage on release 1.0's
+# final database in a flow variant of its own
+#
+#   make eco-patch      new and changed registers with their cones (build/eco/layout/patch.tcl)
+#   make eco-place      the patch placed and legalized, before routing (for trials)
+
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/ldet/eco
+ECO_PATCH := $(ECO_LAYOUT_DIR)/patch.tcl
+ECO_SDC := $(RESULTS)/6_final.sdc $(abspath constraints/ldet_scale.sdc)
+
+ECO_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco \
+	LDET_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_SETTINGS)
+
+.PHONY: eco-patch eco-place
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH): $(ECO_SYNTH_DIR)/ldet.v $(SYNTH_DIR)/ldet.v eco/scale_cones.tcl
+	mkdir -p $(ECO_LAYOUT_DIR)
+	LEFS="$(PLATFORM_LEFS)" NETLIST=$(ECO_SYNTH_DIR)/ldet.v OLD_REGISTERS=$(SYNTH_DIR)/registers.tsv PATCH=$@.tmp \
+		$(PNR_SCRIPT_COMMAND) eco/scale_cones.tcl > $(ECO_LAYOUT_DIR)/patch.log 2>&1 \
+		|| { grep -v -E "^\[(INFO|WARNING ORD-2011)" $(ECO_LAYOUT_DIR)/patch.log | tail -20; exit 1; }
+	grep -E "^(registers|cone|FAIL)" $(ECO_LAYOUT_DIR)/patch.log
+	mv $@.tmp $@
+
+# $(call eco_stage,SCRIPT,LOG,SETTINGS)
+eco_stage = mkdir -p $(ECO_RESULTS); \
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) \
+	ECO_START=$(RESULTS)/6_final.odb ECO_SDC="$(ECO_SDC)" ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	ECO_REPORT=$(abspath $(ECO_LAYOUT_DIR))/eco_report.txt $(3) > $(2) 2>&1
+
+eco-place: $(ECO_PATCH) $(RESULTS)/6_final.odb eco/scale_apply.tcl
+	@$(call eco_stage,eco/scale_apply.tcl,$(ECO_LAYOUT_DIR)/eco_place.log,ECO_OUT_PLACED=$(ECO_RESULTS)/5_eco_placed.odb ECO_STOP_BEFORE_ROUTE=1)
+	@cat $(ECO_LAYOUT_DIR)/eco_report.txt
+	@test -f $(ECO_RESULTS)/5_eco_placed.odb || { tail -30 $(ECO_LAYOUT_DIR)/eco_place.log; exit 1; }

@@ -192,14 +192,19 @@ diff -ruN a/rtl/ldet_apb.sv b/rtl/ldet_apb.sv
 diff -ruN a/rtl/ldet_config.sv b/rtl/ldet_config.sv
 --- a/rtl/ldet_config.sv
 +++ b/rtl/ldet_config.sv
-@@ -1,5 +1,5 @@
+@@ -1,15 +1,17 @@
  // Level transfer from the APB clock domain to the core by a four-phase request and
--// acknowledge handshake, with a synchronizer in each direction. An accepted LOAD, or the
-+// acknowledge handshake, with a synchronizer in each direction. SCALE is copied with them. An accepted LOAD, or the
+ // acknowledge handshake, with a synchronizer in each direction. An accepted LOAD, or the
  // reload after a core reset, raises the request. The core copies the shadow registers once,
- // in the first cycle that sees the request while its inactive bank is free, and acknowledges
- // after the banks have switched. The APB side then captures SWITCH, drops the request and
-@@ -10,6 +10,8 @@
+-// in the first cycle that sees the request while its inactive bank is free, and acknowledges
+-// after the banks have switched. The APB side then captures SWITCH, drops the request and
+-// stays busy until the acknowledge has fallen again.
++// in the first cycle that sees the request while its inactive bank is free, SCALE with the
++// levels, and acknowledges after the banks have switched. The APB side then captures SWITCH,
++// drops the request and stays busy until the acknowledge has fallen again.
+ module ldet_config (
+   // APB side
+   input  logic         pclk,
    input  logic         apb_reset,
    input  logic         load_accepted,
    input  logic [127:0] shadow_levels,
@@ -266,7 +271,44 @@ diff -ruN a/rtl/ldet_output.sv b/rtl/ldet_output.sv
    output logic                    out_valid,
    output logic [31:0]             out_llr,
    output logic [23:0]             out_soft
-@@ -136,6 +139,53 @@
+@@ -117,16 +120,33 @@
+   assign read_accepted = ACCEPTED[read_phase];
+ 
+   // Sample 0 of a window is written at the edge that reads its beat, so it comes from the lane.
+-  always_ff @(posedge clk) begin
++  // The magnitude below reads the same selected word, which the keep holds as one net.
++  (* keep *) logic [3:0][7:0] read_next;
++
++  always_comb begin
+     for (int l = 0; l < 4; l++) begin
+       if (l == 0 && read_beat == 3'd0) begin
+-        read_llr[l] <= lane[read_engine];
++        read_next[l] = lane[read_engine];
+       end else begin
+-        read_llr[l] <= entries[read_engine][{read_row, 2'(l)}];
++        read_next[l] = entries[read_engine][{read_row, 2'(l)}];
+       end
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    read_llr <= read_next;
++  end
++
++  // The LLR magnitude is taken here, beside the read register, because the scaled index and
++  // the table leave the output register's path no time for the negation.
++  logic [3:0][6:0] read_magnitude;
++
++  always_ff @(posedge clk) begin
++    for (int l = 0; l < 4; l++) begin
++      read_magnitude[l] <= read_next[l][7] ? 7'(-read_next[l]) : read_next[l][6:0];
++    end
++  end
++
+   // Beat valid from the input register, delayed to the output register
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -136,6 +156,53 @@
      end
    end
  
@@ -320,9 +362,12 @@ diff -ruN a/rtl/ldet_output.sv b/rtl/ldet_output.sv
    // Output register
    logic [3:0][5:0] symbol;
  
-@@ -146,7 +196,15 @@
+@@ -144,9 +211,17 @@
+     logic [5:0] index;
+     logic [4:0] table_value;
  
-     assign magnitude = read_llr[l][7] ? 7'(-read_llr[l]) : read_llr[l][6:0];
+-    assign magnitude = read_llr[l][7] ? 7'(-read_llr[l]) : read_llr[l][6:0];
++    assign magnitude = read_magnitude[l];
  
 -    assign index = 6'(magnitude >> 1);
 +    // Scale 0 is release 1.0's index, 1 and 2 saturate at entry 63
