@@ -1,6 +1,7 @@
 # ldet release 1.1 synthesis: the flow's constraints, with less time for the output stage's
 # new logic
 source [file join [file dirname [info script]] ldet_flow.sdc]
+source [file join [file dirname [info script]] ldet_scale.sdc]
 
 # Output stage
 # The ECO places these cells into the free sites around the output stage, not the placer, and

@@ -97,3 +97,32 @@ eco-place: $(ECO_PATCH) $(RESULTS)/6_final.odb eco/scale_apply.tcl
 	@$(call eco_stage,eco/scale_apply.tcl,$(ECO_LAYOUT_DIR)/eco_place.log,ECO_OUT_PLACED=$(ECO_RESULTS)/5_eco_placed.odb ECO_STOP_BEFORE_ROUTE=1)
 	@cat $(ECO_LAYOUT_DIR)/eco_report.txt
 	@test -f $(ECO_RESULTS)/5_eco_placed.odb || { tail -30 $(ECO_LAYOUT_DIR)/eco_place.log; exit 1; }
+
+#   make eco-layout     the ECO stage, routed, then the flow's final report and GDS
+#                       (build/eco/layout/final.def, final.v, final.gds)
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb eco/scale_apply.tcl constraints/ldet_scale.sdc
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
+	$(call eco_stage,eco/scale_apply.tcl,$(ECO_LAYOUT_DIR)/eco_route.log,ECO_OUT_PLACED=$(ECO_RESULTS)/5_eco_placed.odb) \
+		|| { tail -30 $(ECO_LAYOUT_DIR)/eco_route.log; exit 1; }
+	cat $(ECO_LAYOUT_DIR)/eco_report.txt
+	test -f $@ || { tail -30 $(ECO_LAYOUT_DIR)/eco_route.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb flow/grid_rc.tcl
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(ECO_LAYOUT_DIR)/final.log 2>&1 \
+		|| { tail -30 $(ECO_LAYOUT_DIR)/final.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -30 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT_DIR)/final.v
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
+	cp $< $@
