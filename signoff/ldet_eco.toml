@@ -129,7 +129,7 @@ reason = "the LLR magnitude is at most 124, four branch metrics of 31, so neithe
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_apb.shadow_scale*", "u_config.scale*", "u_sequencer.beat_scale*", "u_output.pending_count*",
-          "u_output.pending_scale*", "u_output.scale*"]
+          "u_output.pending_scale*", "u_output.scale*", "u_output.read_magnitude*"]
 reason = "the new registers of release 1.1 are new sinks of the clock tree"
 
 # ECO size
