@@ -722,3 +722,4 @@ views:
 # Release 1.1: the soft-symbol scale, as an ECO on release 1.0's routed database
 
 include eco/eco.mk
+include eco/bench.mk
