@@ -53,9 +53,19 @@ set leaf_nets [dict create]
 foreach entry $patch_leaves {
   lassign $entry name leaf
   if {[lindex $leaf 0] eq "port"} {
+    # An input port reaches logic only through its buffer.
     set bterm [$block findBTerm [lindex $leaf 1]]
     if {$bterm eq "NULL"} { error "ECO: no port [lindex $leaf 1]" }
-    dict set leaf_nets $name [$bterm getNet]
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} { set net [$output getNet] }
+        }
+        break
+      }
+    }
+    dict set leaf_nets $name $net
   } else {
     set inst [$block findInst [lindex $leaf 1]]
     if {$inst eq "NULL"} { error "ECO: no register [lindex $leaf 1] in release 1.0" }
@@ -71,7 +81,7 @@ proc patch_net {name} {
   global block leaf_nets new_nets
   if {[dict exists $leaf_nets $name]} { return [dict get $leaf_nets $name] }
   if {![dict exists $new_nets $name]} {
-    set net [odb::dbNet_create $block "eco_[string map {\\ {} . _} $name]"]
+    set net [odb::dbNet_create $block "eco_[string map {\\ {} . _ \[ _ \] _} $name]"]
     dict set new_nets $name $net
   }
   return [dict get $new_nets $name]
@@ -83,7 +93,7 @@ foreach cell $patch_cells {
   lassign $cell name master_name pins
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "ECO: no master $master_name" }
-  set inst [odb::dbInst_create $block $master "eco_[string map {. _} $name]"]
+  set inst [odb::dbInst_create $block $master "eco_[string map {. _ \[ _ \] _} $name]"]
   foreach {pin net} $pins { [$inst findITerm $pin] connect [patch_net $net] }
   lappend new_insts $inst
 }
@@ -106,7 +116,8 @@ foreach register $patch_registers {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
     error "ECO: register $name is a $master_name"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  # Brackets in a register's name are part of the name, escaped as the database holds them.
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
   foreach pin {D QN} { [$inst findITerm $pin] connect [patch_net [dict get $pins $pin]] }
   lappend new_insts $inst
   lappend new_registers [list $inst [dict get $pins CLK]]
@@ -362,7 +373,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_eco.spef
 read_spef $::env(RESULTS_DIR)/5_eco.spef
-note [format "routed: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack -max] * 1e12}] [expr {[sta::worst_slack -min] * 1e12}]]
+note [format "routed: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   global_route -start_incremental
@@ -373,7 +384,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $hold_margin} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_eco.spef
   read_spef $::env(RESULTS_DIR)/5_eco.spef
-  note [format "repaired: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack -max] * 1e12}] [expr {[sta::worst_slack -min] * 1e12}]]
+  note [format "repaired: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 if {[check_antennas]} {
   repair_antennas
