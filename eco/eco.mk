@@ -126,3 +126,59 @@ $(ECO_LAYOUT_DIR)/final.def: $(ECO_RESULTS)/6_final.def
 
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
+
+# Release 1.1's hand-off views, own checks and sign-off: release 1.0's targets on the ECO layout
+#
+#   make eco-handoff    views of release 1.1 in build/eco/handoff, then their checks
+#   make eco-views      copies them into views/1.1, to be committed
+#   make eco-signoff    the ECO layout, its views, the sign-off run and the own checks
+
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/ldet_eco
+ECO_SETTINGS = RESULTS=$(ECO_RESULTS) LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	MODE_SDC=constraints/ldet_scale_ OWN_DIR=$(ECO_DIR)/own VIEWS_DIR=views/1.1 \
+	SIGNOFF_FAST_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef
+
+.PHONY: eco-handoff eco-views eco-signoff eco-signoff-own eco-proof-buffer eco-index-path
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_SETTINGS)
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_SETTINGS)
+
+eco-index-path: THREADS = $(OWN_THREADS)
+eco-index-path:
+	@echo "release 1.0"
+	@$(call index_path,$(LAYOUT_DIR)/final.def,$(FINAL_SPEF),constraints/ldet_func.sdc,$(OWN_DIR)/index_path.log)
+	@echo "release 1.1"
+	@$(call index_path,$(ECO_LAYOUT_DIR)/final.def,$(ECO_RESULTS)/6_final.spef,constraints/ldet_scale_func.sdc,$(ECO_DIR)/own/index_path.log)
+
+eco-proof-buffer: $(ECO_RTL_LIST)
+	@$(call buffer_proof,$(ECO_DIR)/rtl,$(PROOF_DIR)/eco_buffer,-a)
+	@grep -q "Properties:  All = $$((2 * $(ENGINES))). Proved = $$((2 * $(ENGINES))). Disproved = 0. Undecided = 0." \
+		$(PROOF_DIR)/eco_buffer/pdr.log || { echo "FAIL: the read-buffer order is not proved on release 1.1"; exit 1; }
+	@echo "read-buffer order proved for all $$((2 * $(ENGINES))) backward units of release 1.1"
+
+eco-signoff: eco-sources eco-synth eco-layout
+	$(MAKE) --no-print-directory eco-handoff 2>&1 | tee $(ECO_DIR)/handoff.log; status=$${PIPESTATUS[0]}; \
+	[ $$status -eq 0 ] || echo "FAIL: release 1.1's hand-off views"; \
+	signoff run signoff/ldet_eco.toml -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+		2>&1 | tee $(ECO_DIR)/signoff.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-own || status=1; \
+	tail -1 $(ECO_DIR)/signoff.log; exit $$status
+
+# Release 1.0's own checks on the ECO layout, with the patched RTL and testbench
+eco-signoff-own:
+	@failed=""; \
+	for check in own-checks check-hold; do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check $(ECO_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	for check in eco-xcheck eco-bench3 eco-proof-buffer model-check tanh-check eco-index-path; do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "=== check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan DEF=$(ECO_LAYOUT_DIR)/final.def || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "own checks of release 1.1 failed:$$failed"; exit 1; fi; \
+	echo "own checks of release 1.1 passed"

@@ -27,6 +27,14 @@ files = ["model/ldet_model_pkg.sv", "build/eco/tb/ldet_tb_pkg.sv", "build/eco/tb
          "build/eco/tb/ldet_buffer_check.sv", "build/eco/tb/ldet_bench.sv", "build/eco/tb/ldet_tb.sv"]
 plusargs = ["+test=apb +seed=9", "+test=resets +seed=6"]
 
+# The three-engine build, where switches come 85 cycles apart and the second pending scale
+# slot is used; with four engines they are 88 apart and it never loads.
+[[extra_bench]]
+top = "ldet_tb3"
+files = ["model/ldet_model_pkg.sv", "build/eco/tb/ldet_tb_pkg.sv", "build/eco/tb/ldet_bench.sv",
+         "build/eco/tb/ldet_tb3.sv"]
+plusargs = ["+test=scale_switch +seed=12", "+test=load +seed=5"]
+
 # Hand-off views of release 1.1. The APB decode changes their arcs, so they are a set of their
 # own beside release 1.0's.
 [[rebuilt]]
@@ -132,19 +140,18 @@ except = ["u_apb.shadow_scale*", "u_config.scale*", "u_sequencer.beat_scale*", "
           "u_output.pending_scale*", "u_output.scale*", "u_output.read_magnitude*"]
 reason = "the new registers of release 1.1 are new sinks of the clock tree"
 
-# ECO size
-# Provisional bars, to be tightened once the ECO has run.
-# the scale registers and the index select of four lanes, with their repair buffers
+# ECO size, from the first routed ECO: 504 cells added, 7 moved, 1,058 nets rerouted
+# the patch's 438 cells and 54 registers, with room for the repair buffers of its paths
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 600
 
-# legalization makes room for the new cells next to the logic that they join
+# only the new cells are legalized; start cells move only where repair resized them
 [[goal]]
 figure = "cells_moved"
-max = 200
+max = 20
 
-# only the nets that the ECO touches are rerouted, with the APB read mux and the four lanes
+# the 696 nets whose pins change, and the neighbours that the router takes up around them
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 1500
