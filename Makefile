@@ -581,7 +581,7 @@ buffer-check-bad: tests/cases/unit_word_early.patch
 # Sign-off: every result from the RTL to the GDS, then the sign-off command and the own checks
 #
 #   make signoff        the layout through the final GDS, the hand-off views, the whole sign-off
-#                       run and the own checks
+#                       run and the own checks, then the same for release 1.1's ECO (eco/eco.mk)
 #   make signoff-record the same, and the run's figures written to runs/signoff.csv
 #
 # The sign-off command's verdict is its last line; SIGNOFF PASS alone is signed off.
@@ -598,7 +598,10 @@ signoff: final
 	signoff run signoff/ldet.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 		2>&1 | tee $(BUILD)/signoff.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
-	tail -1 $(BUILD)/signoff.log; exit $$status
+	tail -1 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "release 1.0: $$(tail -1 $(BUILD)/signoff.log)"; \
+	echo "release 1.1: $$(tail -1 $(ECO_DIR)/signoff.log)"; exit $$status
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record

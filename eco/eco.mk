@@ -93,7 +93,7 @@ eco_stage = mkdir -p $(ECO_RESULTS); \
 	ECO_START=$(RESULTS)/6_final.odb ECO_SDC="$(ECO_SDC)" ECO_PATCH=$(abspath $(ECO_PATCH)) \
 	ECO_REPORT=$(abspath $(ECO_LAYOUT_DIR))/eco_report.txt $(3) > $(2) 2>&1
 
-eco-place: $(ECO_PATCH) $(RESULTS)/6_final.odb eco/scale_apply.tcl
+eco-place: $(ECO_PATCH) $(RESULTS)/6_final.def eco/scale_apply.tcl
 	@$(call eco_stage,eco/scale_apply.tcl,$(ECO_LAYOUT_DIR)/eco_place.log,ECO_OUT_PLACED=$(ECO_RESULTS)/5_eco_placed.odb ECO_STOP_BEFORE_ROUTE=1)
 	@cat $(ECO_LAYOUT_DIR)/eco_report.txt
 	@test -f $(ECO_RESULTS)/5_eco_placed.odb || { tail -30 $(ECO_LAYOUT_DIR)/eco_place.log; exit 1; }
@@ -105,7 +105,7 @@ eco-place: $(ECO_PATCH) $(RESULTS)/6_final.odb eco/scale_apply.tcl
 
 eco-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb eco/scale_apply.tcl constraints/ldet_scale.sdc
+$(ECO_RESULTS)/5_route.odb: $(ECO_PATCH) $(RESULTS)/6_final.def eco/scale_apply.tcl constraints/ldet_scale.sdc
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	$(call eco_stage,eco/scale_apply.tcl,$(ECO_LAYOUT_DIR)/eco_route.log,ECO_OUT_PLACED=$(ECO_RESULTS)/5_eco_placed.odb) \
 		|| { tail -30 $(ECO_LAYOUT_DIR)/eco_route.log; exit 1; }
