@@ -28,7 +28,8 @@ OPENROAD ?= openroad
 FLOW_SDC := constraints/ldet_flow.sdc
 # Each mode's SDC is $(MODE_SDC)MODE.sdc
 MODE_SDC ?= constraints/ldet_
-CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+# Release 1.1's constraint files (ldet_scale*, ldet_eco*) serve its ECO alone.
+CONSTRAINTS := $(filter-out constraints/ldet_scale% constraints/ldet_eco%,$(wildcard constraints/*.sdc constraints/*.tcl))
 RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILE_LIST) 2>/dev/null | grep -v '^+')
 
 SYNTH_DIR := $(BUILD)/synth

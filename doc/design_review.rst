@@ -194,3 +194,66 @@ Found during implementation
      - minor
      - ``pclk`` keeps 300 ps in both modes. Shift still has 3.66 ns of setup slack at SS.
      - sign-off ``slack`` in shift mode, r14
+
+Release 1.1: soft-symbol scale
+------------------------------
+
+The plan for SCALE and its ECO was reviewed the same way, against the signed-off release 1.0.
+The patched testbench runs are named by their plusargs (``make eco-bench`` runs them at four
+engines and ``make eco-bench3`` at three).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Four engines, continuous traffic: set B switches in at edge S, LOAD C is copied at
+       about S+75, while the last window of set A leaves the output register at S+79 to S+86.
+       A scale kept per bank, or one pending register loaded at the copy, gives A's last
+       window C's scale. With three engines two switches come 85 cycles apart, under the
+       90-cycle latency.
+     - serious
+     - The scale switches with the banks in the sequencer and travels to the output
+       register in two pending slots, each loaded at a switch and counting down the latency,
+       so no window reads a scale that the next copy can overwrite. Switches come at least
+       88 edges apart with four engines and 85 with three, more than half the latency
+       (assertion ``pending_slot_free``).
+     - ``test=scale_switch`` (36 back-to-back LOAD pairs under traffic; fails unless the
+       closest switches reach 88 and 85 edges and, at three engines, two switches with
+       different scales come closer than the latency), ``make eco-bench-bad`` (one slot
+       only, rejected at three engines), sign-off's three-engine extra testbench
+   * - E2
+     - A LOAD waits for a free bank. An APB reset clears the request and SCALE at one
+       ``pclk`` edge, the core's synchronized request stays high two more core edges, and a
+       copy in that gap takes the levels with scale 0, a set that was never written.
+     - serious
+     - An APB reset clears the SCALE shadow only once the request has fallen, one ``pclk``
+       edge after it, and the reset lasts at least four ``pclk`` cycles.
+       ``shadow_stable_during_request`` covers the shadow scale.
+     - ``test=apb_reset_sweep`` (every set with a non-zero scale, back-to-back steps at 12
+       ``pclk`` offsets, SCALE read first after each reset), ``test=scale_resets``
+   * - E3
+     - Release 1.0's testbench takes 0x020 as unmapped. On release 1.1 the read is answered
+       OKAY and the write of all ones sets SCALE to 3, so later soft symbols differ from the
+       1.0 model, and its ID check expects version 0x01.
+     - serious
+     - Release 1.0's testbench stays as it is for the 1.0 build. The testbench patch in
+       ``eco/`` maps 0x020, expects version 0x02 and leaves 0x024 and above unmapped.
+     - ``test=apb`` of each release on its own RTL and netlists (sign-off ``bench`` and
+       ``gatesim`` of ``signoff/ldet.toml`` and ``signoff/ldet_eco.toml``)
+   * - E4
+     - Table entry 63 was excluded from coverage as unreachable, but scales 1 and 2 reach it.
+       The three-engine latency is 90 cycles, not 87. A SCALE shadow outside the level bus
+       crosses to the core unlisted. One set of views cannot serve both releases, because
+       the APB decode changes their arcs.
+     - minor
+     - The ECO's configuration drops the exclusion, states 90 cycles for three engines,
+       lists the crossing of ``u_apb.shadow_scale`` with its constraint, and holds release
+       1.1's views in ``views/1.1`` apart from release 1.0's.
+     - sign-off ``coverage`` (``test=scale`` fails unless entry 63 is reached), ``crossings``,
+       ``constrained`` and ``rebuilt`` of ``signoff/ldet_eco.toml``

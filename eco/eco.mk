@@ -39,7 +39,8 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
 eco-synth: $(ECO_SYNTH_DIR)/ldet.v
 
-$(ECO_SYNTH_DIR)/ldet.v: $(ECO_RTL_LIST) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+$(ECO_SYNTH_DIR)/ldet.v: $(ECO_RTL_LIST) $(CONSTRAINTS) constraints/ldet_scale.sdc constraints/ldet_eco_synthesis.sdc \
+		$(SYNTH_SCRIPT) tools/tools.mk
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 
