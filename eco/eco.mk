@@ -52,7 +52,7 @@ $(ECO_SYNTH_DIR)/ldet.v: FLOW_SDC = constraints/ldet_eco_synthesis.sdc
 # select may add no stage there): $(call index_path,DEF,SPEF,SDC,LOG)
 index_path = mkdir -p $(dir $(4)); DEF=$(1) SPEF=$(2) $(LAYOUT_CHECK_ENV) SDC="$(3)" \
 	$(PNR_SCRIPT_COMMAND) scripts/index_path.tcl > $(4) 2>&1; status=$$?; \
-	grep -E "^(FAIL|FIGURE|Layout|launch|  *-?[0-9.]+ ps)" $(4); exit $$status
+	grep -E "^(FAIL|FIGURE|Layout|launch|Worst|  *-?[0-9.]+ ps)" $(4); exit $$status
 
 .PHONY: index-path
 

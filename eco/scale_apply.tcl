@@ -93,7 +93,13 @@ foreach cell $patch_cells {
   lassign $cell name master_name pins
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { error "ECO: no master $master_name" }
-  set inst [odb::dbInst_create $block $master "eco_[string map {. _ \[ _ \] _} $name]"]
+  # A cell keeps its unit's prefix, so that the output stage's new cells count as its own.
+  if {[regexp {^(.*\.)(_\d+_)$} $name -> unit number]} {
+    set cell_name "${unit}eco$number"
+  } else {
+    set cell_name "eco_[string map {. _ \[ _ \] _} $name]"
+  }
+  set inst [odb::dbInst_create $block $master $cell_name]
   foreach {pin net} $pins { [$inst findITerm $pin] connect [patch_net $net] }
   lappend new_insts $inst
 }
@@ -206,6 +212,19 @@ foreach inst $new_insts {
     dict set position [$inst getName] [neighbour_mean $inst 1000000]
   }
 }
+# The output stage's new cells join its region in the centre slice.
+set centre [$block findGroup centre_slice]
+if {$centre eq "NULL"} { error "ECO: no centre_slice group in release 1.0's database" }
+set centre_box [lindex [[$centre getRegion] getBoundaries] 0]
+foreach inst $new_insts {
+  if {![string match {u_output.*} [$inst getName]]} continue
+  $centre addInst $inst
+  lassign [dict get $position [$inst getName]] x y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$centre_box xMin] + $width, min([$centre_box xMax] - $width, $x))}]
+  dict set position [$inst getName] [list $x $y]
+}
+
 foreach inst $new_insts {
   set point [dict get $position [$inst getName]]
   if {$point eq ""} { error "ECO: no placed neighbour for [$inst getName]" }

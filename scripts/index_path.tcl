@@ -1,5 +1,6 @@
-# Setup slack of the soft-symbol index path at the SS corner: from the output stage's LLR read
-# registers and scale through magnitude, index select, tanh table and sign to out_soft
+# Setup slack of the soft-symbol index path at the SS corner, from the output stage's LLR read
+# registers and scale (and in release 1.1 the read magnitude) through the index select, tanh
+# table and sign to out_soft, and the five worst setup paths of the block
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -22,7 +23,7 @@ set launch {}
 set capture {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_output\.(read_llr|scale)\[} $name]} { lappend launch [sta::find_instance $name] }
+  if {[regexp {^u_output\.(read_llr|read_magnitude|scale)\[} $name]} { lappend launch [sta::find_instance $name] }
   if {[regexp {^u_output\.out_soft\[} $name]} { lappend capture [sta::find_instance $name] }
 }
 if {[llength $launch] == 0 || [llength $capture] != 24} {
@@ -43,4 +44,13 @@ foreach end [lrange $ends 0 4] {
     [get_full_name [[[$end path] start_path] pin]] [get_full_name [[$end path] pin]]]
 }
 puts [format "FIGURE index_path_slack_ps %.1f" [expr {[$worst slack] * 1e12}]]
+puts "Worst setup paths of the block"
+set worst_ends {}
+foreach end [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1] {
+  lappend worst_ends [list [expr {[$end slack] * 1e12}] \
+    [get_full_name [[[$end path] start_path] pin]] [get_full_name [[$end path] pin]]]
+}
+foreach end [lrange [lsort -real -index 0 $worst_ends] 0 4] {
+  puts [format "%8.1f ps  %s -> %s" {*}$end]
+}
 report_checks -from $launch -to $capture -path_delay max -fields {fanout cap slew} -digits 1

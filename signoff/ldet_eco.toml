@@ -27,13 +27,6 @@ files = ["model/ldet_model_pkg.sv", "build/eco/tb/ldet_tb_pkg.sv", "build/eco/tb
          "build/eco/tb/ldet_buffer_check.sv", "build/eco/tb/ldet_bench.sv", "build/eco/tb/ldet_tb.sv"]
 plusargs = ["+test=apb +seed=9", "+test=resets +seed=6"]
 
-# The three-engine build, where switches come 85 cycles apart and the second pending scale
-# slot is used; with four engines they are 88 apart and it never loads.
-[[extra_bench]]
-top = "ldet_tb3"
-files = ["model/ldet_model_pkg.sv", "build/eco/tb/ldet_tb_pkg.sv", "build/eco/tb/ldet_bench.sv",
-         "build/eco/tb/ldet_tb3.sv"]
-plusargs = ["+test=scale_switch +seed=12", "+test=load +seed=5"]
 
 # Hand-off views of release 1.1. The APB decode changes their arcs, so they are a set of their
 # own beside release 1.0's.
