@@ -76,6 +76,8 @@ ECO_BAD_MESSAGE := output cycles differ from the model
 ECO_EARLY_RUNS := +test=scale,+seed=11 +test=scale_switch,+seed=12 +test=scale_resets,+seed=13
 ECO_SINGLE_SLOT_RUNS := +test=load,+seed=5 +test=scale_switch,+seed=12
 
-eco-bench-bad: eco-sources tests/cases/scale_delay_short.patch tests/cases/scale_single_slot.patch
+eco-bench-bad: eco-sources tests/cases/scale_delay_short.patch tests/cases/scale_single_slot.patch \
+		tests/cases/scale_slot_reloaded.patch
 	@$(call eco_bench_bad,scale_delay_short,tests/cases/scale_delay_short.patch,ldet_tb,$(ECO_EARLY_RUNS),$(ECO_BAD_MESSAGE),a scale that reaches the output register one cycle early)
 	@$(call eco_bench_bad,scale_single_slot,tests/cases/scale_single_slot.patch,ldet_tb3,$(ECO_SINGLE_SLOT_RUNS),$(ECO_BAD_MESSAGE),a single pending scale slot)
+	@$(call eco_bench_bad,scale_slot_reloaded,tests/cases/scale_slot_reloaded.patch,ldet_tb3,$(ECO_SINGLE_SLOT_RUNS),$(ECO_BAD_MESSAGE)|pending_slot_free,a second pending slot that reloads whenever it is not loaded)
