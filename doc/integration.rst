@@ -4,8 +4,33 @@ ldet integration
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
 its signal pins on the west and north edges and its supplies on M9. The top places it as a
 macro from the views below, which are written from the routed layout by ``make signoff``.
-Every figure here is from run r14, the release run (runs/r14_release.rst), either from its
-sign-off or from the views of its layout.
+Two releases are delivered. Release 1.1 adds the SCALE register by an ECO on release 1.0's
+routed layout and keeps its outline, pins and clock tree, so the top places either one in the
+same way. Every figure here is from run r14, release 1.0's release run
+(runs/r14_release.rst), or for release 1.1 from run r15 (runs/r15_eco_scale.rst).
+
+Release 1.1
+-----------
+
+Release 1.1 lets firmware scale the LLR magnitude before the soft-symbol table: SCALE at byte
+address 0x020, bits 1:0, reset to 0, is loaded with the levels by LOAD (``doc/interface.rst``).
+ID reads version 0x02 in release 1.1 and 0x01 in release 1.0, which is how software tells them
+apart. With SCALE at 0 release 1.1 behaves as release 1.0 at every port, except that 0x020 is
+answered instead of refused. Ports, pin positions, latency and throughput are the same.
+
+The two releases have views of their own, because the decode of 0x020 changes the APB arcs:
+
+=========== ============================ ====================== ================
+release     made by                      written to             committed in
+=========== ============================ ====================== ================
+1.0         ``make signoff``             ``build/handoff``      ``views/``
+1.1         ``make eco-signoff``         ``build/eco/handoff``  ``views/1.1/``
+=========== ============================ ====================== ================
+
+Release 1.1's mode constraints are release 1.0's file of the mode followed by
+``constraints/ldet_scale.sdc`` (``constraints/ldet_scale_func.sdc`` and
+``ldet_scale_shift.sdc``), which bounds the SCALE shadow's crossing into the core as the levels'
+is bounded. Its timing views are within 2 ps of the block's own timing at every port.
 
 Views
 -----
@@ -153,21 +178,26 @@ Scan
 
 Every flip-flop of the block is a scan flop on one of eight chains. The chains are stitched
 by location after placement, and each holds the flops of one clock, so no chain needs a
-lockup latch. The kit's scan flop has only an inverting output, so every chain inverts from
-``scan_in`` to ``scan_out``.
+lockup latch. The kit's scan flop has only an inverting output, so a chain passes its data
+inverted or true by the count of flops and inverters along it.
 
-=========== ============ =========== ======== ============
-chain       input        output      clock    flops
-=========== ============ =========== ======== ============
-0           scan_in[0]   scan_out[0] core_clk 1,301
-1           scan_in[1]   scan_out[1] core_clk 1,301
-2           scan_in[2]   scan_out[2] core_clk 1,302
-3           scan_in[3]   scan_out[3] core_clk 1,301
-4           scan_in[4]   scan_out[4] core_clk 1,302
-5           scan_in[5]   scan_out[5] core_clk 1,301
-6           scan_in[6]   scan_out[6] core_clk 1,302
-7           scan_in[7]   scan_out[7] pclk     191
-=========== ============ =========== ======== ============
+=========== ============ =========== ======== ============ ============
+chain       input        output      clock    release 1.0  release 1.1
+=========== ============ =========== ======== ============ ============
+0           scan_in[0]   scan_out[0] core_clk 1,301 inv.   1,301 inv.
+1           scan_in[1]   scan_out[1] core_clk 1,301 inv.   1,301 inv.
+2           scan_in[2]   scan_out[2] core_clk 1,302 true   1,302 true
+3           scan_in[3]   scan_out[3] core_clk 1,301 inv.   1,301 inv.
+4           scan_in[4]   scan_out[4] core_clk 1,302 true   1,306 true
+5           scan_in[5]   scan_out[5] core_clk 1,301 inv.   1,326 true
+6           scan_in[6]   scan_out[6] core_clk 1,302 true   1,325 inv.
+7           scan_in[7]   scan_out[7] pclk     191 inv.     193 inv.
+=========== ============ =========== ======== ============ ============
+
+Each release column gives the chain's flops and whether ``scan_out`` carries the shifted data
+inverted or true. In release 1.1 the ECO put its 54 new flops into the nearest chain of their
+clock, so four chains grew and chains 5 and 6 changed polarity. A tester's patterns must
+follow the release. ``make check-scan`` reports both figures for the routed netlist.
 
 The controls are held as follows:
 

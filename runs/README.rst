@@ -26,12 +26,14 @@ r11   4        routed, sign-off    +32.3     0       +8.8 / 0 (0)           0   
 r12   4        routed, sign-off    +27.4     0       +9.1 / 0 (0)           0         0    9,587 (62.8%)
 r13   4        routed, sign-off    +29.7     0       +9.8 / 0 (0)           0         0    9,596 (62.9%)
 r14   4        routed, release     +29.7     0       +9.8 / 0 (0)           0         0    9,596 (62.9%)
+r15   4        ECO, sign-off       +29.7     0       +6.0 / 0 (0)           0         0    9,635 (63.1%)
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
 ``r05_clock_tree_trial.rst``, ``r06_centre_region.rst`` (r06, r07), ``r08_clock_trunk.rst``,
 ``r09_first_route.rst``, ``r10_routed_repair.rst``, ``r13_branch_balance.rst`` (r11 to r13),
 ``r13_signoff.rst`` (the passing sign-off run and the loop slack per engine),
-``r14_release.rst`` (release 1.0, built from a clean checkout), and ``buffer_proof.rst``
-(the proof behind mutant 97). ``signoff.csv`` holds r14's
-sign-off figures, which equal r13's.
+``r14_release.rst`` (release 1.0, built from a clean checkout), ``buffer_proof.rst``
+(the proof behind mutant 97), and ``r15_eco_scale.rst`` (release 1.1, SCALE added by ECO on
+r14's database). ``signoff.csv`` holds r14's sign-off figures, which equal r13's, under
+``ldet``, and r15's under ``ldet_eco``.
