@@ -105,6 +105,24 @@ proof on the patched RTL, the SLVT share, the loop slack per engine (60.1, 60.8,
 worst of each engine), the clock report (48.8 ps over 9,162 ``core_clk`` flip-flops), the hold
 check and the floorplan check.
 
+Release
+-------
+
+``make signoff`` with ``--release`` from a clean checkout of commit ``a1ea64b`` rebuilt both
+releases in about 40 minutes at eight threads. Release 1.0's layout and release 1.1's ECO
+layout came out byte for byte equal to the ones above, and both runs passed with nothing
+pending::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldet: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS  frozen       6 of 6 items passed, 134 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ldet_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+The lock check compares the limits file with the locked copy kept beside the project's working
+checkout. A checkout elsewhere has none, so there, as in CI, it was not applicable; it passed in
+the runs of the working checkout above. The own checks passed for both releases.
+
 Failed or unchecked
 -------------------
 
@@ -114,5 +132,7 @@ there, and slot 0 is free after 86. ``make eco-bench-bad`` plants both (as
 ``scale_single_slot`` and ``scale_slot_reloaded``) and the three-engine runs reject each.
 A three-engine extra testbench in the configuration was tried and fails to build in
 sign-off's mutant copies, which take no ``ENGINES`` parameter. Mutant 97 survives as in release
-1.0 and is covered by the read-buffer proof. Figures through the SRAMs are estimates, as in
+1.0 and is covered by the read-buffer proof. By the design's own testbench alone, which is what
+binds at a release, 16 of 20 control mutants are caught (the clock-gate mutant of release 1.0
+is the fourth, caught by the extra testbench). Figures through the SRAMs are estimates, as in
 release 1.0.
