@@ -49,6 +49,8 @@ module ldet #(
 
   // APB and level transfer
   logic [127:0] shadow_levels;
+  logic [1:0]   shadow_scale;
+  logic         transfer_request;
   logic         load_accepted;
   logic         status_busy;
   logic         status_core_reset;
@@ -57,6 +59,7 @@ module ldet #(
   logic [15:0]  switch_index;
   logic         levels_load;
   logic [127:0] levels;
+  logic [1:0]   set_scale;
   logic         bank_free;
   logic         switch_done;
   logic [15:0]  switch_window;
@@ -70,6 +73,7 @@ module ldet #(
   logic [1:0]  beat_engine;
   logic [2:0]  beat_index;
   logic        beat_tag;
+  logic [1:0]  beat_scale;
 
   // Level broadcast
   logic [ENGINES-1:0]       level_write;
@@ -115,7 +119,9 @@ module ldet #(
     .apb_ready         (apb_ready),
     .apb_slverr        (apb_slverr),
     .shadow_levels     (shadow_levels),
+    .shadow_scale      (shadow_scale),
     .load_accepted     (load_accepted),
+    .transfer_request  (transfer_request),
     .status_busy       (status_busy),
     .status_core_reset (status_core_reset),
     .status_dropped    (status_dropped),
@@ -128,6 +134,8 @@ module ldet #(
     .apb_reset         (apb_reset),
     .load_accepted     (load_accepted),
     .shadow_levels     (shadow_levels),
+    .shadow_scale      (shadow_scale),
+    .transfer_request  (transfer_request),
     .status_busy       (status_busy),
     .status_core_reset (status_core_reset),
     .status_dropped    (status_dropped),
@@ -137,6 +145,7 @@ module ldet #(
     .core_reset        (core_reset),
     .levels_load       (levels_load),
     .levels            (levels),
+    .scale             (set_scale),
     .bank_free         (bank_free),
     .switch_done       (switch_done),
     .switch_window     (switch_window),
@@ -158,7 +167,9 @@ module ldet #(
     .beat_engine   (beat_engine),
     .beat_index    (beat_index),
     .beat_tag      (beat_tag),
+    .beat_scale    (beat_scale),
     .levels_load   (levels_load),
+    .set_scale     (set_scale),
     .inactive_bank (inactive_bank),
     .bank_free     (bank_free),
     .switch_done   (switch_done),
@@ -255,13 +266,15 @@ module ldet #(
   ldet_output #(
     .ENGINES (ENGINES)
   ) u_output (
-    .clk        (core_clk),
-    .reset      (core_reset),
-    .beat_valid (beat_valid),
-    .engine_llr (engine_llr),
-    .out_valid  (out_valid),
-    .out_llr    (out_llr),
-    .out_soft   (out_soft)
+    .clk         (core_clk),
+    .reset       (core_reset),
+    .beat_valid  (beat_valid),
+    .engine_llr  (engine_llr),
+    .switch_done (switch_done),
+    .beat_scale  (beat_scale),
+    .out_valid   (out_valid),
+    .out_llr     (out_llr),
+    .out_soft    (out_soft)
   );
 
   assign scan_out = 8'd0;

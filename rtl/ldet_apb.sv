@@ -1,8 +1,8 @@
 // APB3 slave and register file of ldet. We decode and carry out a transfer at the edge that
 // ends its setup phase and answer from registers in the access phase, so every transfer takes
 // two cycles and no APB input reaches an APB output without a register. The four shadow
-// LEVEL registers have no reset, and level writes and LOAD are refused while a transfer to
-// the core is busy, which keeps them stable while the core may copy them.
+// LEVEL registers have no reset, and level, SCALE and LOAD writes are refused while a
+// transfer to the core is busy, which keeps them stable while the core may copy them.
 module ldet_apb #(
   parameter int ENGINES = 4
 ) (
@@ -23,7 +23,9 @@ module ldet_apb #(
 
   // Level transfer
   output logic [127:0] shadow_levels,
+  output logic [1:0]   shadow_scale,
   output logic         load_accepted,
+  input  logic         transfer_request,
   input  logic         status_busy,
   input  logic         status_core_reset,
   input  logic         status_dropped,
@@ -36,10 +38,11 @@ module ldet_apb #(
   localparam logic [2:0]  REGISTER_STATUS  = 3'd2;
   localparam logic [2:0]  REGISTER_SWITCH  = 3'd3;
   localparam logic [15:0] ID_CODE          = 16'h4C44;
-  localparam logic [7:0]  VERSION          = 8'h01;
+  localparam logic [7:0]  VERSION          = 8'h02;
 
   logic        setup;
   logic        address_valid;
+  logic        scale_selected;
   logic [2:0]  register_index;
   logic        refused;
   logic        write_accepted;
@@ -52,7 +55,9 @@ module ldet_apb #(
   assign setup = apb_sel && !apb_ready && !reset;
 
   // Address decode
-  assign address_valid = (apb_addr[11:5] == 7'd0);
+  // SCALE at 0x020 is the only word mapped above the first eight.
+  assign scale_selected = (apb_addr[11:2] == 10'd8);
+  assign address_valid = (apb_addr[11:5] == 7'd0) || scale_selected;
   assign register_index = apb_addr[4:2];
 
   // Refused transfers
@@ -60,6 +65,8 @@ module ldet_apb #(
     refused = 1'b0;
     if (!address_valid) begin
       refused = 1'b1;
+    end else if (apb_write && scale_selected) begin
+      refused = status_busy;
     end else if (apb_write) begin
       case (register_index)
         REGISTER_CONTROL: refused = apb_wdata[0] && (status_busy || status_core_reset);
@@ -83,18 +90,35 @@ module ldet_apb #(
     end
   end
 
+  // Shadow scale register
+  // An APB reset clears it only once the request has fallen, because the core may still copy
+  // the set for two core edges after the request falls.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (!transfer_request) begin
+        shadow_scale <= 2'd0;
+      end
+    end else if (write_accepted && scale_selected) begin
+      shadow_scale <= apb_wdata[1:0];
+    end
+  end
+
   // Read data
   always_comb begin
-    case (register_index)
-      REGISTER_ID:     read_value = {ID_CODE, VERSION, 8'(ENGINES)};
-      REGISTER_STATUS: read_value = {28'd0, status_loaded, status_dropped, status_core_reset, status_busy};
-      REGISTER_SWITCH: read_value = {16'd0, switch_index};
-      3'd4:            read_value = shadow_levels[31:0];
-      3'd5:            read_value = shadow_levels[63:32];
-      3'd6:            read_value = shadow_levels[95:64];
-      3'd7:            read_value = shadow_levels[127:96];
-      default:         read_value = 32'd0;
-    endcase
+    if (scale_selected) begin
+      read_value = {30'd0, shadow_scale};
+    end else begin
+      case (register_index)
+        REGISTER_ID:     read_value = {ID_CODE, VERSION, 8'(ENGINES)};
+        REGISTER_STATUS: read_value = {28'd0, status_loaded, status_dropped, status_core_reset, status_busy};
+        REGISTER_SWITCH: read_value = {16'd0, switch_index};
+        3'd4:            read_value = shadow_levels[31:0];
+        3'd5:            read_value = shadow_levels[63:32];
+        3'd6:            read_value = shadow_levels[95:64];
+        3'd7:            read_value = shadow_levels[127:96];
+        default:         read_value = 32'd0;
+      endcase
+    end
   end
 
   // Access phase response

@@ -1,15 +1,17 @@
 // Level transfer from the APB clock domain to the core by a four-phase request and
 // acknowledge handshake, with a synchronizer in each direction. An accepted LOAD, or the
 // reload after a core reset, raises the request. The core copies the shadow registers once,
-// in the first cycle that sees the request while its inactive bank is free, and acknowledges
-// after the banks have switched. The APB side then captures SWITCH, drops the request and
-// stays busy until the acknowledge has fallen again.
+// in the first cycle that sees the request while its inactive bank is free, SCALE with the
+// levels, and acknowledges after the banks have switched. The APB side then captures SWITCH,
+// drops the request and stays busy until the acknowledge has fallen again.
 module ldet_config (
   // APB side
   input  logic         pclk,
   input  logic         apb_reset,
   input  logic         load_accepted,
   input  logic [127:0] shadow_levels,
+  input  logic [1:0]   shadow_scale,
+  output logic         transfer_request,
   output logic         status_busy,
   output logic         status_core_reset,
   output logic         status_dropped,
@@ -21,6 +23,7 @@ module ldet_config (
   input  logic         core_reset,
   output logic         levels_load,
   output logic [127:0] levels,
+  output logic [1:0]   scale,
   input  logic         bank_free,
   input  logic         switch_done,
   input  logic [15:0]  switch_window,
@@ -99,6 +102,8 @@ module ldet_config (
     end
   end
 
+  assign transfer_request = request;
+
   // Crossing into the core domain
   ldet_sync u_request_sync (
     .clk (core_clk),
@@ -114,6 +119,7 @@ module ldet_config (
   always_ff @(posedge core_clk) begin
     if (copy) begin
       levels <= shadow_levels;
+      scale <= shadow_scale;
     end
   end
 
@@ -149,7 +155,7 @@ module ldet_config (
   // Assertions
   shadow_stable_during_request: assert property (
     @(posedge core_clk) disable iff (core_reset)
-    request_seen && $past(request_seen) |-> $stable(shadow_levels)
+    request_seen && $past(request_seen) |-> $stable({shadow_scale, shadow_levels})
   );
 
   no_copy_while_pending: assert property (

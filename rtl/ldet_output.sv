@@ -1,8 +1,9 @@
 // Output stage. Each engine's LLRs arrive sample 31 first through a lane register and go into
 // that engine's 32-entry reversal buffer, with the beat order reversed in odd windows so that
 // a window's writes never overtake the previous window's reads. Beats are read back in slot
-// order, and the output register applies the tanh table and zeroes every beat that was
-// erased, idle or lost to a reset.
+// order, and the output register applies the scaled tanh table and zeroes every beat that was
+// erased, idle or lost to a reset. The scale of a set follows its first window to the output
+// register through two pending slots, which count down the latency from the switch.
 module ldet_output
   import ldet_pkg::*;
 #(
@@ -12,6 +13,8 @@ module ldet_output
   input  logic                    reset,
   input  logic                    beat_valid,
   input  logic [ENGINES-1:0][7:0] engine_llr,
+  input  logic                    switch_done,
+  input  logic [1:0]              beat_scale,
   output logic                    out_valid,
   output logic [31:0]             out_llr,
   output logic [23:0]             out_soft
@@ -117,13 +120,30 @@ module ldet_output
   assign read_accepted = ACCEPTED[read_phase];
 
   // Sample 0 of a window is written at the edge that reads its beat, so it comes from the lane.
-  always_ff @(posedge clk) begin
+  // The magnitude below reads the same selected word, which the keep holds as one net.
+  (* keep *) logic [3:0][7:0] read_next;
+
+  always_comb begin
     for (int l = 0; l < 4; l++) begin
       if (l == 0 && read_beat == 3'd0) begin
-        read_llr[l] <= lane[read_engine];
+        read_next[l] = lane[read_engine];
       end else begin
-        read_llr[l] <= entries[read_engine][{read_row, 2'(l)}];
+        read_next[l] = entries[read_engine][{read_row, 2'(l)}];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_llr <= read_next;
+  end
+
+  // The LLR magnitude is taken here, beside the read register, because the scaled index and
+  // the table leave the output register's path no time for the negation.
+  logic [3:0][6:0] read_magnitude;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      read_magnitude[l] <= read_next[l][7] ? 7'(-read_next[l]) : read_next[l][6:0];
     end
   end
 
@@ -136,6 +156,53 @@ module ldet_output
     end
   end
 
+  // Scale of the beat in the output register
+  // The first beat of a set's first window enters the input register at the edge that raises
+  // switch_done and reaches the output register LATENCY edges later. Switches come at least
+  // LAST_USE - 8 edges apart, more than half the latency, so two slots are enough.
+  localparam logic [6:0] SCALE_DELAY = 7'(LATENCY - 2);
+
+  logic [1:0][1:0] pending_scale;
+  logic [1:0][6:0] pending_count;
+  logic [1:0]      pending_load;
+  logic [1:0]      scale;
+
+  assign pending_load[0] = switch_done && (pending_count[0] == 7'd0);
+  assign pending_load[1] = switch_done && (pending_count[0] != 7'd0);
+
+  for (genvar s = 0; s < 2; s++) begin : g_pending
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pending_count[s] <= 7'd0;
+      end else if (pending_load[s]) begin
+        pending_count[s] <= SCALE_DELAY;
+      end else if (pending_count[s] != 7'd0) begin
+        pending_count[s] <= pending_count[s] - 7'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pending_load[s]) begin
+        pending_scale[s] <= beat_scale;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scale <= 2'd0;
+    end else if (pending_count[0] == 7'd1) begin
+      scale <= pending_scale[0];
+    end else if (pending_count[1] == 7'd1) begin
+      scale <= pending_scale[1];
+    end
+  end
+
+  pending_slot_free: assert property (
+    @(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1)
+    switch_done |-> (pending_count[0] == 7'd0) || (pending_count[1] == 7'd0)
+  );
+
   // Output register
   logic [3:0][5:0] symbol;
 
@@ -144,9 +211,17 @@ module ldet_output
     logic [5:0] index;
     logic [4:0] table_value;
 
-    assign magnitude = read_llr[l][7] ? 7'(-read_llr[l]) : read_llr[l][6:0];
+    assign magnitude = read_magnitude[l];
 
-    assign index = 6'(magnitude >> 1);
+    // Scale 0 is release 1.0's index, 1 and 2 saturate at entry 63
+    always_comb begin
+      case (scale)
+        2'd0:    index = 6'(magnitude >> 1);
+        2'd1:    index = magnitude[6] ? 6'd63 : magnitude[5:0];
+        2'd2:    index = (magnitude[6:5] != 2'd0) ? 6'd63 : {magnitude[4:0], 1'b0};
+        default: index = 6'(magnitude >> 2);
+      endcase
+    end
 
     ldet_tanh_table u_table (
       .index (index),

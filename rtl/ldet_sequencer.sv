@@ -2,8 +2,8 @@
 // core reset two edges ahead of the input register and announces each accepted slot on
 // out_accept. The input register takes the accepted beats, numbers the windows and tags each
 // with the active level bank. After a level broadcast has reached every engine, the banks
-// switch at the next window start; the inactive bank is free again once the last window
-// tagged with it has made its last branch-metric read.
+// switch at the next window start, and the set's scale with them; the inactive bank is free
+// again once the last window tagged with it has made its last branch-metric read.
 module ldet_sequencer
   import ldet_pkg::*;
 #(
@@ -24,9 +24,11 @@ module ldet_sequencer
   output logic [1:0]  beat_engine,
   output logic [2:0]  beat_index,
   output logic        beat_tag,
+  output logic [1:0]  beat_scale,
 
   // Level transfer
   input  logic        levels_load,
+  input  logic [1:0]  set_scale,
   output logic        inactive_bank,
   output logic        bank_free,
   output logic        switch_done,
@@ -119,6 +121,7 @@ module ldet_sequencer
     if (reset) begin
       window_count <= 16'd0;
       active <= 1'b0;
+      beat_scale <= 2'd0;
       switch_pending <= 1'b0;
       switch_done <= 1'b0;
     end else begin
@@ -130,6 +133,7 @@ module ldet_sequencer
         window_count <= window_count + 16'd1;
         if (switch_pending) begin
           active <= !active;
+          beat_scale <= set_scale;
           switch_pending <= 1'b0;
           switch_done <= 1'b1;
         end

@@ -113,10 +113,11 @@ module ldet_xcheck_tb;
     presetn = 1'b1;
     #40.0;
 
-    // Levels and a LOAD, reads of every register
+    // Levels, SCALE and a LOAD, reads of every register and of the first unmapped word
     for (int m = 0; m < 4; m++) transfer(1'b1, 12'h010 + 12'(4 * m), $urandom);
+    transfer(1'b1, 12'h020, $urandom);
     transfer(1'b1, 12'h004, 32'h1);
-    for (int a = 0; a < 8; a++) transfer(1'b0, 12'(4 * a), '0);
+    for (int a = 0; a < 10; a++) transfer(1'b0, 12'(4 * a), '0);
     #600.0;
 
     // Each reset alone, then both, at the minimum length
