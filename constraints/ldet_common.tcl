@@ -1,10 +1,12 @@
 # Constraints of every mode, in ps and fF
 
 # Clocks
+# The grade's mode file sets ldet_core_period, 1111 ps at 900 MHz or 1000 ps at 1,000 MHz.
+# Shift runs both clocks at 100 MHz in either grade.
 if {$ldet_mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1111
+  set core_period $ldet_core_period
 }
 set apb_period 10000
 
@@ -109,6 +111,7 @@ set request_capture [get_pins -hierarchical {*u_request_sync.first_stage*/D}]
 set acknowledge_capture [get_pins -hierarchical {*u_acknowledge_sync.first_stage*/D}]
 set status_capture [get_pins -hierarchical {*u_status_sync.first_stage*/D}]
 set levels_capture [get_pins -hierarchical {*u_config.levels[*]*/D}]
+set scale_capture [get_pins -hierarchical {*u_config.scale[*]*/D}]
 set window_capture [get_pins -hierarchical {*u_config.switch_index[*]*/D}]
 
 # LOAD request into its core_clk synchronizer
@@ -128,6 +131,12 @@ set_false_path -hold -from [get_clocks core_clk] -to $status_capture
 # its synchronizer, so two core periods keep the data ahead of the copy.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $levels_capture [expr {2 * $core_period}]
 set_false_path -hold -from [get_clocks pclk] -to $levels_capture
+
+# SCALE shadow into the core's copy. It is copied in the same core cycle as the shadow levels
+# and holds still as they do while the request is raised, because an APB reset clears it only
+# once the request has fallen. It takes their bound and no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $scale_capture [expr {2 * $core_period}]
+set_false_path -hold -from [get_clocks pclk] -to $scale_capture
 
 # Switch window into the APB status. The core holds it from before the acknowledge rises, and
 # APB captures it only once the synchronized acknowledge is seen, two pclk cycles later; two

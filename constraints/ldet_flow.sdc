@@ -1,4 +1,6 @@
-# ldet constraints for synthesis and layout: functional clocks with scan_en and scan_mode free,
-# so that shift paths between differently gated branches are timed and get hold repair
+# ldet constraints for synthesis and layout: the 1,000 MHz grade's functional clocks with scan_en
+# and scan_mode free, so that shift paths between differently gated branches are timed and get
+# hold repair
 set ldet_mode flow
+set ldet_core_period 1000
 source [file join [file dirname [info script]] ldet_common.tcl]

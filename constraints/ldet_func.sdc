@@ -1,3 +1,4 @@
-# ldet functional mode: both clocks at speed, scan held off
+# ldet functional mode, 900 MHz grade: both clocks at speed, scan held off
 set ldet_mode func
+set ldet_core_period 1111
 source [file join [file dirname [info script]] ldet_common.tcl]
