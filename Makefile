@@ -28,8 +28,7 @@ OPENROAD ?= openroad
 FLOW_SDC := constraints/ldet_flow.sdc
 # Each mode's SDC is $(MODE_SDC)MODE.sdc
 MODE_SDC ?= constraints/ldet_
-# Release 1.1's constraint files (ldet_scale*, ldet_eco*) serve its ECO alone.
-CONSTRAINTS := $(filter-out constraints/ldet_scale% constraints/ldet_eco%,$(wildcard constraints/*.sdc constraints/*.tcl))
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILE_LIST) 2>/dev/null | grep -v '^+')
 
 SYNTH_DIR := $(BUILD)/synth
@@ -232,6 +231,7 @@ layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 #   make check-hold     hold at FF against the clock transition and sign-off's extraction
 #   make check-scan     scan shift through every chain (SCAN_NETLIST=..., a stitched netlist)
 #   make own-checks     those of the four that apply to the latest layout stage
+#   make path-classes   worst setup slack by class of path (PATH_DEF=..., SPEF=...), for the records
 #
 # Each has a -bad target, which makes a broken input from the built files and passes only if the
 # check rejects it. own-checks-bad runs them all.
@@ -272,10 +272,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed $(4)
 	elif grep -q -E "$(3)" $(2); then grep -E "FAIL|ERROR" $(2); echo "the check rejects $(4)"; \
 	else cat $(2); echo "the check failed on $(4) for another reason"; exit 1; fi
 
-.PHONY: check-slvt check-loops check-clocks check-hold check-scan own-checks
+.PHONY: check-slvt check-loops check-clocks check-hold check-scan own-checks path-classes
 .PHONY: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad own-checks-bad
 
-check-loops check-clocks check-hold check-scan check-loops-bad check-clocks-bad check-hold-bad check-scan-bad: THREADS = $(OWN_THREADS)
+check-loops check-clocks check-hold check-scan path-classes check-loops-bad check-clocks-bad check-hold-bad check-scan-bad: THREADS = $(OWN_THREADS)
 
 check-slvt:
 	@test -f "$(NETLIST)" || { echo "FAIL: no netlist ($(NETLIST))"; exit 1; }
@@ -287,10 +287,19 @@ check-loops:
 check-clocks:
 	@$(call layout_check,$(CLOCK_DEF),$(SPEF),scripts/clock_report.tcl,$(OWN_DIR)/clock_report.log)
 
+# Worst setup slack by class of path, for the closure records (PATH_DEF=..., SPEF=...)
+# in functional mode at 1.0 ns
+PATH_DEF ?= $(LOOP_DEF)
+
+path-classes: FLOW_SDC = $(MODE_SDC)1000_func.sdc
+
+path-classes:
+	@$(call layout_check,$(PATH_DEF),$(SPEF),scripts/path_classes.tcl,$(OWN_DIR)/path_classes.log)
+
 # Hold at FF on the final layout, against the top's clock transition and against sign-off's
 # extraction, for the routed repair's margin (LDET_ECO_HOLD_MARGIN). It reads the fast-corner
 # extraction of the last sign-off run.
-SIGNOFF_FAST_SPEF := $(BUILD)/signoff/ldet/parasitics/FF.spef
+SIGNOFF_FAST_SPEF := $(BUILD)/signoff/ldet_1000/parasitics/FF.spef
 HOLD_MARGIN ?= $(shell sed -n 's/^export LDET_ECO_HOLD_MARGIN = //p' flow/config.mk)
 CLOCK_TRANSITIONS := 5 10 20 40 80 120
 
@@ -299,7 +308,7 @@ check-hold:
 	@test -n "$(HOLD_MARGIN)" || { echo "FAIL: no LDET_ECO_HOLD_MARGIN in flow/config.mk"; exit 1; }
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
-	for mode in func shift; do \
+	for mode in func 1000_func shift; do \
 		log=$(OWN_DIR)/hold_margin_$$mode.log; \
 		$(LAYOUT_CHECK_ENV) DEF=$(LAYOUT_DIR)/final.def SPEF=$(FINAL_SPEF) SIGNOFF_SPEF=$(SIGNOFF_FAST_SPEF) \
 			LIBS="$(call corner_libs,FF)" SDC=$(MODE_SDC)$$mode.sdc TRANSITIONS="$(CLOCK_TRANSITIONS)" \
@@ -403,6 +412,7 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make xcheck-bad     the same check on a copy whose valid pipeline has no reset; must fail
 #   make gates-bad      the testbench on a copy that clocks an engine through core reset; must fail
 #   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
+#   make scale-bench-bad   the testbench on copies with a broken scale path; must fail
 #   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
@@ -410,7 +420,8 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 include tools/sim.mk
 
 VERIFICATION_DIR := $(BUILD)/verification
-CORE_PERIOD_NS ?= 1.111
+# The layout's own grade; sign-off runs the bench at each grade's period
+CORE_PERIOD_NS ?= 1.0
 # The clock-gate and read-buffer checkers are bound into the design, which the bench of design.json
 # must not be, so only these runs compile them
 BENCH_FILES := model/ldet_model_pkg.sv tb/ldet_tb_pkg.sv tb/ldet_gate_monitor.sv tb/ldet_buffer_check.sv \
@@ -445,7 +456,7 @@ bench_loop = mkdir -p $(3); failed=""; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: tanh tanh-check model-check bench bench3 bench-sim bench-random xcheck xcheck-bad design-files-check
-.PHONY: gates-bad buffer-check-bad
+.PHONY: gates-bad buffer-check-bad scale-bench-bad
 
 tanh:
 	python3 model/gen_tanh_table.py
@@ -516,20 +527,22 @@ xcheck-bad: tests/cases/unreset_valid_pipeline.py
 	fi
 
 # The testbench on a copy of the RTL with a patch from tests/cases applied. Every run must fail
-# and print the check's own message, whatever else stops it: $(call bench_bad,NAME,PATCH,MESSAGE,CASE)
-bench_bad = dir=$(VERIFICATION_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+# and print the check's own message, whatever else stops it. TOP and RUNS default to the
+# four-engine bench and the runs of design.json:
+# $(call bench_bad,NAME,PATCH,MESSAGE,CASE[,TOP,RUNS])
+bench_bad = dir=$(VERIFICATION_DIR)/$(1); top=$(or $(5),ldet_tb); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	patch -s -p1 -d $$dir < $(2) || exit 1; \
 	sed "s@^rtl/@$$dir/rtl/@" $(RTL_FILE_LIST) > $$dir/files.f; \
-	$(VERILATOR_BENCH) --top-module ldet_tb -Mdir $$dir/obj -f $$dir/files.f $(BENCH_MODELS) $(BENCH_FILES) \
-		tb/ldet_tb.sv > $$dir/build.log 2>&1 || { grep -A3 %Error $$dir/build.log; exit 1; }; \
+	$(VERILATOR_BENCH) $(BENCH_BAD_FLAGS) --top-module $$top -Mdir $$dir/obj -f $$dir/files.f $(BENCH_MODELS) $(BENCH_FILES) \
+		tb/$$top.sv > $$dir/build.log 2>&1 || { grep -A3 %Error $$dir/build.log; exit 1; }; \
 	missed=""; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(or $(6),$(BENCH_RUNS)); do \
 		name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
-		$$dir/obj/Vldet_tb $${run//,/ } +period_ns=$(CORE_PERIOD_NS) $(RTL_BENCH_ARGS) > $$dir/$$name.log 2>&1; status=$$?; \
+		$$dir/obj/V$$top $${run//,/ } +period_ns=$(CORE_PERIOD_NS) $(RTL_BENCH_ARGS) > $$dir/$$name.log 2>&1; status=$$?; \
 		if { [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$dir/$$name.log; } && grep -q -E "$(3)" $$dir/$$name.log; then \
-			printf "%-40s rejected\n" "$$name"; \
+			printf "%-40s rejected\n" "$$top $$name"; \
 		else \
-			printf "%-40s MISSED  (%s)\n" "$$name" "$$dir/$$name.log"; missed="$$missed $$name"; \
+			printf "%-40s MISSED  (%s)\n" "$$top $$name" "$$dir/$$name.log"; missed="$$missed $$name"; \
 		fi; \
 	done; \
 	if [ -n "$$missed" ]; then echo "the testbench missed $(4) in:$$missed"; exit 1; fi; \
@@ -578,31 +591,48 @@ gates-bad: tests/cases/forward_gate_open_in_reset.patch
 buffer-check-bad: tests/cases/unit_word_early.patch
 	@$(call bench_bad,buffer_check_bad,$<,read buffer: engine 1 unit 1 read entry 6 for a used result,a read buffer half loaded early)
 
+# The scale paths of the output stage. With three engines the slot before every window is idle,
+# so a scale one cycle early changes no output there and only the four-engine bench shows it. A
+# single pending slot fails only where two switches come closer than the latency, which needs
+# three engines.
+SCALE_BAD_MESSAGE := output cycles differ from the model
+SCALE_EARLY_RUNS := +test=scale,+seed=11 +test=scale_switch,+seed=12 +test=scale_resets,+seed=13
+SCALE_SLOT_RUNS := +test=load,+seed=5 +test=scale_switch,+seed=12
+
+# The block's own assertions are compiled in, so one that fails stops its run.
+scale-bench-bad: BENCH_BAD_FLAGS = --assert
+scale-bench-bad: tests/cases/scale_delay_short.patch tests/cases/scale_single_slot.patch tests/cases/scale_slot_reloaded.patch
+	@$(call bench_bad,scale_delay_short,tests/cases/scale_delay_short.patch,$(SCALE_BAD_MESSAGE),a scale that reaches the output register one cycle early,ldet_tb,$(SCALE_EARLY_RUNS))
+	@$(call bench_bad,scale_single_slot,tests/cases/scale_single_slot.patch,$(SCALE_BAD_MESSAGE),a single pending scale slot,ldet_tb3,$(SCALE_SLOT_RUNS))
+	@$(call bench_bad,scale_slot_reloaded,tests/cases/scale_slot_reloaded.patch,$(SCALE_BAD_MESSAGE)|pending_slot_free,a second pending slot that reloads whenever it is not loaded,ldet_tb3,$(SCALE_SLOT_RUNS))
+
 # ---------------------------------------------------------------------------
 # Sign-off: every result from the RTL to the GDS, then the sign-off command and the own checks
 #
 #   make signoff        the layout through the final GDS, the hand-off views, the whole sign-off
-#                       run and the own checks, then the same for release 1.1's ECO (eco/eco.mk)
-#   make signoff-record the same, and the run's figures written to runs/signoff.csv
+#                       run at each grade (signoff/ldet.toml at 900 MHz, signoff/ldet_1000.toml at
+#                       1,000 MHz) on that one layout, and the own checks
+#   make signoff-record the same, and each run's figures written to runs/signoff.csv
 #
 # The sign-off command's verdict is its last line; SIGNOFF PASS alone is signed off.
 
+GRADES := ldet ldet_1000
 SIGNOFF_JOBS ?= 8
-SIGNOFF_OUT := $(BUILD)/signoff/ldet
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-record signoff-own
 
+# One sign-off run at a time, since each needs most of the memory
 signoff: final
 	$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/handoff.log; status=$${PIPESTATUS[0]}; \
 	[ $$status -eq 0 ] || echo "FAIL: the hand-off views"; \
-	signoff run signoff/ldet.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-		2>&1 | tee $(BUILD)/signoff.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	for grade in $(GRADES); do \
+		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$grade $(SIGNOFF_FLAGS) \
+			2>&1 | tee $(BUILD)/signoff_$$grade.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
-	tail -1 $(BUILD)/signoff.log; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "release 1.0: $$(tail -1 $(BUILD)/signoff.log)"; \
-	echo "release 1.1: $$(tail -1 $(ECO_DIR)/signoff.log)"; exit $$status
+	for grade in $(GRADES); do echo "$$grade: $$(tail -1 $(BUILD)/signoff_$$grade.log)"; done; \
+	exit $$status
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
@@ -610,7 +640,7 @@ signoff-record:
 # The project's own checks of what the sign-off command does not measure
 signoff-own:
 	@failed=""; \
-	for check in own-checks check-hold xcheck bench3 proof-buffer model-check tanh-check; do \
+	for check in own-checks check-hold xcheck bench bench3 proof-buffer proof-scale-slot model-check tanh-check; do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -622,12 +652,13 @@ signoff-own:
 # ---------------------------------------------------------------------------
 # Hand-off views: what the SoC integrators take from the final layout
 #
-#   make handoff        GDS, abstract LEF, netlist, SPEF, the SDC of each mode with its port
-#                       budgets resolved, and timing views in function at SS, TT and FF and in
-#                       scan shift at SS and FF, in build/handoff, then the checks of the views
+#   make handoff        GDS, abstract LEF, netlist, SPEF, the SDC of each mode and grade with its
+#                       port budgets resolved, and timing views in function at SS, TT and FF and
+#                       in scan shift at SS and FF, in build/handoff, then the checks of the views
 #   make handoff-check  the checks alone: pins of every view against the netlist's ports, and
 #                       the timing views read back in the timer against the block's own figures
-#   make views          copies the abstract and the timing views into views/, to be committed
+#   make views          copies the abstract, the timing views and the SDCs into views/, to be
+#                       committed
 #
 # The targets read the final layout and never rebuild it: make signoff and make final do.
 
@@ -688,18 +719,31 @@ handoff:
 	@$(call mode_sdc,func,VIEW_LEF=$(HANDOFF_DIR)/ldet.lef)
 	@$(call view_header,$(HANDOFF_DIR)/ldet.lef,#,)
 	@$(call view_header,$(HANDOFF_DIR)/ldet_func.sdc,#,)
+	@echo "ldet_1000_func.sdc"
+	@$(call mode_sdc,1000_func)
+	@$(call view_header,$(HANDOFF_DIR)/ldet_1000_func.sdc,#,)
 	@echo "ldet_shift.sdc"
 	@$(call mode_sdc,shift)
 	@$(call view_header,$(HANDOFF_DIR)/ldet_shift.sdc,#,)
 	@$(foreach view,$(TIMING_VIEWS),$(call timing_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))));)
+	@echo "the slow functional view again, from the 1,000 MHz grade's SDC"
+	@$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" SDC=$(MODE_SDC)1000_func.sdc \
+		VIEW_LIB=$(HANDOFF_CHECK_DIR)/ldet_func_ss.lib VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/ldet_1000_func_ss.ports \
+		$(PNR_SCRIPT_COMMAND) flow/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/ldet_1000_func_ss.log 2>&1 \
+		|| { tail -20 $(HANDOFF_CHECK_DIR)/ldet_1000_func_ss.log; exit 1; }
+	@$(call view_header,$(HANDOFF_CHECK_DIR)/ldet_func_ss.lib,/*, */)
 	$(MAKE) --no-print-directory handoff-check
 	@ls -l $(HANDOFF_DIR)
 
 handoff-check:
-	@for view in ldet.lef $(TIMING_VIEWS:%=ldet_%.lib) ldet.v ldet_func.sdc ldet_shift.sdc \
-			$(TIMING_VIEWS:%=check/ldet_%.ports); do \
+	@for view in ldet.lef $(TIMING_VIEWS:%=ldet_%.lib) ldet.v ldet_func.sdc ldet_1000_func.sdc ldet_shift.sdc \
+			$(TIMING_VIEWS:%=check/ldet_%.ports) check/ldet_func_ss.lib; do \
 		test -f $(HANDOFF_DIR)/$$view || { echo "FAIL: no $(HANDOFF_DIR)/$$view (make handoff)"; exit 1; }; \
 	done
+	@# The timing views hold no period, so both grades take one set
+	@cmp -s $(HANDOFF_DIR)/ldet_func_ss.lib $(HANDOFF_CHECK_DIR)/ldet_func_ss.lib \
+		&& echo "ldet_func_ss.lib is the same from either grade's SDC" \
+		|| { echo "FAIL: ldet_func_ss.lib differs between the grades' SDCs"; exit 1; }
 	$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" NETLIST=$(HANDOFF_DIR)/ldet.v HANDOFF_DIR=$(HANDOFF_DIR) \
 		VIEWS="$(TIMING_VIEWS)" $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff_check.tcl \
 		> $(HANDOFF_CHECK_DIR)/pins.log 2>&1; \
@@ -717,15 +761,12 @@ handoff-check:
 
 # The committed copies, which sign-off holds equal to the views of the layout just built
 views:
-	@for view in ldet.lef $(TIMING_VIEWS:%=ldet_%.lib); do \
+	@for view in ldet.lef $(TIMING_VIEWS:%=ldet_%.lib) ldet_func.sdc ldet_1000_func.sdc ldet_shift.sdc; do \
 		test -f $(HANDOFF_DIR)/$$view || { echo "FAIL: no $(HANDOFF_DIR)/$$view (make handoff)"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_DIR)
-	rm -f $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib
+	rm -f $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc
 	cp $(HANDOFF_DIR)/ldet.lef $(TIMING_VIEWS:%=$(HANDOFF_DIR)/ldet_%.lib) $(VIEWS_DIR)/
+	cp $(HANDOFF_DIR)/ldet_func.sdc $(HANDOFF_DIR)/ldet_1000_func.sdc $(HANDOFF_DIR)/ldet_shift.sdc $(VIEWS_DIR)/
 
-# ---------------------------------------------------------------------------
-# Release 1.1: the soft-symbol scale, as an ECO on release 1.0's routed database
 
-include eco/eco.mk
-include eco/bench.mk

@@ -1,150 +1,0 @@
-# ldet release 1.1 sign-off configuration: the soft-symbol scale, as an ECO on release 1.0
-include = "signoff/ldet.limits.toml"
-design = "eco/design.json"
-patience = 3
-
-[files]
-synth = "build/eco/synth/ldet.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
-
-# functional mode: scan held off
-[[mode]]
-name = "func"
-sdc = ["constraints/ldet_func.sdc", "constraints/ldet_scale.sdc"]
-
-# scan shift at 100 MHz on both clocks
-[[mode]]
-name = "shift"
-sdc = ["constraints/ldet_shift.sdc", "constraints/ldet_scale.sdc"]
-
-# The patched testbench with the clock-gate monitor and the read-buffer checker bound into the
-# design, which the main bench must not do. The read-buffer checker binds only to the RTL, so
-# these runs leave out +rtl_checks, which would require it of every netlist.
-[[extra_bench]]
-top = "ldet_tb"
-files = ["model/ldet_model_pkg.sv", "build/eco/tb/ldet_tb_pkg.sv", "build/eco/tb/ldet_gate_monitor.sv",
-         "build/eco/tb/ldet_buffer_check.sv", "build/eco/tb/ldet_bench.sv", "build/eco/tb/ldet_tb.sv"]
-plusargs = ["+test=apb +seed=9", "+test=resets +seed=6"]
-
-
-# Hand-off views of release 1.1. The APB decode changes their arcs, so they are a set of their
-# own beside release 1.0's.
-[[rebuilt]]
-committed = "views/1.1/ldet.lef"
-built = "build/eco/handoff/ldet.lef"
-
-[[rebuilt]]
-committed = "views/1.1/*.lib"
-built = "build/eco/handoff/*.lib"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-# scan chains and their ports come from the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan, and the ECO stitches its new flops into the nearest chain"
-
-# Scan ports in functional mode: held by case analysis or unused, budgeted at a fifth of the period
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.2222]
-output_ns = [0.0, 0.2222]
-
-# Every port in shift mode, at the functional sample and decision budgets
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.5]
-
-# Drivers and loads at the block edge
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# APB3 transfers are decoded at the end of the setup phase, so PENABLE carries no information,
-# and registers are word-aligned.
-[[allow]]
-what = "unread_input"
-names = ["apb_enable", "apb_addr[0]", "apb_addr[1]"]
-reason = "the slave decodes when apb_sel is high and apb_ready low, and ignores the byte offset"
-
-# Crossings between pclk and core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.request", "u_config.acknowledge"]
-reason = "four-phase level-transfer handshake, each direction through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.reset_n_registered"]
-reason = "core reset status into the pclk status synchronizer; DROPPED is constant with four engines"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.shadow_levels"]
-to = ["u_config.levels"]
-reason = "shadow levels hold still while the request is raised; the copy is enabled by the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.shadow_scale"]
-to = ["u_config.scale"]
-reason = "the SCALE shadow holds still while the request is raised (an APB reset clears it only once the request has fallen), and the core copies it at the enable of the levels"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sequencer.switch_window"]
-to = ["u_config.switch_index"]
-reason = "the switch window holds from one switch to the next; SWITCH loads it only under the synchronized acknowledge"
-
-# Reset pins, through their synchronizers; test modes reset from the pins directly
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized into its own clock domain"
-
-# Coverage exclusions
-# Flipping one written bit changes at most four branch metrics of at most 31 each, so the two
-# minima of an LLR differ by at most 124 and the saturation never acts. Table entry 63 is not
-# excluded here, because scales 1 and 2 reach it.
-[[coverage.exclude]]
-module = "ldet_llr"
-text = ["if ($signed(spread) > 11'sd127) begin", "end else if ($signed(spread) < -11'sd127) begin"]
-reason = "the LLR magnitude is at most 124, four branch metrics of 31, so neither saturation arm is reachable"
-
-# Release 1.0's routed layout as the start
-# The ECO keeps the block's outline, ports and pins, and adds its flops to existing leaf nets of
-# their own clock tree. The rest can't be kept: the function changes (netlist, logic), the dead
-# cone cells of the changed registers are removed (placement), and new cells are placed in free
-# sites (base_layers).
-[frozen]
-start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_apb.shadow_scale*", "u_config.scale*", "u_sequencer.beat_scale*", "u_output.pending_count*",
-          "u_output.pending_scale*", "u_output.scale*", "u_output.read_magnitude*"]
-reason = "the new registers of release 1.1 are new sinks of the clock tree"
-
-# ECO size, from the first routed ECO: 504 cells added, 7 moved, 1,058 nets rerouted
-# the patch's 438 cells and 54 registers, with room for the repair buffers of its paths
-[[goal]]
-figure = "cells_added"
-max = 600
-
-# only the new cells are legalized; start cells move only where repair resized them
-[[goal]]
-figure = "cells_moved"
-max = 20
-
-# the 696 nets whose pins change, and the neighbours that the router takes up around them
-[[goal]]
-figure = "nets_rerouted"
-max = 1500
