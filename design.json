@@ -46,11 +46,13 @@
       "+test=erasures +seed=3",
       "+test=extremes +seed=4",
       "+test=load +seed=5",
-      "+test=resets +seed=6",
       "+test=apb_reset_sweep +seed=7",
       "+test=core_reset_sweep +seed=8",
       "+test=apb +seed=9",
-      "+test=slots +seed=10"
+      "+test=slots +seed=10",
+      "+test=scale +seed=11",
+      "+test=scale_switch +seed=12",
+      "+test=scale_resets +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

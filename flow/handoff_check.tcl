@@ -19,7 +19,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "Netlist: [dict size $ports] ports"
 
 # Each mode's SDC, whose every object must be in the netlist
-foreach {mode core_period apb_period} {func 1111 10000 shift 10000 10000} {
+foreach {mode core_period apb_period} {func 1111 10000 1000_func 1000 10000 shift 10000 10000} {
   read_sdc $::env(HANDOFF_DIR)/ldet_$mode.sdc
   foreach {clock period} [list core_clk $core_period pclk $apb_period] {
     set found [get_clocks -quiet $clock]

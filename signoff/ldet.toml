@@ -1,4 +1,4 @@
-# ldet sign-off configuration
+# ldet sign-off configuration, 900 MHz grade
 include = "signoff/ldet.limits.toml"
 design = "design.json"
 patience = 3
@@ -35,6 +35,14 @@ built = "build/handoff/ldet.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/ldet_func.sdc"
+built = "build/handoff/ldet_func.sdc"
+
+[[rebuilt]]
+committed = "views/ldet_shift.sdc"
+built = "build/handoff/ldet_shift.sdc"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -93,6 +101,12 @@ reason = "shadow levels hold still while the request is raised; the copy is enab
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_apb.shadow_scale"]
+to = ["u_config.scale"]
+reason = "the SCALE shadow holds still while the request is raised (an APB reset clears it only once the request has fallen), and the core copies it at the enable of the levels"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_sequencer.switch_window"]
 to = ["u_config.switch_index"]
 reason = "the switch window holds from one switch to the next; SWITCH loads it only under the synchronized acknowledge"
@@ -106,13 +120,9 @@ reason = "asynchronous reset pins, each synchronized into its own clock domain"
 
 # Coverage exclusions
 # Flipping one written bit changes at most four branch metrics of at most 31 each, so the two
-# minima of an LLR differ by at most 124 and the saturation never acts.
+# minima of an LLR differ by at most 124 and the saturation never acts. Table entry 63 is not
+# excluded, because scales 1 and 2 reach it.
 [[coverage.exclude]]
 module = "ldet_llr"
 text = ["if ($signed(spread) > 11'sd127) begin", "end else if ($signed(spread) < -11'sd127) begin"]
 reason = "the LLR magnitude is at most 124, four branch metrics of 31, so neither saturation arm is reachable"
-
-[[coverage.exclude]]
-module = "ldet_tanh_table"
-text = ["6'd63: value = 5'd31;"]
-reason = "entry 63 serves LLR magnitudes 126 and 127, which no input reaches"
