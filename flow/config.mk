@@ -23,9 +23,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: outline from the netlist's area, then SRAMs and pins by the data flow
-export LDET_UTILIZATION = 52
-export LDET_ASPECT_RATIO = 5
+# Floorplan: the frozen outline (core 275.67 x 55.35 um, die 279.99 x 59.67 um), then SRAMs and
+# pins by the data flow
+export LDET_CORE_ROWS = 205
+export LDET_CORE_SITES = 5105
 export LDET_CORE_MARGIN = 2.16
 export LDET_APB_SLICE = 10
 export LDET_CENTRE_SLICE = 25

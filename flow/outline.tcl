@@ -1,4 +1,4 @@
-# Core outline from the netlist's area
+# Core outline, and the utilization that the netlist gives it
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,20 +15,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Rows of the starting utilization in a 5:1 rectangle
+# Rows and sites of the frozen outline
+# The outline was derived at release 1.0's RTL freeze (52% starting utilization in a 5:1
+# rectangle) and holds for every grade, since the block keeps its place on the SoC floorplan.
 # The margin (LDET_CORE_MARGIN) keeps the core edge on the M4 pitch as well as on the rows, so
 # that the pins of an SRAM on the south edge land on tracks.
 set site [[[ord::get_db] findMaster [lindex $::env(TIEHI_CELL_AND_PORT) 0]] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set utilization [expr {$::env(LDET_UTILIZATION) / 100.0}]
-set ratio $::env(LDET_ASPECT_RATIO)
+set rows $::env(LDET_CORE_ROWS)
+set sites $::env(LDET_CORE_SITES)
 set margin $::env(LDET_CORE_MARGIN)
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area / $ratio) / $row_height)}]
 set height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $height / $site_width)}]
 set width [expr {$sites * $site_width}]
 
 puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um (%d rows of %d sites), %.1f%% utilization" \

@@ -73,7 +73,10 @@ foreach inst [$block getInsts] {
 report [expr {$slvt_cells <= 0.32 * $logic_cells}] [format "%d of %d cells SLVT (%.1f%%), at most 32%%" \
   $slvt_cells $logic_cells [expr {100.0 * $slvt_cells / $logic_cells}]]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report [expr {[setting LDET_UTILIZATION] == 52}] "starting utilization set to [setting LDET_UTILIZATION]% (plan: 52%)"
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+report [expr {$die_area <= 16708.0}] [format "die %.2f x %.2f um, %.0f um2, at most the frozen outline's 16,708 um2" \
+  [um [$die dx]] [um [$die dy]] $die_area]
 report [expr {$utilization <= 65.0}] [format "placed utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), at most 65%%" \
   $utilization $cell_area $macro_area $core_area]
 set ratio [expr {double([$core dx]) / [$core dy]}]
