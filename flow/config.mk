@@ -60,11 +60,11 @@ export HOLD_SLACK_MARGIN = 10
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
-# Timing repair on the routed design, ahead of the filler cells. Hold keeps 6 ps in hand,
-# because the repair reads the router's extraction, which gave some ends up to 4.3 ps more
-# hold than sign-off's fast-corner extraction (make check-hold on r13).
+# Timing repair on the routed design, ahead of the filler cells. Hold keeps 8 ps in hand,
+# because the repair reads the router's extraction, which gave some ends up to 6.0 ps more
+# hold than sign-off's fast-corner extraction (make check-hold on r22, 4.3 ps on r13).
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco_timing.tcl
-export LDET_ECO_HOLD_MARGIN = 6
+export LDET_ECO_HOLD_MARGIN = 8
 
 # Final report: M8 and M9 carry only the grid and need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/grid_rc.tcl
