@@ -7,7 +7,9 @@ at the FF corner. Before the clock tree the clocks are ideal, and up to global r
 wires are estimated. The figures of routed runs are sign-off's, on its own extraction, and
 their hold is the worse of the func and shift modes. All figures rest on the SRAM's
 typical-only model and are estimates. The RTL was still changing between runs (45,002 to
-46,511 cells).
+46,511 cells). From r16 on the core clock is 1.0 ns: the WNS of those runs is at 1.0 ns, and
+runs marked "flow" give the flow's own extraction of the routed layout. Overflow from r16 on is
+the global router's count of tracks short on gcell edges.
 
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 Run   Engines  Stage reached       WNS (ps)  TNS     Hold WNS / TNS (ends)  Overflow  DRC  Area (um2), utilization
@@ -27,6 +29,13 @@ r12   4        routed, sign-off    +27.4     0       +9.1 / 0 (0)           0   
 r13   4        routed, sign-off    +29.7     0       +9.8 / 0 (0)           0         0    9,596 (62.9%)
 r14   4        routed, release     +29.7     0       +9.8 / 0 (0)           0         0    9,596 (62.9%)
 r15   4        ECO, sign-off       +29.7     0       +6.0 / 0 (0)           0         0    9,635 (63.1%)
+r16   4        routed, sign-off    +31.4     0       see record             3 tracks  0    9,696 (62.4%), die 17,008
+r17   4        routed, flow        +18.5     0       +10.0 / 0 (0)          1 track   0    9,670 (63.4%)
+r18   4        routed, flow        +18.9     0       +9.6 / 0 (0)           --        0    36 flops more
+r19   4        routed, flow        +21.7     0       +10.0 / 0 (0)          1 track   0    10,096 (66.2%)
+r20   4        routed, flow        +21.9     0       +9.4 / 0 (0)           2 tracks  0    9,934 (65.1%)
+r21   4        routed, flow        +18.9     0       +9.1 / 0 (0)           3 tracks  0    9,891 (64.8%)
+r22   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -35,5 +44,9 @@ Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), 
 ``r13_signoff.rst`` (the passing sign-off run and the loop slack per engine),
 ``r14_release.rst`` (release 1.0, built from a clean checkout), ``buffer_proof.rst``
 (the proof behind mutant 97), and ``r15_eco_scale.rst`` (release 1.1, SCALE added by ECO on
-r14's database). ``signoff.csv`` holds r14's sign-off figures, which equal r13's, under
-``ldet``, and r15's under ``ldet_eco``.
+r14's database), ``scale_slot_proof.rst`` (the proof behind mutants 106 and 110),
+``r16_first_1000.rst`` (release 1.1's RTL at 1.0 ns), ``r17_closure_1000.rst`` (r17 to r21,
+the closure levers at 1.0 ns) and ``r22_release_2_0.rst`` (release 2.0 from a clean checkout,
+both grades). ``signoff.csv`` holds r22's sign-off figures under ``ldet`` (900 MHz) and
+``ldet_1000`` (1,000 MHz). The figures of releases 1.0 and 1.1 are in that file at their own
+commits.
