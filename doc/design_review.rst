@@ -4,7 +4,9 @@ Design review
 The plan of ``ldet`` was given, with the requirements only, to reviewers who had no part in
 it. They worked concrete cases through it and reported the faults they could show. Each row
 below is one such case, with the fix that is now in the specification and the test or run that
-covers it. Bench runs are named by their plusargs (``make bench`` runs them all).
+covers it. Bench runs are named by their plusargs. ``make bench`` runs them all except
+``test=resets``, which runs in the extra testbench with the clock-gate monitor and read-buffer
+checker bound, and in ``make bench-random``.
 
 Findings on the plan
 --------------------
@@ -199,8 +201,8 @@ Release 1.1: soft-symbol scale
 ------------------------------
 
 The plan for SCALE and its ECO was reviewed the same way, against the signed-off release 1.0.
-The patched testbench runs are named by their plusargs (``make eco-bench`` runs them at four
-engines and ``make eco-bench3`` at three).
+Release 1.1's testbench is now merged into ``tb/`` with its RTL, and ``make bench`` runs it at
+four engines and ``make bench3`` at three.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +227,11 @@ engines and ``make eco-bench3`` at three).
        (assertion ``pending_slot_free``).
      - ``test=scale_switch`` (36 back-to-back LOAD pairs under traffic; fails unless the
        closest switches reach 88 and 85 edges and, at three engines, two switches with
-       different scales come closer than the latency), ``make eco-bench-bad`` (one slot
-       only, rejected at three engines), sign-off's three-engine extra testbench
+       different scales come closer than the latency), ``make scale-bench-bad`` (one slot
+       only, or a second slot that reloads, both rejected at three engines), and
+       ``make proof-scale-slot`` (with four engines the second slot never loads after a core
+       reset, so mutants 106 and 110, which disable it, change no output there and stay
+       survivors in sign-off's count)
    * - E2
      - A LOAD waits for a free bank. An APB reset clears the request and SCALE at one
        ``pclk`` edge, the core's synchronized request stays high two more core edges, and a
@@ -242,18 +247,109 @@ engines and ``make eco-bench3`` at three).
        OKAY and the write of all ones sets SCALE to 3, so later soft symbols differ from the
        1.0 model, and its ID check expects version 0x01.
      - serious
-     - Release 1.0's testbench stays as it is for the 1.0 build. The testbench patch in
-       ``eco/`` maps 0x020, expects version 0x02 and leaves 0x024 and above unmapped.
-     - ``test=apb`` of each release on its own RTL and netlists (sign-off ``bench`` and
-       ``gatesim`` of ``signoff/ldet.toml`` and ``signoff/ldet_eco.toml``)
+     - Release 1.0's testbench stays as it is in release 1.0's commit. Release 1.1's
+       testbench, merged into ``tb/`` for release 2.0, maps 0x020, expects version 0x02 and
+       leaves 0x024 and above unmapped.
+     - ``test=apb`` of each release on its own RTL and netlists: sign-off ``bench`` and
+       ``gatesim`` in each release's commit, and under both grades' configurations in
+       release 2.0
    * - E4
      - Table entry 63 was excluded from coverage as unreachable, but scales 1 and 2 reach it.
        The three-engine latency is 90 cycles, not 87. A SCALE shadow outside the level bus
        crosses to the core unlisted. One set of views cannot serve both releases, because
        the APB decode changes their arcs.
      - minor
-     - The ECO's configuration drops the exclusion, states 90 cycles for three engines,
-       lists the crossing of ``u_apb.shadow_scale`` with its constraint, and holds release
-       1.1's views in ``views/1.1`` apart from release 1.0's.
+     - Release 1.1's configuration, and both of release 2.0's, drop the exclusion. The
+       specification states 90 cycles for three engines, the crossing of
+       ``u_apb.shadow_scale`` is listed and bounded beside the shadow levels, and each release
+       keeps its views apart, release 1.1's in ``views/1.1`` of its own commit.
      - sign-off ``coverage`` (``test=scale`` fails unless entry 63 is reached), ``crossings``,
-       ``constrained`` and ``rebuilt`` of ``signoff/ldet_eco.toml``
+       ``constrained`` and ``rebuilt``, in release 1.1 under ``signoff/ldet_eco.toml`` and in
+       release 2.0 under both grades' configurations
+
+Release 2.0: the 1,000 MHz grade
+--------------------------------
+
+The plan to sign off one layout at 900 MHz and at 1,000 MHz was reviewed by reading only. One
+reviewer read the requirements, the plan, the proposed 1,000 MHz limits and the signed-off
+release 1.1. The plan's own figures were recomputed and held: 550 ps inside the block for the
+sample inputs and 500 ps for the decision outputs, misses of about 80 and 50 ps at 1.0 ns with
+release 1.1's cells, 8.5% SLVT, +6.0 ps of hold, a latency of 87 or 90 cycles, and the die area.
+The testbench takes its period from ``+period_ns``, so it runs unchanged at 1.0 ns. F6 was
+found during implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Release 1.1 draws 28.6 mW in cells, plus six SRAMs counted at 2 mW each. At 1,000 MHz
+       the cells draw about 31.8 mW and the drop on ``VDD`` becomes about 1.68%, against the
+       1.56% in the integration notes, so the 1.44% promised to the top no longer fits in 3%.
+       The SRAMs' 2 mW is a 900 MHz figure.
+     - serious
+     - The 1,000 MHz limits count each SRAM at 2.22 mW, and that grade's drop analysis runs
+       the sustained workload at 1.0 ns. The integration notes give each grade's current, drop
+       and the share left to the top.
+     - the IR check of ``ldet_1000`` on its own 1.0 ns workload; each grade's current, drop
+       and top share in the integration notes
+   * - F2
+     - At ``b6574f1`` and ``9188088`` the testbench is release 1.0's and the 1,000 MHz limits
+       are missing. In the working checkout sign-off's lock check holds them to release 2.0's
+       locked files and fails, so both releases give SIGNOFF FAIL, where r15 recorded the lock
+       check as passing.
+     - serious
+     - Releases 1.0 and 1.1 are rebuilt from a clone of their commit outside the working
+       folder, where the lock does not apply.
+     - the README's rebuild instructions for releases 1.0 and 1.1 from a clone outside the
+       working folder
+   * - F3
+     - The locked testbench fixes more than the latency. A gate enable registered one edge
+       early to ease the gating check, a cloned gate, a stronger or SLVT gate cell in the RTL
+       wrapper, or a renamed ``reset_local`` each fail the locked testbench, or leave the extra
+       testbench checking nothing, with no change at the ports.
+     - minor
+     - Timing changes keep ``ICGx1_ASAP7_75t_R`` in ``ldet_clock_gate``, three gates per
+       engine with their enable timing, and the signals that the read-buffer checker binds to
+       (``word_to_unit``, ``word_index``, ``g_unit[*].index``, ``unit_enable``,
+       ``g_unit[*].sample_valid``, ``reset_local``). The layout flow may resize or swap cells.
+     - the locked testbench and the extra testbench on the 2.0 RTL and netlists, with the
+       clock gates and checker names kept. The lock also keeps the ``test=load`` drain sweep
+       as it is, which fails at 1.0 ns (F6).
+   * - F4
+     - Each engine has three metric units, each with its own tag register. The worst path
+       (engine 1, unit 0, tag to ``difference[34]``) fans out inside one unit to the 128 select
+       lines of the level bank, so copies of the tag into the metric units leave that path as
+       it is.
+     - minor
+     - Copies of the tag inside each unit, one per group of levels, or the levels selected an
+       edge ahead from the tag already held for the next window. Four copies per unit, one
+       per group of four levels, took the path only from +18.5 to +18.9 ps, because synthesis
+       already merges the bank select into the distance's first adder, so they were not kept.
+     - the tag path's slack before and after in the closure records (r16, r17)
+   * - F5
+     - The functional scan-port budget is a fifth of the period (222 ps at 900 MHz, 200 ps at
+       1,000 MHz). A 1,000 MHz configuration that copies the 900 MHz scan entry fails its SDC
+       check, and the hand-off SDC differs by grade.
+     - minor
+     - Each grade states its own scan-port budget, and the hand-off has an SDC for each grade
+       beside one LEF and one Liberty set.
+     - sign-off ``sdc`` and ``rebuilt`` under both configurations, with an SDC for each grade
+       in the hand-off (``make handoff`` also checks that both grades' SDCs give the same slow
+       functional view)
+   * - F6
+     - The locked testbench's ``test=load`` run steps the second LOAD of its drain sweep by
+       core cycles. With ten core cycles to a ``pclk`` cycle (nine at 1.111 ns) the second LOAD
+       never comes early enough for 4 of the 8 engine and switch-parity cases, at every seed
+       and at every period from 0.997 to 1.003 ns. Every output matches the model.
+     - moderate
+     - None in this release, because the testbench is locked. Reaching those cases needs a
+       ``pclk`` phase sweep in the testbench once the lock is renewed. Until then the
+       1,000 MHz grade is SIGNOFF OPEN on its bench, gate-level, coverage and mutant rows.
+     - the ``tb/pending`` rows of ``ldet_1000``, and the same run passing at 1.111 ns under
+       ``ldet``

@@ -3,43 +3,76 @@ ldet integration
 
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
 its signal pins on the west and north edges and its supplies on M9. The top places it as a
-macro from the views below, which are written from the routed layout by ``make signoff``.
-Two releases are delivered. Release 1.1 adds the SCALE register by an ECO on release 1.0's
-routed layout and keeps its outline, pins and clock tree, so the top places either one in the
-same way. Every figure here is from run r14, release 1.0's release run
-(runs/r14_release.rst), or for release 1.1 from run r15 (runs/r15_eco_scale.rst).
+macro from the views below, which ``make signoff`` writes from the routed layout. Release 2.0
+is one layout with release 1.1's function, signed off at two grades of the core clock, and the
+top uses one abstract and one set of timing views at either grade, with the SDC of its grade.
+Every figure here is from release 2.0's sign-off runs of r22 (``runs/signoff.csv``) unless it
+names another source.
 
-Release 1.1
------------
+Grades
+------
 
-Release 1.1 lets firmware scale the LLR magnitude before the soft-symbol table: SCALE at byte
-address 0x020, bits 1:0, reset to 0, is loaded with the levels by LOAD (``doc/interface.rst``).
-ID reads version 0x02 in release 1.1 and 0x01 in release 1.0, which is how software tells them
-apart. With SCALE at 0 release 1.1 behaves as release 1.0 at every port, except that 0x020 is
-answered instead of refused. Ports, pin positions, latency and throughput are the same.
+The block is signed off at two grades of the core clock:
 
-The two releases have views of their own, because the decode of 0x020 changes the APB arcs:
+=============================== ============================= ===================================
+item                            900 MHz grade                 1,000 MHz grade
+=============================== ============================= ===================================
+``core_clk`` period             1.111 ns                      1.0 ns
+channel rate, four engines      3.6 GS/s                      4.0 GS/s
+sign-off level                  ``ldet``                      ``ldet_1000``
+sign-off configuration          ``signoff/ldet.toml``         ``signoff/ldet_1000.toml``
+hand-off SDC, function          ``ldet_func.sdc``             ``ldet_1000_func.sdc``
+sign-off verdict                SIGNOFF PASS                  SIGNOFF OPEN
+=============================== ============================= ===================================
 
-=========== ============================ ====================== ================
-release     made by                      written to             committed in
-=========== ============================ ====================== ================
-1.0         ``make signoff``             ``build/handoff``      ``views/``
-1.1         ``make eco-signoff``         ``build/eco/handoff``  ``views/1.1/``
-=========== ============================ ====================== ================
+The grades differ only in the core period, the functional budget of the ``core_clk`` scan ports
+that follows from it, and the power and drop. Outline, pins, clock tree, latency in cycles and
+every other port budget are the same.
 
-Release 1.1's mode constraints are release 1.0's file of the mode followed by
-``constraints/ldet_scale.sdc`` (``constraints/ldet_scale_func.sdc`` and
-``ldet_scale_shift.sdc``), which bounds the SCALE shadow's crossing into the core as the levels'
-is bounded. Its timing views are within 2 ps of the block's own timing at every port.
+The 1,000 MHz grade is not signed off. Its timing, layout and power checks pass, but the
+testbench's ``test=load`` run fails at 1.0 ns on its own drain sweep, which steps the second
+LOAD by core cycles and, with ten of them to a ``pclk`` cycle (nine at 1.111 ns), never reaches
+4 of its 8 engine and switch-parity cases. Every output of that run matches the model, and the
+same run passes at 1.111 ns. The bench, the gate-level runs on both netlists, coverage and
+mutants of ``ldet_1000`` therefore stay open, and its verdict is SIGNOFF OPEN. The 900 MHz
+grade runs the same RTL through all of them.
+
+Releases
+--------
+
+Release 1.0 is the first layout. Release 1.1 added the SCALE register (byte address 0x020, bits
+1:0, reset to 0, loaded with the levels by LOAD) by an ECO on release 1.0's routed layout.
+Release 2.0 has release 1.1's RTL, with SCALE merged into the sources, in a new layout
+synthesized and placed for 1.0 ns inside the same outline and with the same pins, so the top
+places any release in the same way. ID reads version 0x01 in release 1.0 and 0x02 in releases
+1.1 and 2.0, which is how software tells whether SCALE is there. Releases 1.1 and 2.0 behave
+alike at every port, and with SCALE at 0 both behave as release 1.0, except that 0x020 is
+answered instead of refused (interface description, Registers).
+
+Each release has views of its own, because each layout differs, and the views of releases 1.0
+and 1.1 stay in their own commits:
+
+======== ============ =========================== ========================================
+release  commit       grades                      committed views
+======== ============ =========================== ========================================
+1.0      ``b6574f1``  900 MHz                     ``views/`` of that commit
+1.1      ``9188088``  900 MHz                     ``views/1.1/`` of that commit
+2.0                   900 MHz and 1,000 MHz       ``views/``, with an SDC for each grade
+======== ============ =========================== ========================================
+
+Releases 1.0 and 1.1 are rebuilt from a clone of their own commit outside the working folder,
+where ``make signoff`` builds and signs them off as it did at their release. Their timing,
+power, clock and scan figures are in the integration notes of those commits.
 
 Views
 -----
 
 ``make signoff`` builds the layout from the RTL, writes the views into ``build/handoff``,
-checks them, and then runs sign-off. ``make handoff`` writes and checks the views of a layout
-that is already built, and ``make handoff-check`` repeats the checks alone. The abstract and
-the five timing views are also committed in ``views/``. Sign-off holds each committed file
-equal to the one just built, so the committed views always belong to the signed-off layout.
+checks them, and then signs off both grades. ``make handoff`` writes and checks the views of a
+layout that is already built, and ``make handoff-check`` repeats the checks alone. The abstract,
+the five timing views and the three SDCs are also committed in ``views/``. Each grade's
+sign-off holds the committed abstract, timing views, shift SDC and its own functional SDC equal
+to the ones just built, so the committed views always belong to the signed-off layout.
 ``make views`` copies a new set into ``views/`` after a change of the layout.
 
 ======================= ========= ======= ========== ==================================================================
@@ -54,26 +87,33 @@ file                    mode      corner  committed  contents
 ``ldet_shift_ff.lib``   shift     FF      yes        library ``ldet_shift_ff``
 ``ldet.v``                                           routed netlist, with the scan flops and the clock tree
 ``ldet.spef``                                        parasitics of the routed layout, for flat timing of the chip
-``ldet_func.sdc``       function                     the block's constraints, resolved against the layout
-``ldet_shift.sdc``      shift                        the same for scan shift
+``ldet_func.sdc``       function          yes        the 900 MHz grade's constraints, resolved against the layout
+``ldet_1000_func.sdc``  function          yes        the 1,000 MHz grade's constraints, resolved in the same way
+``ldet_shift.sdc``      shift             yes        scan shift, the same at both grades
 ======================= ========= ======= ========== ==================================================================
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The reference
 model (``model/ldet_model_pkg.sv``) is part of the delivery, see below.
+
+One set of timing views serves both grades, because a timing view holds the block's arcs and
+no clock period. The period and the port budgets are in the SDC. To show this, ``make handoff``
+writes the slow functional view a second time from the 1,000 MHz SDC and fails unless it equals
+the one written from the 900 MHz SDC.
 
 Each timing view is written in a session with its corner alone, because with several corners
 loaded the fast view gets the slow clock-to-output. The views are written from the mode's
 constraints without the input driver, since the model would count the driver's delay into
 every arc and the top counts its own driver anyway. They carry no clock uncertainty, and
 their delay arcs carry no OCV derate, so the top's own derate applies to them as to any cell.
-With the 5% that the block was signed off with, every port of every view lies within 0.9 ps
-of the block's own timing in r14 (``build/handoff/check/timing_func.log`` and
-``timing_shift.log``). A shift view models the block with ``scan_en`` and ``scan_mode`` held high and both clocks
-at 10 ns, as ``ldet_shift.sdc`` constrains it.
+``make handoff-check`` reads every view back in the timer with the 5% that the block was
+signed off with, and fails if any port differs from the block's own timing by more than 2 ps
+(``build/handoff/check/timing_func.log`` and ``timing_shift.log``). A shift view models the
+block with ``scan_en`` and ``scan_mode`` held high and both clocks at 10 ns, as
+``ldet_shift.sdc`` constrains it.
 
-In ``ldet_func.sdc`` and ``ldet_shift.sdc`` the port budgets are resolved against the layout's
-clock tree, so neither needs the sign-off tool's files. They keep the driver
-(``BUFx4_ASAP7_75t_L``) and the 4 fF load that sign-off assumed at every port.
+In the hand-off SDCs the port budgets are resolved against the layout's clock tree, so none
+needs the sign-off tool's files. They keep the driver (``BUFx4_ASAP7_75t_L``) and the 4 fF
+load that sign-off assumed at every port.
 
 Pins
 ----
@@ -104,41 +144,57 @@ x = 5.36 um, and all run from y = 2.15 um to 57.5 um. The abstract obstructs M1 
 whole block, so the top routes no wire across it. The top joins the supplies with its own M9
 straps laid on the block's, on the same 21.6 um pitch, or with M9 wires that end on them.
 
-The block used 70.5 mW at TT in r14, 41.9 mW of it in the six SRAMs at 2 mW each. The drop
-budget is 3% of the supply on each rail. The block's own static drop, fed at its 13 M9 pins
-of each rail, was 1.56% on ``VDD`` and 1.38% on ``VSS``, so the top's grid and bumps must keep
-their drop up to the block's pins within the remaining 1.44% and 1.62%.
+Each grade's sign-off runs the sustained workload at its own period for the power and for the
+static drop, fed at the block's 13 M9 pins of each rail. The drop analysis counts each SRAM at
+2 mW at 900 MHz and at 2.22 mW at 1,000 MHz. The drop budget is 3% of the supply on each rail,
+divided between the block and the top, because their drops add. The top's grid and bumps must
+therefore keep their drop up to the block's pins within the share that the block leaves:
+
+=============================== ========================== ==========================
+figure                          900 MHz grade              1,000 MHz grade
+=============================== ========================== ==========================
+power at TT                     70.7 mW                    78.5 mW
+supply current at 0.70 V       101 mA                     112 mA
+block's static drop, ``VDD``    1.56% (10.9 mV)            1.73% (12.1 mV)
+block's static drop, ``VSS``    1.38% (9.7 mV)             1.53% (10.7 mV)
+left to the top, ``VDD``        1.44%                      1.27%
+left to the top, ``VSS``        1.62%                      1.47%
+=============================== ========================== ==========================
+
+A top that may run the block at either grade must keep within the smaller share of each rail.
 
 Clocks
 ------
 
 The two clocks are asynchronous to each other, and the top must not time paths between them.
-Their latency is the delay from the block's clock pin to its registers, and the top's clock
-tree must allow for it. The views give it for the earliest and the latest register.
+``core_clk`` runs at the period of the grade and ``pclk`` at 10 ns in both. Their latency is
+the delay from the block's clock pin to its registers, and the top's clock tree must allow for
+it. The clock tree is the same at both grades, and the views give the latency for the earliest
+and the latest register:
 
-============ ============ ================ ================ ================
-clock        period       latency, SS      latency, TT      latency, FF
-============ ============ ================ ================ ================
-``core_clk`` 1.111 ns     320 to 399 ps    238 to 295 ps    190 to 236 ps
-``pclk``     10 ns        99 to 105 ps     72 to 76 ps      56 to 60 ps
-============ ============ ================ ================ ================
+========== ===================================== ============ ============
+clock      SS, earliest to latest flip-flop      mean at TT   mean at FF
+========== ===================================== ============ ============
+core_clk   293 to 337 ps                         231 ps       189 ps
+pclk       62 to 63 ps                           46 ps        38 ps
+========== ===================================== ============ ============
 
-At sign-off, the mean ``core_clk`` arrival at the block's 9,110 flip-flops was 358 ps at SS,
-with 47 ps of skew between them and 17 ps across the port registers. The SRAM clock pins are
-not counted in either figure. The clock report (``make check-clocks``) gives 48.8 ps over the
-same flip-flops on the router's extraction without derates, and 53.8 ps over the six SRAM
-clock pins, the latest of which is 408.7 ps.
+The SS range is from ``make check-clocks`` (without derates) and the means from sign-off.
 
-Because of that latency, an input that changes at the clock edge as seen at the pin misses
-hold inside the block, by up to 279 ps at SS and 177 ps at FF in the views. The top's tree
-must therefore reach the block's clock pins earlier than the top's own registers, by about the
-block's latency. The port budgets below count from the arrival at the block's registers for
+At SS the mean ``core_clk`` arrival at the block's flip-flops is 306.5 ps, and
+every port register lies within 10.5 ps of it, against the 50 ps (5% of 1.0 ns) that
+sign-off allows. The SRAM clock pins are not counted in either figure.
+
+Because of that latency, an input that changes at the clock edge as seen at the pin would miss
+hold inside the block, since the block's registers see that edge a latency later. The top's
+tree must therefore reach the block's clock pins earlier than the top's own registers, by about
+the block's latency. The port budgets below count from the arrival at the block's registers for
 the same reason.
 
-Hold inside the block does not depend on the clock's transition at the pin. With a transition
-from 5 to 120 ps at ``core_clk`` and ``pclk``, the worst hold slack between the block's
-registers stays at 9.6 ps at FF in both modes (``make check-hold``), because the clock path
-up to the first branch is common to both ends of every path.
+Hold inside the block does not depend on the clock's transition at the pin, because the clock
+path up to the first branch is common to both ends of every path. ``make check-hold`` times
+hold between the block's registers at FF with the SDC of each grade and of shift, with
+transitions from 5 to 120 ps at ``core_clk`` and ``pclk``, and fails if any path misses.
 
 Port budgets
 ------------
@@ -155,9 +211,12 @@ ports                                   clock      function, in   function, out 
 ``out_accept``, ``out_valid``,          core_clk                  500 ps         500 ps
 ``out_llr``, ``out_soft``
 ``apb_*``                               pclk       5.5 ns         5.5 ns         5.5 ns
-``scan_in[6:0]``, ``scan_out[6:0]``     core_clk   222 ps         222 ps         2 ns
+``scan_in[6:0]``, ``scan_out[6:0]``     core_clk   period / 5     period / 5     2 ns
 ``scan_in[7]``, ``scan_out[7]``         pclk       2 ns           2 ns           2 ns
 ======================================= ========== ============== ============== ==============
+
+The functional budget of the ``core_clk`` scan ports is a fifth of the core period, so 222 ps
+at 900 MHz and 200 ps at 1,000 MHz. Every other budget is the same at both grades.
 
 In functional operation ``scan_en`` and ``scan_mode`` are held low, and the functional views
 time no path from them. In the block the reset pins are bounded by one ``core_clk`` period with
@@ -176,28 +235,24 @@ together, and the first cycle in which each port accepts a transfer again.
 Scan
 ----
 
-Every flip-flop of the block is a scan flop on one of eight chains. The chains are stitched
-by location after placement, and each holds the flops of one clock, so no chain needs a
-lockup latch. The kit's scan flop has only an inverting output, so a chain passes its data
-inverted or true by the count of flops and inverters along it.
+Every flip-flop of the block is a scan flop on one of eight chains. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the
+``pclk`` flops, so no chain needs a lockup latch. The chains are stitched by location after
+placement. The kit's scan flop has only an inverting output, so a chain passes its data
+inverted or true by the count of flops and inverters along it. The table gives each chain's
+flops and whether ``scan_out`` carries the shifted data inverted or true:
 
-=========== ============ =========== ======== ============ ============
-chain       input        output      clock    release 1.0  release 1.1
-=========== ============ =========== ======== ============ ============
-0           scan_in[0]   scan_out[0] core_clk 1,301 inv.   1,301 inv.
-1           scan_in[1]   scan_out[1] core_clk 1,301 inv.   1,301 inv.
-2           scan_in[2]   scan_out[2] core_clk 1,302 true   1,302 true
-3           scan_in[3]   scan_out[3] core_clk 1,301 inv.   1,301 inv.
-4           scan_in[4]   scan_out[4] core_clk 1,302 true   1,306 true
-5           scan_in[5]   scan_out[5] core_clk 1,301 inv.   1,326 true
-6           scan_in[6]   scan_out[6] core_clk 1,302 true   1,325 inv.
-7           scan_in[7]   scan_out[7] pclk     191 inv.     193 inv.
-=========== ============ =========== ======== ============ ============
+======= =========== ============== ========== ===========
+chain   clock       ``scan_in``    flops      ``scan_out``
+======= =========== ============== ========== ===========
+0       core_clk    ``scan_in[0]`` 1,308      true
+1 to 6  core_clk    ``scan_in[n]`` 1,309 each inverted
+7       pclk        ``scan_in[7]`` 193        inverted
+======= =========== ============== ========== ===========
 
-Each release column gives the chain's flops and whether ``scan_out`` carries the shifted data
-inverted or true. In release 1.1 the ECO put its 54 new flops into the nearest chain of their
-clock, so four chains grew and chains 5 and 6 changed polarity. A tester's patterns must
-follow the release. ``make check-scan`` reports both figures for the routed netlist.
+``make check-scan`` shifts a pattern through every chain of the routed netlist and reports both
+figures. Each release has its own chains, so a tester's patterns must follow the release. Those
+of releases 1.0 and 1.1 are in the integration notes of their commits.
 
 The controls are held as follows:
 
@@ -214,17 +269,16 @@ capture    0        1           flops capture, clock gates follow their enables,
 
 Under ``scan_mode`` a kit AND-OR cell in each reset synchronizer passes the reset pin straight
 to the domain's registers, so that the tester controls every reset without waiting for a
-synchronizer. The SRAMs are not on any chain and are not tested through scan. ``make
-check-scan`` shifts a pattern through every chain of the routed netlist, 9,557 bits in r14,
-and none was lost. No ATPG was run, so fault coverage is not known.
+synchronizer. The SRAMs are not on any chain and are not tested through scan. No ATPG was run,
+so fault coverage is not known.
 
 Timing the chip
 ---------------
 
 The top can time the block from the timing views, as a cell, in function and in shift. It can
 also time it flat, from ``ldet.v`` and ``ldet.spef`` read for the block's instance, with the
-block's SDC of the mode. Flat timing also shows the paths inside the block, which the views
-leave out. The exceptions on the crossings between ``pclk`` and ``core_clk`` end on
+block's SDC of the mode and grade. Flat timing also shows the paths inside the block, which the
+views leave out. The exceptions on the crossings between ``pclk`` and ``core_clk`` end on
 registers inside the block and concern no port, so the views leave them out, while a flat run
 must take them from the block's SDC.
 
@@ -238,7 +292,8 @@ registers every bank switch with ``add_switch``, and compares each beat's four L
 symbols from ``beat`` with the block's output ``LATENCY`` cycles after the beat was captured.
 ``latency`` and ``slot_accepted`` give the delay and, with three engines, the slot pattern.
 ``make model-check`` runs the model's self-test on a noiseless stream, and ``make bench``
-runs the block's testbench, which compares every output bit in every cycle with the model.
+runs the block's testbench, which compares every output bit in every cycle with the model. It
+runs at 1.111 ns unless ``CORE_PERIOD_NS`` gives another period.
 
 Estimates and what was not run
 ------------------------------
@@ -247,6 +302,8 @@ Estimates and what was not run
   with that view and twice the derate, so every figure of a path through the SRAM is an
   estimate, at SS and FF in particular, as are the power and drop figures.
 - The drop was fed at every M9 pin of the block. The chip's bumps were not modelled.
+- At 1,000 MHz the testbench's load run fails its drain sweep, so the bench, the gate-level runs,
+  coverage and mutants of that grade are open (see Grades).
 - No flat timing of a chip was run. The views were checked against the block's own timing
   at every port, but not in a top.
 - No ATPG was run, and the SRAMs have no test access.

@@ -5,11 +5,12 @@ ldet interface
 and scan ports. The two clocks are asynchronous. Everything here is seen at the block's pins,
 and the cycle numbers count rising edges of the clock named.
 
-This description covers releases 1.0 and 1.1, which have the same ports and timing. Release 1.1
-adds one register, SCALE, with which firmware scales the LLR magnitude before the soft-symbol
-table, and has a new version number in ID. Release 1.0 has no SCALE, refuses address ``0x020``
-like every other unmapped address, and forms every soft symbol as release 1.1 does with SCALE
-at 0.
+This description covers release 2.0, which has release 1.1's ports, registers and timing in
+cycles at both of its clock grades, 900 MHz and 1,000 MHz. Release 1.1 added one register to
+release 1.0, SCALE, with which firmware scales the LLR magnitude before the soft-symbol table,
+and a new version number in ID, which release 2.0 keeps. Release 1.0 has no SCALE, refuses
+address ``0x020`` like every other unmapped address, and forms every soft symbol as the later
+releases do with SCALE at 0.
 
 Ports
 -----
@@ -17,7 +18,7 @@ Ports
 ========================= ===== ======= ========== ==============================================
 port                      dir   width   clock      function
 ========================= ===== ======= ========== ==============================================
-``core_clk``              in    1                  core clock, 900 MHz
+``core_clk``              in    1                  core clock, 900 or 1,000 MHz by grade
 ``core_rst_n``            in    1       async      core reset, active low
 ``in_valid``              in    1       core_clk   beat valid
 ``in_data``               in    32      core_clk   four samples, lane ``l`` in bits ``8l+7:8l``
@@ -65,8 +66,8 @@ A beat captured at edge ``n`` in an accepted slot leaves at edge ``n + LATENCY``
 (87 with four engines, 90 with three): after that edge ``out_valid`` equals the beat's
 ``in_valid``, and ``out_llr`` and ``out_soft`` hold its four soft decisions. In every other
 cycle all three are zero. A beat with ``in_valid`` high in an idle slot is dropped and sets
-``DROPPED``. In release 1.1 ``out_soft`` also depends on the scale in force for the beat's
-window (see SCALE below), while ``out_llr`` does not.
+``DROPPED``. From release 1.1 on, ``out_soft`` also depends on the scale in force for the
+beat's window (see SCALE below), while ``out_llr`` does not.
 
 APB port
 --------
@@ -94,12 +95,12 @@ offset  name       access contents
 0x014   LEVEL1     RW     levels 4 to 7
 0x018   LEVEL2     RW     levels 8 to 11
 0x01C   LEVEL3     RW     levels 12 to 15
-0x020   SCALE      RW     release 1.1 only: bits 1:0 soft-symbol scale, reset value 0; bits
+0x020   SCALE      RW     from release 1.1: bits 1:0 soft-symbol scale, reset value 0; bits
                           31:2 read as 0
 ======= ========== ====== =====================================================================
 
-The version field of ID reads ``0x01`` in release 1.0 and ``0x02`` in release 1.1. Level ``p``
-is the reference level of branch label ``p`` (the specification, Trellis).
+The version field of ID reads ``0x01`` in release 1.0 and ``0x02`` in releases 1.1 and 2.0.
+Level ``p`` is the reference level of branch label ``p`` (the specification, Trellis).
 
 SCALE is the only word mapped above ``0x01C``. Bits 1:0 of ``apb_addr`` are ignored, so
 ``0x020`` to ``0x023`` all reach it, while ``0x024`` and every higher address stay unmapped. A
@@ -145,7 +146,7 @@ Refused transfers
 
 A transfer gets ``apb_slverr`` and has no effect when:
 
-* its address is not in the table above (in release 1.1 every address above ``0x023``, in
+* its address is not in the table above (from release 1.1 every address above ``0x023``, in
   release 1.0 every address above ``0x01F``);
 * it writes ID, STATUS or SWITCH;
 * it writes a LEVEL register, or SCALE, while BUSY is 1;
@@ -155,7 +156,7 @@ Level transfer
 --------------
 
 A LOAD that is accepted sets BUSY and LOADED and raises a request towards the core. The core
-copies all four shadow level registers, and in release 1.1 SCALE with them, in the first
+copies all four shadow level registers, and from release 1.1 SCALE with them, in the first
 ``core_clk`` cycle that sees the synchronized request while its inactive bank is free. It
 broadcasts the levels to the inactive bank of every engine and switches banks at the next
 window boundary. It then records the index of the first window scored with the new set and
@@ -168,8 +169,8 @@ Because level and SCALE writes are refused while BUSY is high, the shadow regist
 change while the core may copy them. Firmware therefore writes the LEVEL registers and SCALE,
 in any order, and then LOAD.
 
-In release 1.1 the scale changes with the levels. Every soft symbol of a window scored with a
-set uses that set's scale, starting with the window numbered in SWITCH. The windows of the
+From release 1.1 the scale changes with the levels. Every soft symbol of a window scored with
+a set uses that set's scale, starting with the window numbered in SWITCH. The windows of the
 previous set that are still on their way to the output keep the previous scale, even when the
 next set has already been copied. The scale in force for window ``k`` is therefore the SCALE
 value of the latest transfer whose SWITCH index is at most ``k``, or 0 if there is none since
@@ -182,16 +183,16 @@ Each reset pin is synchronized into its own clock domain by two flip-flops and o
 register, and applied synchronously. Counting edge 0 as the first edge of the domain's clock
 that samples the pin at its new level, the domain's registers are reset at edge 3 when the pin
 falls, and run again from edge 3 when it rises. Each reset must stay low for at least 40 ns
-(four ``pclk`` cycles, 36 ``core_clk`` cycles), so that the other domain sees it through its own
-synchronizer and every handshake in flight has closed. With ``scan_mode`` high the pins reset
-the registers directly.
+(four ``pclk`` cycles, and 36 ``core_clk`` cycles at 900 MHz or 40 at 1,000 MHz), so that the
+other domain sees it through its own synchronizer and every handshake in flight has closed.
+With ``scan_mode`` high the pins reset the registers directly.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 From edge 3 after ``core_rst_n`` falls, the core drops every beat in flight, holds
 ``out_accept``, ``out_valid``, ``out_llr`` and ``out_soft`` at zero, ignores ``in_valid``,
-clears both level banks, sets its scale to 0 (release 1.1), clears DROPPED and drops its
+clears both level banks, sets its scale to 0 (from release 1.1), clears DROPPED and drops its
 acknowledge. Slot 0 is the beat captured at edge 5 after ``core_rst_n`` rises, and its soft
 decisions leave ``LATENCY`` cycles later.
 

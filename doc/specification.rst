@@ -3,23 +3,22 @@ ldet loop detector specification
 
 The loop detector ``ldet`` sits in the read channel of a hard-disk-drive SoC between the
 front-end DSP and the timing and gain error detectors. The DSP delivers four equalized
-8-bit samples per cycle at 900 MHz (3.6 GS/s). ``ldet`` returns, a fixed number of cycles
-later, one soft decision per sample: a saturated 8-bit log-likelihood ratio (LLR) and a
-6-bit soft symbol. The main iterative detector and its LDPC decoder are a separate
-partition, and the SoC has one loop detector.
+8-bit samples per cycle, at 900 MHz for a 3.6 GS/s channel or at 1,000 MHz for a 4.0 GS/s
+channel. ``ldet`` returns, a fixed number of cycles later, one soft decision per sample: a
+saturated 8-bit log-likelihood ratio (LLR) and a 6-bit soft symbol. The main iterative
+detector and its LDPC decoder are a separate partition, and the SoC has one loop detector.
 
 The detector is a sliding-window max-log soft-output detector on an 8-state trellis for a
 four-tap partial-response target. The sample stream is cut into 32-sample windows, and the
 windows are dealt round-robin to ``ENGINES`` identical engines (four in the planned build,
 three in the lower-rate build). Each engine runs one sample per cycle. The block is hardened
-as one flat ASAP7 macro of about 50,000 placed cells with six 64x64 SRAMs, signed off at
-900 MHz at the SS corner.
+as one flat ASAP7 macro of about 50,000 placed cells with six 64x64 SRAMs.
 
-Release 1.0 is signed off. Release 1.1 adds one function as a functional ECO on release 1.0's
-layout: firmware can scale the LLR magnitude before the soft-symbol table through a new
-register, SCALE. Its ports, latency, throughput and ``out_llr`` are those of release 1.0, and
-with SCALE at 0 every output is release 1.0's, bit for bit. This document covers both releases
-and says where release 1.1 differs.
+Release 2.0 is one routed layout that is signed off at two clock grades, 900 MHz and
+1,000 MHz (see `Clock grades`_). Its function is release 1.1's. Release 1.1 added one register
+to release 1.0, SCALE, through which firmware scales the LLR magnitude before the soft-symbol
+table. The ports, latency, throughput and ``out_llr`` are the same in all three releases, and
+with SCALE at 0 every output is release 1.0's, bit for bit.
 
 The ports and registers are given in the interface description (``interface.rst``). This
 document defines what the block computes, then how it is built.
@@ -158,8 +157,8 @@ Soft-symbol scale
 The LLR is a difference of squared distances in branch-metric units, so it carries no noise
 variance, and the table above gives the expected symbol at one noise level only. Firmware knows
 the channel's noise level, because it writes the reference levels and runs the gain loop.
-Release 1.1 therefore lets it scale the LLR magnitude before the table with the 2-bit SCALE
-register. With ``m = |llr|`` (0 to 127) the index becomes:
+Since release 1.1 it can therefore scale the LLR magnitude before the table with the 2-bit
+SCALE register. With ``m = |llr|`` (0 to 127) the index becomes:
 
 ======= ==================== ===============================================
 SCALE   index                soft symbol
@@ -214,8 +213,8 @@ the next window boundary. Every sample is scored with the bank that was active w
 entered, in all three recursions, so a window's branch metrics depend only on its own set.
 The ``SWITCH`` register gives the index of the first window scored with the new set.
 
-In release 1.1 the set also holds the scale. SCALE is copied with the four level registers in
-the same ``core_clk`` cycle, and the scale switches with the level banks at the same window
+Since release 1.1 the set also holds the scale. SCALE is copied with the four level registers
+in the same ``core_clk`` cycle, and the scale switches with the level banks at the same window
 start, the window numbered in ``SWITCH``. Every soft symbol of a window scored with a set uses
 that set's scale. The scale travels with the windows, so the windows of the old set that are
 still leaving the output register keep the old scale even when the next set has already been
@@ -226,16 +225,55 @@ and scale in force for window ``k`` are therefore those of the latest transfer w
 ``SWITCH`` index is at most ``k``, or zero levels and scale 0 if there is none since the core
 reset.
 
+Clock grades
+------------
+
+The 900 MHz grade is the block that this specification was first written for. The 1,000 MHz
+grade serves a 4.0 GS/s drive with the same block in the same place on the SoC floorplan, four
+samples per cycle as before. Both grades sign off one routed database and keep the function,
+the latency in cycles, the outline, the pins, the layers, the SLVT cap of 32% and the static
+drop limit of 3% per rail. At either grade ``pclk`` runs at 100 MHz, both clocks run at
+100 MHz in scan shift, and hold is checked at FF with 8 ps of uncertainty. The port budgets
+are the same in ns, because the wires across the block edge do not change. The grades differ
+in the core period and in what follows from it:
+
+=============================== ============================= ===================================
+item                            900 MHz grade                 1,000 MHz grade
+=============================== ============================= ===================================
+sign-off level                  ``ldet``                      ``ldet_1000``
+channel rate, four engines      3.6 GS/s                      4.0 GS/s
+``core_clk`` period             1.111 ns                      1.0 ns
+functional scan-port budget     222 ps                        200 ps
+SRAM power in the drop analysis 2 mW per SRAM                 2.22 mW per SRAM
+sign-off configuration          ``signoff/ldet.toml``         ``signoff/ldet_1000.toml``
+design description              ``design.json``               ``design_1000.json``
+functional SDC                  ``constraints/ldet_func.sdc`` ``constraints/ldet_1000_func.sdc``
+=============================== ============================= ===================================
+
+The functional scan ports are budgeted at a fifth of the core period. The SRAM power of the
+1,000 MHz grade is the 900 MHz figure scaled with the clock, and each grade's sign-off runs the
+sustained workload at its own period for the power and the drop. Scan shift is the same at both
+grades (``constraints/ldet_shift.sdc``). The layout flow builds for 1.0 ns
+(``constraints/ldet_flow.sdc``), and the 900 MHz grade signs off that same database with its
+own SDC and limits.
+
+The 1,000 MHz grade is not signed off yet. Its timing, layout and power checks pass, but the
+testbench's ``test=load`` run fails on its own drain sweep at 1.0 ns (see `Testbench at 1.0
+ns`_). The bench, the gate-level runs on both netlists, coverage and mutants of ``ldet_1000``
+are therefore open, and its sign-off verdict is SIGNOFF OPEN. The 900 MHz grade runs the same
+RTL through every one of those checks.
+
 Implementation
 --------------
 
 The RTL was frozen at commit ``2efb36e``. From then on an RTL change needs a reason from a
 report, a review or a failing test, given in its commit.
 
-Release 1.1 leaves ``rtl/`` as it is, so that make still rebuilds release 1.0. Its RTL change
-is the patch ``eco/scale_rtl.patch``, which ``make eco-sources`` applies to a copy in
-``build/eco/rtl``. The sections below describe release 1.0 and mark what release 1.1 adds, and
-`Scale path`_ gives how it carries the scale.
+Release 1.1 first carried SCALE as a patch that an ECO applied to release 1.0's layout. That
+patch is now merged into ``rtl/`` (commit ``570d04a``), and make builds release 2.0 from the
+RTL alone. The sections below describe the merged RTL, and `Scale path`_ gives how it carries
+the scale. Releases 1.0 (commit ``b6574f1``) and 1.1 (commit ``9188088``) are rebuilt from a
+clone of their own commit.
 
 The block is one flat hierarchy of the modules below, one module per file in ``rtl/``.
 ``rtl/files.f`` lists them in compile order, relative to the repository root. The SRAM's
@@ -263,7 +301,7 @@ module                  contents                                                
 ``ldet_llr``            16 branch sums, two 8-input minima, saturated difference       1,406
 ``ldet_output``         lane registers, reversal buffers, tanh tables, valid           2,786
                         delay line, output register
-``ldet_apb``            APB3 slave, register file, shadow levels
+``ldet_apb``            APB3 slave, register file, shadow levels, SCALE
 ``ldet_config``         level transfer handshake and copy register
 ``ldet_sync``,          synchronizer, reset synchronizer, clock gate and SRAM
 ``ldet_reset_sync``,    wrappers, tanh table
@@ -441,7 +479,7 @@ written while a window tagged with it is still scored.
 Scale path
 ~~~~~~~~~~
 
-In release 1.1 the APB slave keeps SCALE beside the shadow levels, and ``ldet_config`` loads it
+The APB slave keeps SCALE beside the shadow levels, and ``ldet_config`` loads it
 into a 2-bit copy register ``scale`` with ``levels`` at the copy. An APB reset clears SCALE one
 edge after the request has fallen, because the core may still copy the set for two core edges
 after that, and the shadow levels have no reset for the same reason.
@@ -457,6 +495,14 @@ new scale. Two switches come at least 88 edges apart with four engines and 85 wi
 is less than the 90-cycle latency but more than half of it. One pending slot would therefore
 not be enough with three engines, and two always are. A core reset clears ``beat_scale``, both
 slots and the scale register.
+
+With four engines the second slot is never loaded once the core has been reset, because slot 0
+is free again 86 edges after its load and switches come at least 88 edges apart. ``make
+proof-scale-slot`` proves this on the RTL with a model checker, and ``make
+proof-scale-slot-bad`` finds the counterexample when the sequencer counts a bank as free after
+73 edges instead of 81 (``tests/cases/bank_free_window_early.patch``). Faults that disable the
+second slot therefore change no output of the four-engine build after reset. The three-engine
+testbench rejects them (``make scale-bench-bad``).
 
 The index multiplexer sits between the LLR magnitude and the table in front of the output
 register, so the latency is unchanged.
@@ -530,8 +576,10 @@ The add-compare-select loop is one register, a three-input sum for the compare b
 two candidate additions, and the select. Built for speed at the SS corner it takes about
 390 ps. Every other path has at most about 600 ps of logic when the block is built for a
 650 ps clock; the longest runs from a metric unit's bank tag through the level multiplexer,
-the branch metric and the candidate difference. At 1.111 ns synthesis trades that slack for
-area. These figures are from synthesis with an estimate of the wires, not from a layout.
+the branch metric and the candidate difference. Releases 1.0 and 1.1 were synthesized at
+1.111 ns, where synthesis traded that slack for area. These figures are from synthesis with an
+estimate of the wires, not from a layout. `Timing at 1,000 MHz`_ gives what the 1.0 ns build
+needs.
 
 Floorplan and clocking
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -553,7 +601,8 @@ APB slice is 10 um wide and the centre slice 25 um. The centre slice must hold t
 stage, about 2,800 cells and 640 um2 before buffering, which fills 46% of it. The engines share
 the rest, about 54 um each. The SRAMs stand upright on the south edge, flush with the core,
 with a 2 um halo for pin access and hold buffers. After the scan swap, the clock tree and
-repair the routed core is 62.9% full (run r13).
+repair the routed core of release 1.0 was 62.9% full (run r13). The outline is now fixed, and
+`Area in the fixed outline`_ gives release 2.0's figures.
 
 Wires longer than about 70 um get one register stage, the same for every engine: the transport
 and beat information registers between the input register and each engine, the lane registers
@@ -562,6 +611,105 @@ data register sits at its SRAM and drives both engines of the pair.
 
 ``core_clk`` clocks everything but the APB slave and the ``pclk`` side of ``ldet_config``. The
 SRAMs take ``core_clk`` on both ports.
+
+Timing at 1,000 MHz
+~~~~~~~~~~~~~~~~~~~
+
+Every setup path is timed at the SS corner (0.63 V, 100 C) with 35 ps of uncertainty and 5%
+OCV on cells and nets. Of the 1,000 ps period, 965 ps remain after the uncertainty. The late
+derate counts every cell and wire of the data path 5% slow, so a path between two registers may
+take about 919 ps at its nominal delay, clock-to-output and setup included, before the derate
+of the clock branches below their common point. At 1.111 ns the same figure is 1,025 ps, so
+the 1,000 MHz grade takes about 106 ps out of every register path.
+
+Release 1.1's routed layout, built for area at 1.111 ns, had +29.7 ps on its worst functional
+path (bank tag into the branch-metric difference) and +60.1 ps on its worst add-compare-select
+loop. With the same cells these would miss 1.0 ns by about 80 and 50 ps. Logic depth is not
+the limit, since the loop takes about 390 ps and every other path about 600 ps when built for
+speed (`Sizes and margins`_). Release 2.0 is therefore synthesized and repaired for 1.0 ns.
+No stage may be added, because the locked testbench fixes the latency.
+
+==================================================== ==================
+path class, after synthesis and repair for 1.0 ns    setup slack
+==================================================== ==================
+bank tag into the branch-metric difference           +18.5 ps
+add-compare-select loops, by engine                  +26.8 to +62.1 ps
+level-bank path                                      +26.0 ps
+LLR unit                                             +20.4 ps
+samples into the branch metrics                      +26.8 ps
+==================================================== ==================
+
+These slacks are at SS with 5% OCV on the flow's extraction, in the fixed outline, as
+``make path-classes`` reports them (run r17). Layout repair cannot shorten an adder chain, so
+synthesis builds the loops for 900 ps (``constraints/ldet_synthesis.sdc``, read by synthesis
+alone), which lifted the worst loop to +39.2 ps for 1.2% more cell area (run r21). Bounding the
+branch metrics as well added 4,700 cells and overfilled the outline for 5 ps. On the routed
+layout that both grades sign off, the worst functional setup slack at 1.0 ns is +25.3 ps at
+sign-off (bank tag into the branch-metric difference of engine 2, run r22), and the worst
+add-compare-select loop slack is +39.2 ps (engine 0, forward recursion, on the flow's
+extraction). The records of runs r17 to r21 give every class before and after.
+
+Add-compare-select loop
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each state adds the branch metrics to its two predecessors' metrics and, beside these two
+additions, makes the 8-bit modulo compare of the candidates. The select then loads the new
+metric. The loop is a recursion, so it cannot be pipelined or retimed, and it must fit in one
+cycle together with its wires. The butterflies' wires are the loop's wires, so they must stay
+inside one recursion's cluster of eight add-compare-select cells. SLVT cells can speed up the
+loops and the tag paths within the 32% cap (8.5% of cells in release 1.1).
+
+Bank tag path
+^^^^^^^^^^^^^
+
+Each of an engine's three metric units has its own tag register. The path runs from the tag
+through the bank select of 16 levels of 8 bits (128 select lines), the distance, the square and
+its saturation, then the candidate difference, into its register. We tried copies of the tag
+inside each unit, four per unit, one for each group of four levels. They moved the path only
+from +18.5 to +18.9 ps, because synthesis already merges the bank select into the first adder
+of the distance, so the limit is the adder depth of the branch metric and not the tag's
+fan-out. The copies were not kept.
+
+Port paths
+^^^^^^^^^^
+
+Port budgets count from the mean clock arrival at the block's registers, so the clock latency
+takes nothing from them. The sample, decision and APB budgets are the same in ns at both
+grades, so the shorter period comes entirely out of the time inside the block:
+
+================================= ================ ================ ================
+port path                         outside          inside, 1.0 ns   inside, 1.111 ns
+================================= ================ ================ ================
+sample input to its register      450 ps           550 ps           661 ps
+register to decision output       500 ps           500 ps           611 ps
+functional scan ports             period / 5       800 ps           889 ps
+APB, on ``pclk`` at 10 ns         5.5 ns           4.5 ns           4.5 ns
+================================= ================ ================ ================
+
+The inside figures are before the 35 ps of setup uncertainty (300 ps on ``pclk``).
+
+Clock skew
+^^^^^^^^^^
+
+Sign-off holds every port register within 5% of the period of the mean arrival, because an
+early or late port register spends the port's budget. That is 50 ps at 1.0 ns against 55.6 ps
+at 900 MHz, and one clock tree serves both grades, so the 1.0 ns bound applies. Left alone,
+the clock-tree builder spends skew on setup slack, so it is bounded at 25 ps of skew, half
+of the port bound.
+
+Area in the fixed outline
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow used to derive the outline from the netlist's area at the 52% starting utilization.
+The netlist synthesized for 1.0 ns would have asked for a die of 282.47 by 60.21 um
+(17,008 um2), over the limit of 16,708 um2. The outline is therefore fixed in
+``flow/config.mk`` at the one frozen at RTL freeze: 205 rows of 5,105 sites inside a 2.16 um
+margin, a core of 275.67 by 55.35 um (15,258 um2) and a die of 279.99 by 59.67 um (16,707 um2).
+The six SRAMs take 1,404 um2 of that core (9.2%). At RTL freeze the cells and SRAMs filled 52%
+of it, and the 1.0 ns netlist fills about 53% before placement. After the scan swap, the clock
+tree and repair the routed core is 64.8% full (run r22), against 62.9% in release 1.0.
+Sizing for speed raises the density inside the same outline, so placement density and
+congestion limit how far it can go.
 
 Assertions
 ~~~~~~~~~~
@@ -588,8 +736,8 @@ assertion                          module                   checks
                                                             word at the same edge
 ``metric_read_apart_from_write``   ``ldet_engine``          the forward SRAM is read and written in
                                                             different halves
-``pending_slot_free``              ``ldet_output``          release 1.1: a switch always finds a free
-                                                            pending scale slot
+``pending_slot_free``              ``ldet_output``          a switch always finds a free pending scale
+                                                            slot
 ================================== ======================== ==============================================
 
 Module interfaces
@@ -624,8 +772,8 @@ module                      ports and behaviour
 ``ldet_tanh_table``         ``index`` (6), ``value`` (5); combinational, generated by
                             ``model/gen_tanh_table.py``.
 ``ldet_apb``                ``pclk`` side: the APB3 slave and registers of the interface
-                            description, with the four shadow level registers (no reset) and,
-                            in release 1.1, SCALE.
+                            description, with the four shadow level registers (no reset) and
+                            SCALE.
 ``ldet_config``             the handshake through an ``ldet_sync`` in each direction, the copy
                             register, the reload after a core reset, and the crossings of BUSY,
                             LOADED, CORE_RESET, DROPPED and SWITCH.
@@ -645,7 +793,7 @@ port                dir   function
                           ``bank_free`` is high and no transfer is pending
 ``levels``          out   copy register, level ``p`` in bits ``8p + 7 : 8p``, stable from
                           ``levels_load`` until the next copy
-``scale``           out   release 1.1: copy of SCALE, loaded with ``levels``
+``scale``           out   copy of SCALE, loaded with ``levels``
 ``bank_free``       in    a new set may be copied: the inactive bank has drained and no transfer is
                           in the datapath
 ``switch_done``     in    one-cycle pulse when the new set has taken effect at a window start
@@ -663,3 +811,25 @@ synchronized acknowledge is low.
 The top's instances are ``u_core_reset`` and ``u_apb_reset`` (``ldet_reset_sync``), ``u_apb``,
 ``u_config``, ``u_sequencer``, ``u_broadcast``, the engines ``g_engine[e].u_engine``, the sample
 buffers ``g_pair[p].u_sample_buffer`` and the output stage ``u_output``.
+
+Testbench at 1.0 ns
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps release 1.1's testbench and model, locked, so that every change made for
+timing is checked by the testbench that signed off release 1.1. The lock fixes more than the
+latency. The clock-gate monitor binds to the kit cell ``ICGx1_ASAP7_75t_R`` inside
+``ldet_clock_gate``, three per engine, whose gated edges fall only within a window's active
+span. The read-buffer checker binds to the engine signals ``word_to_unit``, ``word_index``,
+``g_unit[*].index``, ``unit_enable``, ``g_unit[*].sample_valid`` and ``reset_local``. The RTL
+keeps all of these, while the layout flow may resize or swap the cells.
+
+The testbench takes the core period from ``+period_ns``, so each grade's sign-off runs it at
+its own period, and ``make bench`` runs it at 1.111 ns. At 1.0 ns the ``test=load`` run fails
+on its own drain sweep. The sweep steps the second LOAD by core cycles, and with ten core cycles
+to a ``pclk`` cycle (nine at 1.111 ns) the second LOAD never comes early enough for 4 of the 8
+engine and switch-parity cases. This happens at every seed and at every period from 0.997 to
+1.003 ns. The count of those cases is the run's only error, every output matches the model,
+and the same run passes at 1.111 ns. Reaching the missing cases needs a sweep of the ``pclk``
+phase in the testbench, which has to wait until the lock is renewed. Until then the run stands
+in ``tb/pending`` for ``ldet_1000``, with the gate-level runs on the synthesized and final
+netlists, and with coverage and mutants, which cannot run while a run fails.
