@@ -275,8 +275,8 @@ reviewer read the requirements, the plan, the proposed 1,000 MHz limits and the 
 release 1.1. The plan's own figures were recomputed and held: 550 ps inside the block for the
 sample inputs and 500 ps for the decision outputs, misses of about 80 and 50 ps at 1.0 ns with
 release 1.1's cells, 8.5% SLVT, +6.0 ps of hold, a latency of 87 or 90 cycles, and the die area.
-The testbench takes its period from ``+period_ns``, so it runs unchanged at 1.0 ns. F6 was
-found during implementation.
+The review took the testbench to run unchanged at 1.0 ns, since it reads its period from
+``+period_ns``. F6, found during implementation, shows one run that does not.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +331,8 @@ found during implementation.
        edge ahead from the tag already held for the next window. Four copies per unit, one
        per group of four levels, took the path only from +18.5 to +18.9 ps, because synthesis
        already merges the bank select into the distance's first adder, so they were not kept.
-     - the tag path's slack before and after in the closure records (r16, r17)
+     - the tag path's slack before and after in the closure records (r17 and r18, in
+       ``runs/r17_closure_1000.rst``)
    * - F5
      - The functional scan-port budget is a fifth of the period (222 ps at 900 MHz, 200 ps at
        1,000 MHz). A 1,000 MHz configuration that copies the 900 MHz scan entry fails its SDC

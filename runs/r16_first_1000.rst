@@ -43,7 +43,7 @@ The other sign-off checks of this run passed, among them DRC, LVS, routing, the 
 2.22 mW per SRAM, power (77.8 mW at TT), crossings, equivalence and electrical. Setup was
 +31.4 ps at SS. The slack, exception and period failures that the run also reported came from
 constraint files that were briefly replaced in the working folder while it read them, and are
-not a property of the layout. They did not recur on r17's layout.
+not a property of the layout. None of them recurred in r22's sign-off runs.
 
 ========================================  ==================  ==================
 figure                                    release 1.1 (r15)   r16
