@@ -45,8 +45,11 @@ module ldet_bench
 
   localparam logic [31:0] ID_VALUE = {16'h4C44, 8'h02, 8'(ENGINES)};
   localparam int LATENCY = ENGINES == 3 ? 90 : 87;
-  localparam int PCLK_PERIOD_PS = 10000;
-  localparam int PCLK_PHASE_PS = 3331;
+  // The two clocks are asynchronous. pclk runs 7 ps slower than 100 MHz, so that its edges slide
+  // through the core cycle by 7 ps per pclk cycle at 1.0 ns and by 8 ps at 1.111 ns, and cross
+  // the whole core cycle every 143 (139) pclk cycles. Its first edge is drawn from the seed.
+  localparam int PCLK_PERIOD_PS = 10007;
+  localparam int PCLK_HIGH_PS = PCLK_PERIOD_PS / 2;
   localparam int CORE_PHASE_PS = 137;
   localparam real RESET_NS = 40.0;
   localparam int REPORT_LIMIT = 30;
@@ -62,6 +65,7 @@ module ldet_bench
   real period_ns;
   int core_period_ps;
   int core_high_ps;
+  int pclk_phase_ps;
   bit settings_ready = 1'b0;
   bit rtl_checks;
 
@@ -69,6 +73,7 @@ module ldet_bench
   // that the rest of the stimulus stays as in release 1.0
   int scale_setting;
   ldet_random scale_random;
+  ldet_random phase_random;
 
   // Failure reporting
   int failures = 0;
@@ -98,12 +103,13 @@ module ldet_bench
 
   initial begin
     pclk = 1'b0;
-    #(PCLK_PHASE_PS / 1000.0);
+    wait (settings_ready);
+    #(pclk_phase_ps / 1000.0);
     forever begin
       pclk = 1'b1;
-      #(PCLK_PERIOD_PS / 2000.0);
+      #(PCLK_HIGH_PS / 1000.0);
       pclk = 1'b0;
-      #(PCLK_PERIOD_PS / 2000.0);
+      #((PCLK_PERIOD_PS - PCLK_HIGH_PS) / 1000.0);
     end
   end
 
@@ -116,14 +122,56 @@ module ldet_bench
     longint t;
     t = now_ps();
     if (t >= CORE_PHASE_PS && (t - CORE_PHASE_PS) % core_period_ps == 0) return 1'b1;
-    if (t >= PCLK_PHASE_PS && (t - PCLK_PHASE_PS) % PCLK_PERIOD_PS == 0) return 1'b1;
+    if (t >= pclk_phase_ps && (t - pclk_phase_ps) % PCLK_PERIOD_PS == 0) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic real pclk_edge_time(int edge_number);
     real picoseconds;
-    picoseconds = PCLK_PHASE_PS + 1.0 * edge_number * PCLK_PERIOD_PS;
+    picoseconds = pclk_phase_ps + 1.0 * edge_number * PCLK_PERIOD_PS;
     return picoseconds / 1000.0;
+  endfunction
+
+  // Where a pclk edge falls in the core cycle, in ps after the core clock's rising edge
+  function automatic int pclk_phase_at(int edge_number);
+    longint picoseconds;
+    picoseconds = pclk_phase_ps + longint'(edge_number) * PCLK_PERIOD_PS - CORE_PHASE_PS;
+    return int'(((picoseconds % core_period_ps) + core_period_ps) % core_period_ps);
+  endfunction
+
+  // Phases within the core cycle of the pclk edges that decode the transfers of a sweep
+  string phase_sweep = "";
+  int phase_low;
+  int phase_high;
+  int phase_edges;
+  bit [9:0] phase_tenths;
+
+  function automatic void begin_phase_sweep(string name);
+    phase_sweep = name;
+    phase_low = 32'h7fff_ffff;
+    phase_high = -1;
+    phase_edges = 0;
+    phase_tenths = '0;
+  endfunction
+
+  function automatic void note_pclk_phase(int edge_number);
+    int phase;
+    if (phase_sweep == "") return;
+    phase = pclk_phase_at(edge_number);
+    if (phase < phase_low) phase_low = phase;
+    if (phase > phase_high) phase_high = phase;
+    phase_edges++;
+    phase_tenths[phase * 10 / core_period_ps] = 1'b1;
+  endfunction
+
+  // With every_tenth, the sweep fails unless its transfers met each tenth of the core cycle
+  function automatic void end_phase_sweep(bit every_tenth);
+    $display("%s: %0d transfers decoded at pclk phases %0d to %0d ps of the %0d ps core cycle, %0d of its 10 tenths",
+             phase_sweep, phase_edges, phase_low, phase_high, core_period_ps, $countones(phase_tenths));
+    if (every_tenth && phase_tenths != '1)
+      fail($sformatf("%s: pclk edges met only %0d of the 10 tenths of the core cycle", phase_sweep,
+                     $countones(phase_tenths)));
+    phase_sweep = "";
   endfunction
 
   // Stimulus state
@@ -534,6 +582,7 @@ module ldet_bench
     @(pclk_tick);
     decode_edge = pclk_edge;
     last_decode_edge = decode_edge;
+    note_pclk_phase(decode_edge);
     #(1.0);
     apb_enable = 1'b1;
     @(pclk_tick);
@@ -1206,8 +1255,11 @@ module ldet_bench
   // A LOAD of a new set, then a second LOAD retried until APB takes it, with one shadow write
   // retried in between unless shadow_word is negative (0 to 3 a LEVEL register, 4 SCALE with
   // another value). SWITCH gives the second switch, and the first is found from the outputs.
+  // With a position of 0 or more, the first LOAD's transfer starts at the first pclk edge that
+  // finds the core at that edge, or the one after it, of a 32-edge round of the slot schedule.
   task automatic load_pair(input level_set_t levels, input int scale, input int shadow_word, input int pause,
-                           input string what, output int first_window, output int second_edge);
+                           input string what, output int first_window, output int second_edge,
+                           input int position = -1);
     int second;
     bit slverr;
     int load_edge;
@@ -1221,6 +1273,11 @@ module ldet_bench
     logic [31:0] value;
 
     write_set(levels, scale < 0 ? next_scale() : scale);
+    if (position >= 0)
+      for (int tick = 0; tick < 40; tick++) begin
+        @(pclk_tick);
+        if (((core_edge - open_segment().slot0_edge - position) % 32 + 32) % 32 < 2) break;
+      end
     register_write(CONTROL, 32'h1, slverr);
     if (slverr) fail("first LOAD of a back-to-back pair refused");
     load_edge = last_decode_edge;
@@ -1258,8 +1315,9 @@ module ldet_bench
     wait_not_busy(1000.0, status, last_busy);
     if (last_busy >= 0 && pclk_edge_time(last_busy) - pclk_edge_time(second) > 250.0)
       fail($sformatf("BUSY read high %0.1f ns after the second LOAD", pclk_edge_time(last_busy) - pclk_edge_time(second)));
-    $display("%s: second LOAD %0d ns after the first, %0d refusals, BUSY read high until %0d ns after it", what,
-             (second - load_edge) * 10, refused, last_busy < 0 ? 0 : (last_busy - second) * 10);
+    $display("%s: second LOAD %0.1f ns after the first, %0d refusals, BUSY read high until %0.1f ns after it", what,
+             pclk_edge_time(second) - pclk_edge_time(load_edge), refused,
+             last_busy < 0 ? 0.0 : pclk_edge_time(last_busy) - pclk_edge_time(second));
     register_read(SWITCH, value);
     check_switch(int'(value[15:0]), record_pclk_core_edge[second], "second LOAD");
     add_switch(int'(value[15:0]), levels);
@@ -1280,6 +1338,7 @@ module ldet_bench
     int switches;
     int missing;
     bit reached[4][2];
+    int pause;
     level_set_t far;
 
     start_up();
@@ -1293,6 +1352,7 @@ module ldet_bench
     wait_core(40);
 
     // A plain transfer, then a pair back to back: bare, or after one shadow write
+    begin_phase_sweep("load pairs");
     for (int phase = 0; phase < 16; phase++) begin
       wait_core(phase * 3 % 17);
       transfer_levels(random_target_set(), window);
@@ -1300,30 +1360,45 @@ module ldet_bench
       load_pair(random_target_set(), -1, phase % 4 == 2 ? 4 : phase % 2 == 1 ? phase / 2 % 4 : -1, 0, $sformatf("phase %0d", phase),
                 first_window, second_edge);
     end
+    end_phase_sweep(1'b1);
 
     // Bare pairs between two sets far apart. The second LOAD reaches the core well before the
     // old set's last window has taken its last branch metrics (edge 81, 84 with three engines),
     // and its copy must wait for that. A bank freed early changes the last soft decisions of
     // that window. The traffic writes zeros, so those decisions depend on levels 0 to 3, the
     // first word of the broadcast. The delays are swept until that window has fallen on every
-    // engine with both parities of the switch count.
+    // engine with both parities of the switch count. The parity alternates from pair to pair.
+    // The second LOAD is retried every two pclk cycles, and pairs 2 and 3 of every four wait one
+    // pclk cycle before the retries, which moves them by half their spacing. Every four pairs the
+    // first LOAD starts ten edges later in the 32-edge round of the slot schedule, so that in 16
+    // steps it starts at every second edge of the round. That moves its switch through the
+    // windows of every engine, and the BUSY handshake after it through the pclk cycle. Parity,
+    // pause and position are independent of one another.
     far = target_set(-10, 16, 6, -4);
     written_zero = 1'b1;
     switches = open_segment().model.switch_window.size();
     foreach (reached[e, b]) reached[e][b] = 1'b0;
     missing = 2 * ENGINES;
+    begin_phase_sweep("drain sweep");
     for (int phase = 0; phase < 64 && missing > 0; phase++) begin
       wait_core(phase);
       transfer_levels(channel.levels(), window);
-      load_pair(far, -1, -1, phase % 2, $sformatf("drain phase %0d", phase), first_window, second_edge);
+      pause = phase / 2 % 2;
+      load_pair(far, -1, -1, pause, $sformatf("drain phase %0d", phase), first_window, second_edge,
+                10 * (phase / 4) % 32);
       switches += 3;
       lead = second_edge - window_start_edge(open_segment(), first_window - 1);
-      $display("drain phase %0d: last window of the old set %0d, second LOAD %0d edges after its start", phase,
-               first_window - 1, lead);
+      $display("drain phase %0d: pause %0d, old set's last window %0d (engine %0d, switch parity %0d), second LOAD at its edge %0d%0s",
+               phase, pause, first_window - 1, (first_window - 1) % ENGINES, switches % 2, lead,
+               lead <= (ENGINES == 3 ? 84 : 81) - 8 ? string'(", early") : string'(""));
       if (lead <= (ENGINES == 3 ? 84 : 81) - 8) reached[(first_window - 1) % ENGINES][switches % 2] = 1'b1;
       missing = 0;
       for (int e = 0; e < ENGINES; e++) missing += 2 - reached[e][0] - reached[e][1];
     end
+    end_phase_sweep(1'b1);
+    for (int e = 0; e < ENGINES; e++)
+      $display("drain sweep: engine %0d, early second LOAD with switch parity 0 %s, parity 1 %s", e,
+               reached[e][0] ? "reached" : "MISSING", reached[e][1] ? "reached" : "MISSING");
     if (missing != 0) fail($sformatf("drain sweep: %0d of %0d engine and switch parity cases never had an early second LOAD",
                                      missing, 2 * ENGINES));
     written_zero = 1'b0;
@@ -1411,6 +1486,7 @@ module ldet_bench
     end
 
     // One LOAD at each pclk edge after the core reset ends: one request reaches the core
+    begin_phase_sweep("LOADs after a core reset");
     for (int delay = 0; delay < 8; delay++) begin
       core_reset_pulse(RESET_NS);
       apb_idle(delay);
@@ -1422,6 +1498,7 @@ module ldet_bench
       add_switch(int'(value[15:0]), shadow_levels());
       wait_core(100);
     end
+    end_phase_sweep(1'b0);
     stop_traffic();
     wait_core(LATENCY + 40);
   endtask
@@ -1459,6 +1536,7 @@ module ldet_bench
     write_set(previous, previous_scale);
     load_and_switch(previous, window);
 
+    begin_phase_sweep("APB reset sweep");
     for (int step = 0; step < 16 + 16 * RESET_SWEEP_ROUNDS; step++) begin
       // Every set carries a scale other than 0, which the reset must not clear under a copy
       first_set = random_target_set();
@@ -1566,6 +1644,7 @@ module ldet_bench
       previous = sets[chosen];
       previous_scale = scales[chosen];
     end
+    end_phase_sweep(1'b1);
   endtask
 
   // Test: a LOAD moved across the core reset assertion in 1 ns steps (R7)
@@ -1585,6 +1664,7 @@ module ldet_bench
     accepted = 0;
     refused = 0;
 
+    begin_phase_sweep("core reset sweep");
     for (int offset = -36; offset <= 12; offset++) begin
       // LOADED cleared, so only this LOAD can bring a set after the core reset
       apb_reset_pulse(RESET_NS);
@@ -1622,6 +1702,7 @@ module ldet_bench
       stop_traffic();
       wait_core(LATENCY + 20);
     end
+    end_phase_sweep(1'b1);
     $display("core reset sweep: %0d LOADs accepted, %0d refused", accepted, refused);
     if (accepted == 0 || refused == 0) fail("the sweep did not cross the point where LOAD becomes refused");
   endtask
@@ -2056,6 +2137,7 @@ module ldet_bench
     // BUSY and are refused.
     accepted = 0;
     refused = 0;
+    begin_phase_sweep("SCALE writes after a core reset");
     for (int delay = 0; delay < 8; delay++) begin
       scale = 1 + (scale_shadow + scale_random.below(2)) % 3;
       core_reset_pulse(RESET_NS);
@@ -2070,6 +2152,7 @@ module ldet_bench
       register_read(SCALE, value);
       wait_core(120);
     end
+    end_phase_sweep(1'b0);
     $display("SCALE writes after a core reset: %0d accepted, %0d refused", accepted, refused);
     if (accepted == 0 || refused == 0) fail("the SCALE writes did not cross the reload's BUSY");
 
@@ -2273,8 +2356,11 @@ module ldet_bench
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
-    core_period_ps = int'(period_ns * 1000.0 + 0.5);
+    // The cast rounds to the nearest picosecond
+    core_period_ps = int'(period_ns * 1000.0);
     core_high_ps = core_period_ps / 2;
+    phase_random = new(seed + 2000);
+    pclk_phase_ps = 1000 + phase_random.below(PCLK_PERIOD_PS);
     random = new(seed);
     if (!$value$plusargs("scale=%d", scale_setting)) scale_setting = -1;
     scale_random = new(seed + 1000);
@@ -2282,8 +2368,9 @@ module ldet_bench
     obey_accept = ENGINES != 4;
     rtl_checks = $test$plusargs("rtl_checks");
     settings_ready = 1'b1;
-    $display("ldet bench: test %s, seed %0d, %0d engines, core period %0.3f ns, scale %0s", test_name, seed, ENGINES,
-             period_ns, scale_setting < 0 ? "drawn for each set" : $sformatf("%0d", scale_setting));
+    $display("ldet bench: test %s, seed %0d, %0d engines, core period %0.3f ns, pclk period %0.3f ns from %0.3f ns, scale %0s",
+             test_name, seed, ENGINES, period_ns, PCLK_PERIOD_PS / 1000.0, pclk_phase_ps / 1000.0,
+             scale_setting < 0 ? "drawn for each set" : $sformatf("%0d", scale_setting));
 
     wait (test_done);
     if (!test_known) fail($sformatf("unknown test %s", test_name));
