@@ -414,6 +414,7 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make gates-bad      the testbench on a copy that clocks an engine through core reset; must fail
 #   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
 #   make scale-bench-bad   the testbench on copies with a broken scale path; must fail
+#   make bank-bench-bad    the load run on a copy that frees a level bank one window early; must fail
 #   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
@@ -421,9 +422,8 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 include tools/sim.mk
 
 VERIFICATION_DIR := $(BUILD)/verification
-# The 900 MHz grade's period, at which every run passes. At 1.0 ns the load run fails its own
-# drain sweep (tb/pending), and sign-off runs the bench at each grade's period.
-CORE_PERIOD_NS ?= 1.111
+# Every run at the core period of each grade: 900 MHz and 1,000 MHz
+CORE_PERIODS_NS ?= 1.111 1.0
 # The clock-gate and read-buffer checkers are bound into the design, which the bench of design.json
 # must not be, so only these runs compile them
 BENCH_FILES := model/ldet_model_pkg.sv tb/ldet_tb_pkg.sv tb/ldet_gate_monitor.sv tb/ldet_buffer_check.sv \
@@ -439,12 +439,13 @@ START_STATES ?= random:1 random:2 random:3 1
 # RTL runs fail if a checker bound into the design is missing
 RTL_BENCH_ARGS := +rtl_checks
 
-# Runs a command once for each run: $(call bench_loop,RUNS,COMMAND,LOG_DIR)
+# Runs a command once for each run and core period: $(call bench_loop,RUNS,COMMAND,LOG_DIR)
 # The command gets the run's plusargs in $$args.
 bench_loop = mkdir -p $(3); failed=""; \
-	if [ -z "$(strip $(1))" ]; then echo "no runs to make"; exit 1; fi; \
-	for run in $(1); do \
-		args="$${run//,/ } +period_ns=$(CORE_PERIOD_NS) $(RTL_BENCH_ARGS)"; name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+	if [ -z "$(strip $(1))" ] || [ -z "$(strip $(CORE_PERIODS_NS))" ]; then echo "no runs to make"; exit 1; fi; \
+	for period in $(CORE_PERIODS_NS); do for run in $(1); do \
+		args="$${run//,/ } +period_ns=$$period $(RTL_BENCH_ARGS)"; \
+		name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_')_$${period}ns; \
 		started=$$(date +%s%N); $(2) > $(3)/$$name.log 2>&1; status=$$?; \
 		milliseconds=$$(( ($$(date +%s%N) - started) / 1000000 )); \
 		last=$$(grep -v -E '^(- |$$)' $(3)/$$name.log | tail -1); \
@@ -454,11 +455,11 @@ bench_loop = mkdir -p $(3); failed=""; \
 			printf "%-40s FAIL  %7d ms  (%s)\n" "$$name" "$$milliseconds" "$(3)/$$name.log"; \
 			grep -m 5 -E "ERROR|MISMATCH|Error" $(3)/$$name.log; failed="$$failed $$name"; \
 		fi; \
-	done; \
+	done; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: tanh tanh-check model-check bench bench3 bench-sim bench-random xcheck xcheck-bad design-files-check
-.PHONY: gates-bad buffer-check-bad scale-bench-bad
+.PHONY: gates-bad buffer-check-bad scale-bench-bad bank-bench-bad
 
 tanh:
 	python3 model/gen_tanh_table.py
@@ -529,8 +530,8 @@ xcheck-bad: tests/cases/unreset_valid_pipeline.py
 	fi
 
 # The testbench on a copy of the RTL with a patch from tests/cases applied. Every run must fail
-# and print the check's own message, whatever else stops it. TOP and RUNS default to the
-# four-engine bench and the runs of design.json:
+# at every core period and print the check's own message, whatever else stops it. TOP and RUNS
+# default to the four-engine bench and the runs of design.json:
 # $(call bench_bad,NAME,PATCH,MESSAGE,CASE[,TOP,RUNS])
 bench_bad = dir=$(VERIFICATION_DIR)/$(1); top=$(or $(5),ldet_tb); rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	patch -s -p1 -d $$dir < $(2) || exit 1; \
@@ -538,15 +539,15 @@ bench_bad = dir=$(VERIFICATION_DIR)/$(1); top=$(or $(5),ldet_tb); rm -rf $$dir; 
 	$(VERILATOR_BENCH) $(BENCH_BAD_FLAGS) --top-module $$top -Mdir $$dir/obj -f $$dir/files.f $(BENCH_MODELS) $(BENCH_FILES) \
 		tb/$$top.sv > $$dir/build.log 2>&1 || { grep -A3 %Error $$dir/build.log; exit 1; }; \
 	missed=""; \
-	for run in $(or $(6),$(BENCH_RUNS)); do \
-		name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
-		$$dir/obj/V$$top $${run//,/ } +period_ns=$(CORE_PERIOD_NS) $(RTL_BENCH_ARGS) > $$dir/$$name.log 2>&1; status=$$?; \
+	for period in $(CORE_PERIODS_NS); do for run in $(or $(6),$(BENCH_RUNS)); do \
+		name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_')_$${period}ns; \
+		$$dir/obj/V$$top $${run//,/ } +period_ns=$$period $(RTL_BENCH_ARGS) > $$dir/$$name.log 2>&1; status=$$?; \
 		if { [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$dir/$$name.log; } && grep -q -E "$(3)" $$dir/$$name.log; then \
 			printf "%-40s rejected\n" "$$top $$name"; \
 		else \
 			printf "%-40s MISSED  (%s)\n" "$$top $$name" "$$dir/$$name.log"; missed="$$missed $$name"; \
 		fi; \
-	done; \
+	done; done; \
 	if [ -n "$$missed" ]; then echo "the testbench missed $(4) in:$$missed"; exit 1; fi; \
 	grep -h -m 1 -E "$(3)" $$dir/*.log | sort -u | head -3; echo "the testbench rejects $(4) in every run"
 
@@ -609,6 +610,17 @@ scale-bench-bad: tests/cases/scale_delay_short.patch tests/cases/scale_single_sl
 	@$(call bench_bad,scale_delay_short,tests/cases/scale_delay_short.patch,$(SCALE_BAD_MESSAGE),a scale that reaches the output register one cycle early,ldet_tb,$(SCALE_EARLY_RUNS))
 	@$(call bench_bad,scale_single_slot,tests/cases/scale_single_slot.patch,$(SCALE_BAD_MESSAGE),a single pending scale slot,ldet_tb3,$(SCALE_SLOT_RUNS))
 	@$(call bench_bad,scale_slot_reloaded,tests/cases/scale_slot_reloaded.patch,$(SCALE_BAD_MESSAGE)|pending_slot_free,a second pending slot that reloads whenever it is not loaded,ldet_tb3,$(SCALE_SLOT_RUNS))
+
+# A bank counted as free one window early (8 edges before the last window that holds it has
+# taken its last branch metrics). The load run's drain sweep sends a second LOAD into that
+# window on every engine with both switch parities, and the outputs then differ from the model.
+# The block's own assertions would stop the run first, so they are left out here, and the
+# testbench's comparison with the model alone must see it.
+BANK_BAD_RUNS := +test=load,+seed=5
+bank-bench-bad: BENCH_BAD_FLAGS = --no-assert
+bank-bench-bad: tests/cases/bank_free_window_early.patch
+	@$(call bench_bad,bank_free_early,$<,output cycles differ from the model,a bank counted as free one window early,ldet_tb,$(BANK_BAD_RUNS))
+	@$(call bench_bad,bank_free_early3,$<,output cycles differ from the model,a bank counted as free one window early,ldet_tb3,$(BANK_BAD_RUNS))
 
 # ---------------------------------------------------------------------------
 # Sign-off: every result from the RTL to the GDS, then the sign-off command and the own checks
