@@ -553,7 +553,9 @@ bench_bad = dir=$(VERIFICATION_DIR)/$(1); top=$(or $(5),ldet_tb); rm -rf $$dir; 
 
 # Proof that no backward unit reads entry 6 or 7 of its read buffer for a used result after a
 # high-half SRAM load, with both clocks free and from any state after reset. It reads the RTL of
-# RTL_DIR (rtl, or a patched copy) and passes only if every unit's property is proved.
+# RTL_DIR (rtl, or a patched copy), builds the engines that ENGINES asks for (make proof-buffer
+# ENGINES=3 proves the three-engine build), and passes only if the model holds two properties
+# per engine and every one of them is proved.
 PROOF_DIR := $(BUILD)/proof
 PROOF_TIMEOUT ?= 1200
 PROOF_SOURCES = $(foreach file,$(RTL_SOURCES),$(patsubst rtl/%,$(1)/%,$(file))) tb/ldet_cell_models.v \
@@ -562,7 +564,7 @@ PROOF_SOURCES = $(foreach file,$(RTL_SOURCES),$(patsubst rtl/%,$(1)/%,$(file))) 
 # $(call buffer_proof,RTL_DIR,OUT_DIR,PDR_OPTIONS)
 buffer_proof = mkdir -p $(2); \
 	yosys -q -l $(2)/model.log -p "read_slang --ignore-assertions --ignore-timing $(call PROOF_SOURCES,$(1)) \
-		--top ldet_buffer_proof_top; hierarchy -top ldet_buffer_proof_top; proc; flatten; expose w:*proof_bad; \
+		-G ENGINES=$(ENGINES) --top ldet_buffer_proof_top; hierarchy -top ldet_buffer_proof_top; proc; flatten; expose w:*proof_bad; \
 		opt_clean -purge; memory; opt -full; clk2fflogic; opt -fast; techmap; opt -fast; \
 		dfflegalize -cell \$$_DFF_P_ 01; abc -g AND; opt_clean; \
 		write_aiger -zinit -map $(2)/model.map $(2)/model.aig" || exit 1; \

@@ -61,7 +61,9 @@ bind ldet_engine ldet_buffer_proof #(
 
 // Functional mode with every other input free and the outputs left open, so that only the
 // logic behind the property stays in the model
-module ldet_buffer_proof_top (
+module ldet_buffer_proof_top #(
+  parameter int ENGINES = 4
+) (
   input logic        core_clk,
   input logic        core_rst_n,
   input logic        in_valid,
@@ -76,7 +78,9 @@ module ldet_buffer_proof_top (
   input logic [7:0]  scan_in
 );
 
-  ldet dut (
+  ldet #(
+    .ENGINES (ENGINES)
+  ) dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .in_valid   (in_valid),
