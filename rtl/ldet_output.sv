@@ -159,7 +159,9 @@ module ldet_output
   // Scale of the beat in the output register
   // The first beat of a set's first window enters the input register at the edge that raises
   // switch_done and reaches the output register LATENCY edges later. Switches come at least
-  // LAST_USE - 8 edges apart, more than half the latency, so two slots are enough.
+  // 88 edges apart with four engines, as the scale-slot proof shows, and 85 with three, the
+  // closest pair that the scale_switch run reaches. That is more than half the latency, so two
+  // slots are enough.
   localparam logic [6:0] SCALE_DELAY = 7'(LATENCY - 2);
 
   logic [1:0][1:0] pending_scale;
