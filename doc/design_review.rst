@@ -276,7 +276,8 @@ release 1.1. The plan's own figures were recomputed and held: 550 ps inside the 
 sample inputs and 500 ps for the decision outputs, misses of about 80 and 50 ps at 1.0 ns with
 release 1.1's cells, 8.5% SLVT, +6.0 ps of hold, a latency of 87 or 90 cycles, and the die area.
 The review took the testbench to run unchanged at 1.0 ns, since it reads its period from
-``+period_ns``. F6, found during implementation, shows one run that does not.
+``+period_ns``. F6, found during implementation, shows one run that does not; release 2.1
+fixes it in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +320,8 @@ The review took the testbench to run unchanged at 1.0 ns, since it reads its per
        (``word_to_unit``, ``word_index``, ``g_unit[*].index``, ``unit_enable``,
        ``g_unit[*].sample_valid``, ``reset_local``). The layout flow may resize or swap cells.
      - the locked testbench and the extra testbench on the 2.0 RTL and netlists, with the
-       clock gates and checker names kept. The lock also keeps the ``test=load`` drain sweep
-       as it is, which fails at 1.0 ns (F6).
+       clock gates and checker names kept. Release 2.1 changes only the clocks and the load
+       sweeps of ``tb/ldet_bench.sv`` (F6).
    * - F4
      - Each engine has three metric units, each with its own tag register. The worst path
        (engine 1, unit 0, tag to ``difference[34]``) fans out inside one unit to the 128 select
@@ -349,8 +350,13 @@ The review took the testbench to run unchanged at 1.0 ns, since it reads its per
        never comes early enough for 4 of the 8 engine and switch-parity cases, at every seed
        and at every period from 0.997 to 1.003 ns. Every output matches the model.
      - moderate
-     - None in this release, because the testbench is locked. Reaching those cases needs a
-       ``pclk`` phase sweep in the testbench once the lock is renewed. Until then the
-       1,000 MHz grade is SIGNOFF OPEN on its bench, gate-level, coverage and mutant rows.
-     - the ``tb/pending`` rows of ``ldet_1000``, and the same run passing at 1.111 ns under
-       ``ldet``
+     - Release 2.1 (``runs/r24_free_pclk.rst``). The sweep's pause of one ``pclk`` cycle before
+       the retried second LOAD came on every second pair and so set the switch parity, and at
+       1.0 ns a paused second LOAD is never early. Parity, pause and the first LOAD's place in
+       the 32-edge slot round now vary independently. ``pclk`` runs free at 10.007 ns from a
+       seeded first edge, and the core period is no longer rounded up by 1 ps. No output
+       differed from the model with the free clocks, so the RTL is unchanged.
+     - ``test=load`` reaching all 8 (6) cases at 1.0 and 1.111 ns with four and three engines
+       (``make bench``, ``make bench3``, each grade's sign-off), and failing on a missing case;
+       ``make bank-bench-bad`` at both periods; the phase-spread checks of the load and reset
+       sweeps; ``ldet_1000`` SIGNOFF PASS with an empty ``tb/pending``

@@ -3,11 +3,11 @@ ldet integration
 
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
 its signal pins on the west and north edges and its supplies on M9. The top places it as a
-macro from the views below, which ``make signoff`` writes from the routed layout. Release 2.0
-is one layout with release 1.1's function, signed off at two grades of the core clock, and the
-top uses one abstract and one set of timing views at either grade, with the SDC of its grade.
-Every figure here is from release 2.0's sign-off runs of r22 (``runs/signoff.csv``) unless it
-names another source.
+macro from the views below, which ``make signoff`` writes from the routed layout. Release 2.1
+is release 2.0's layout with release 1.1's function, signed off at two grades of the core clock,
+and the top uses one abstract and one set of timing views at either grade, with the SDC of its
+grade. Every figure here is from the sign-off runs of r24 (``runs/signoff.csv``), which equal
+release 2.0's of r22, unless it names another source.
 
 Grades
 ------
@@ -22,20 +22,18 @@ channel rate, four engines      3.6 GS/s                      4.0 GS/s
 sign-off level                  ``ldet``                      ``ldet_1000``
 sign-off configuration          ``signoff/ldet.toml``         ``signoff/ldet_1000.toml``
 hand-off SDC, function          ``ldet_func.sdc``             ``ldet_1000_func.sdc``
-sign-off verdict                SIGNOFF PASS                  SIGNOFF OPEN
+sign-off verdict, release 2.1   SIGNOFF PASS                  SIGNOFF PASS
 =============================== ============================= ===================================
 
 The grades differ only in the core period, the functional budget of the ``core_clk`` scan ports
 that follows from it, and the power and drop. Outline, pins, clock tree, latency in cycles and
 every other port budget are the same.
 
-The 1,000 MHz grade is not signed off. Its timing, layout and power checks pass, but the
-testbench's ``test=load`` run fails at 1.0 ns on its own drain sweep, which steps the second
-LOAD by core cycles and, with ten of them to a ``pclk`` cycle (nine at 1.111 ns), never reaches
-4 of its 8 engine and switch-parity cases. Every output of that run matches the model, and the
-same run passes at 1.111 ns. The bench, the gate-level runs on both netlists, coverage and
-mutants of ``ldet_1000`` therefore stay open, and its verdict is SIGNOFF OPEN. The 900 MHz
-grade runs the same RTL through all of them.
+Release 2.0 signed off the 900 MHz grade only: its locked testbench failed its own drain sweep
+at 1.0 ns, with every output matching the model. Release 2.1 runs ``pclk`` free against the
+core clock in the testbench and fixes the sweep (``runs/r24_free_pclk.rst``), with the same
+RTL and layout, and both grades pass every check, the bench, the gate-level runs on both
+netlists, coverage and mutants included.
 
 Releases
 --------
@@ -45,19 +43,21 @@ Release 1.0 is the first layout. Release 1.1 added the SCALE register (byte addr
 Release 2.0 has release 1.1's RTL, with SCALE merged into the sources, in a new layout
 synthesized and placed for 1.0 ns inside the same outline and with the same pins, so the top
 places any release in the same way. ID reads version 0x01 in release 1.0 and 0x02 in releases
-1.1 and 2.0, which is how software tells whether SCALE is there. Releases 1.1 and 2.0 behave
-alike at every port, and with SCALE at 0 both behave as release 1.0, except that 0x020 is
+1.1, 2.0 and 2.1, which is how software tells whether SCALE is there. Releases 1.1, 2.0 and 2.1
+behave alike at every port, and with SCALE at 0 both behave as release 1.0, except that 0x020 is
 answered instead of refused (interface description, Registers).
 
-Each release has views of its own, because each layout differs, and the views of releases 1.0
-and 1.1 stay in their own commits:
+Releases 1.0, 1.1 and 2.0 have views of their own, because each layout differs, and the views
+of releases 1.0 and 1.1 stay in their own commits. Release 2.1 has release 2.0's layout and
+views:
 
 ======== ============ =========================== ========================================
 release  commit       grades                      committed views
 ======== ============ =========================== ========================================
 1.0      ``b6574f1``  900 MHz                     ``views/`` of that commit
 1.1      ``9188088``  900 MHz                     ``views/1.1/`` of that commit
-2.0                   900 MHz and 1,000 MHz       ``views/``, with an SDC for each grade
+2.0                   900 MHz                     ``views/``, with an SDC for each grade
+2.1                   900 MHz and 1,000 MHz       ``views/``, the same files as 2.0
 ======== ============ =========================== ========================================
 
 Releases 1.0 and 1.1 are rebuilt from a clone of their own commit outside the working folder,
@@ -153,8 +153,8 @@ therefore keep their drop up to the block's pins within the share that the block
 =============================== ========================== ==========================
 figure                          900 MHz grade              1,000 MHz grade
 =============================== ========================== ==========================
-power at TT                     70.7 mW                    78.5 mW
-supply current at 0.70 V       101 mA                     112 mA
+power at TT                     70.9 mW                    78.5 mW
+supply current at 0.70 V        101 mA                     112 mA
 block's static drop, ``VDD``    1.56% (10.9 mV)            1.73% (12.1 mV)
 block's static drop, ``VSS``    1.38% (9.7 mV)             1.53% (10.7 mV)
 left to the top, ``VDD``        1.44%                      1.27%
@@ -293,7 +293,8 @@ symbols from ``beat`` with the block's output ``LATENCY`` cycles after the beat 
 ``latency`` and ``slot_accepted`` give the delay and, with three engines, the slot pattern.
 ``make model-check`` runs the model's self-test on a noiseless stream, and ``make bench``
 runs the block's testbench, which compares every output bit in every cycle with the model. It
-runs at 1.111 ns unless ``CORE_PERIOD_NS`` gives another period.
+runs every run at 1.111 and at 1.0 ns unless ``CORE_PERIODS_NS`` gives other periods, with
+``pclk`` free against the core clock (specification, Testbench clocks).
 
 Estimates and what was not run
 ------------------------------

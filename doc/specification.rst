@@ -15,7 +15,9 @@ three in the lower-rate build). Each engine runs one sample per cycle. The block
 as one flat ASAP7 macro of about 50,000 placed cells with six 64x64 SRAMs.
 
 Release 2.0 is one routed layout that is signed off at two clock grades, 900 MHz and
-1,000 MHz (see `Clock grades`_). Its function is release 1.1's. Release 1.1 added one register
+1,000 MHz (see `Clock grades`_). Release 2.1 keeps that layout and closes the 1,000 MHz grade
+with a testbench whose ``pclk`` runs free against the core clock (see `Testbench clocks`_).
+Their function is release 1.1's. Release 1.1 added one register
 to release 1.0, SCALE, through which firmware scales the LLR magnitude before the soft-symbol
 table. The ports, latency, throughput and ``out_llr`` are the same in all three releases, and
 with SCALE at 0 every output is release 1.0's, bit for bit.
@@ -257,11 +259,8 @@ grades (``constraints/ldet_shift.sdc``). The layout flow builds for 1.0 ns
 (``constraints/ldet_flow.sdc``), and the 900 MHz grade signs off that same database with its
 own SDC and limits.
 
-The 1,000 MHz grade is not signed off yet. Its timing, layout and power checks pass, but the
-testbench's ``test=load`` run fails on its own drain sweep at 1.0 ns (see `Testbench at 1.0
-ns`_). The bench, the gate-level runs on both netlists, coverage and mutants of ``ldet_1000``
-are therefore open, and its sign-off verdict is SIGNOFF OPEN. The 900 MHz grade runs the same
-RTL through every one of those checks.
+Each grade's sign-off runs the testbench, the gate-level runs on both netlists, coverage and
+the mutants at its own core period (see `Testbench clocks`_).
 
 Implementation
 --------------
@@ -812,24 +811,50 @@ The top's instances are ``u_core_reset`` and ``u_apb_reset`` (``ldet_reset_sync`
 ``u_config``, ``u_sequencer``, ``u_broadcast``, the engines ``g_engine[e].u_engine``, the sample
 buffers ``g_pair[p].u_sample_buffer`` and the output stage ``u_output``.
 
-Testbench at 1.0 ns
-~~~~~~~~~~~~~~~~~~~
+Testbench clocks
+~~~~~~~~~~~~~~~~
 
-Release 2.0 keeps release 1.1's testbench and model, locked, so that every change made for
-timing is checked by the testbench that signed off release 1.1. The lock fixes more than the
-latency. The clock-gate monitor binds to the kit cell ``ICGx1_ASAP7_75t_R`` inside
-``ldet_clock_gate``, three per engine, whose gated edges fall only within a window's active
-span. The read-buffer checker binds to the engine signals ``word_to_unit``, ``word_index``,
-``g_unit[*].index``, ``unit_enable``, ``g_unit[*].sample_valid`` and ``reset_local``. The RTL
-keeps all of these, while the layout flow may resize or swap the cells.
+Release 2.0 kept release 1.1's testbench and model, locked, so that every change made for
+timing was checked by the testbench that signed off release 1.1. Release 2.1 changes the
+testbench's clocks and its load sweeps, and nothing else; the model and the other testbench
+files are as before. The lock fixes more than the latency. The clock-gate monitor binds to the
+kit cell ``ICGx1_ASAP7_75t_R`` inside ``ldet_clock_gate``, three per engine, whose gated edges
+fall only within a window's active span. The read-buffer checker binds to the engine signals
+``word_to_unit``, ``word_index``, ``g_unit[*].index``, ``unit_enable``,
+``g_unit[*].sample_valid`` and ``reset_local``. The RTL keeps all of these, while the layout
+flow may resize or swap the cells.
 
-The testbench takes the core period from ``+period_ns``, so each grade's sign-off runs it at
-its own period, and ``make bench`` runs it at 1.111 ns. At 1.0 ns the ``test=load`` run fails
-on its own drain sweep. The sweep steps the second LOAD by core cycles, and with ten core cycles
-to a ``pclk`` cycle (nine at 1.111 ns) the second LOAD never comes early enough for 4 of the 8
-engine and switch-parity cases. This happens at every seed and at every period from 0.997 to
-1.003 ns. The count of those cases is the run's only error, every output matches the model,
-and the same run passes at 1.111 ns. Reaching the missing cases needs a sweep of the ``pclk``
-phase in the testbench, which has to wait until the lock is renewed. Until then the run stands
-in ``tb/pending`` for ``ldet_1000``, with the gate-level runs on the synthesized and final
-netlists, and with coverage and mutants, which cannot run while a run fails.
+The two clocks are asynchronous, and the testbench drives them so at both grades:
+
+- ``core_clk`` has the period of ``+period_ns``, rounded to the nearest picosecond, and its
+  first rising edge at 137 ps. Each grade's sign-off passes its own period, and ``make bench``
+  and ``make bench3`` run every run at 1.111 ns and at 1.0 ns (``CORE_PERIODS_NS``).
+- ``pclk`` runs at 10.007 ns, 7 ps slower than 100 MHz. Its first rising edge falls between
+  1 and 11 ns, drawn from the seed. Its edges therefore slide through the core cycle by 7 ps
+  per ``pclk`` cycle at 1.0 ns and by 8 ps at 1.111 ns, and cross the whole core cycle every
+  143 (139) ``pclk`` cycles, that is every 1.4 us. Every crossing from ``pclk`` to ``core_clk``
+  (requests, LOAD, SCALE, the resets) meets every phase of the core cycle many times in a run.
+
+Release 2.0's testbench ran ``pclk`` at exactly 10 ns with a fixed first edge, and rounded the
+core period up by a picosecond (1001 ps at 1.0 ns, 1112 ps at 1.111 ns). At an exact 1.0 ns,
+every ``pclk`` edge would fall 194 ps after a core edge; at 1.111 ns the phase slides by 1 ps
+per ``pclk`` cycle.
+
+The load run's drain sweep sends a second LOAD behind a first while the old set's last window
+still takes branch metrics, so that a bank freed early changes its soft decisions. It must
+reach that case on every engine with both parities of the switch count (8 cases, 6 with three
+engines), and fails if one is missing. The second LOAD is retried every two ``pclk`` cycles, so
+it lands in the old set's last window at one of two points 10 core edges apart (9 at
+1.111 ns), chosen by a pause of one ``pclk`` cycle before the retries. Release 2.0's sweep
+paused on every second pair, which also set the switch parity. At 1.0 ns the paused pairs come
+at edge 78 of that window or later, never by edge 73, so one parity was never reached. The sweep
+now varies the parity, the pause and the place of the first LOAD in the 32-edge round of the
+slot schedule independently of one another. ``make bank-bench-bad`` runs the load run on a
+copy that counts a bank as free 8 edges early (``tests/cases/bank_free_window_early.patch``),
+with four and with three engines and at both periods, and requires every run to show outputs
+that differ from the model.
+
+The load sweeps, the APB-reset sweep and the core-reset sweep print the ``pclk`` phases within
+the core cycle at which their transfers were decoded, and fail unless those phases met every
+tenth of the core cycle. The LOAD and SCALE sweeps after a core reset print theirs. The record
+of the change is ``runs/r24_free_pclk.rst``.

@@ -9,7 +9,7 @@ ldet,exceptions,16
 ldet,hold_slack_ns,0.009013
 ldet,max_delays_ns,33.333
 ldet,period_ns,1.111
-ldet,power_mw,70.7463
+ldet,power_mw,70.8587
 ldet,setup_slack_ns,0.136268
 ldet,synth_cells,47438
 ldet,timed_endpoints,40818
@@ -24,7 +24,7 @@ ldet_1000,exceptions,16
 ldet_1000,hold_slack_ns,0.009013
 ldet_1000,max_delays_ns,33
 ldet_1000,period_ns,1
-ldet_1000,power_mw,78.4621
+ldet_1000,power_mw,78.469
 ldet_1000,setup_slack_ns,0.025269
 ldet_1000,synth_cells,47438
 ldet_1000,timed_endpoints,40818
