@@ -601,8 +601,9 @@ buffer-check-bad: tests/cases/unit_word_early.patch
 # The scale paths of the output stage. With three engines the slot before every window is idle,
 # so a scale one cycle early changes no output there and only the four-engine bench shows it. A
 # single pending slot fails only where two switches come closer than the latency, which needs
-# three engines.
-SCALE_BAD_MESSAGE := output cycles differ from the model
+# three engines. A run stops printing after 30 errors, and the windows that the model fits
+# (no switch window matches the outputs) may fill those before the count of differing cycles.
+SCALE_BAD_MESSAGE := output cycles differ from the model|no switch window from .* matches the outputs
 SCALE_EARLY_RUNS := +test=scale,+seed=11 +test=scale_switch,+seed=12 +test=scale_resets,+seed=13
 SCALE_SLOT_RUNS := +test=load,+seed=5 +test=scale_switch,+seed=12
 
