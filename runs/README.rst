@@ -38,6 +38,7 @@ r21   4        routed, flow        +18.9     0       +9.1 / 0 (0)           3 tr
 r22   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r23   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r24   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
+r25   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -50,7 +51,8 @@ r14's database), ``scale_slot_proof.rst`` (the proof behind mutants 106 and 110)
 ``r16_first_1000.rst`` (release 1.1's RTL at 1.0 ns), ``r17_closure_1000.rst`` (r17 to r21,
 the closure levers at 1.0 ns), ``r22_release_2_0.rst`` (release 2.0 from a clean checkout,
 both grades, and its release run r23) and ``r24_free_pclk.rst`` (release 2.1: the testbench's
-free ``pclk`` and drain sweep, and both grades signed off on release 2.0's layout).
+free ``pclk`` and drain sweep, both grades signed off on release 2.0's layout, and its
+release run r25).
 ``signoff.csv`` holds r24's sign-off figures under ``ldet`` (900 MHz) and ``ldet_1000``
 (1,000 MHz). The figures of releases 1.0 and 1.1 are in that file at their own
 commits.

@@ -135,6 +135,14 @@ early (``tests/cases/bank_free_window_early.patch``), built without the block's 
 which would otherwise stop the run first. Every run fails on outputs that differ from the
 model: 17 and 13 output cycles with four engines at 1.0 and 1.111 ns, 11 and 8 with three.
 
+``make scale-bench-bad`` needed two changes. The comment change in ``rtl/ldet_output.sv`` moved
+the context of ``tests/cases/scale_delay_short.patch``, which no longer applied; it was
+regenerated with the same one-line change. With the free ``pclk``, the ``scale_switch`` run on
+that copy fails first in the window fit ("no switch window ... matches the outputs", one per
+pair) and reaches the testbench's limit of 30 printed errors before its count of differing
+cycles (85 at 1.0 ns). The target now accepts either message of the comparison with the model,
+and every run of the three scale cases is rejected at both periods.
+
 ``make proof-buffer ENGINES=3`` now builds the three-engine block and proves all six backward
 units (163 s); release 2.0's proof top always built four engines. The four-engine proof still
 proves all eight.
@@ -185,3 +193,26 @@ clock skew 43.6 ps, hold 9.1 ps on the router's extraction with 6.0 ps of router
 against the 8 ps margin in the func, 1,000 MHz func and shift modes, the four-state reset
 check, ``make bench`` and ``make bench3`` (24 runs each, both periods), both proofs, the model
 and table checks, and the floorplan check.
+
+Release run (r25)
+-----------------
+
+r25 ran ``signoff run --release`` under both configurations in the same checkout, moved on to
+commit ``6c10b7f`` (r24's record, ``runs/signoff.csv`` and the documents; nothing that the
+layout or the checks read changed), on r24's build. Both grades passed every check, with the
+record check holding each figure within 2% of ``runs/signoff.csv``::
+
+    PASS  bench        16 of 16 items passed, 289 s        (ldet_1000)
+    PASS  gatesim      24 of 24 items passed, 588 s        (ldet_1000)
+    PASS  mutants      2 of 2 items passed, 688 s          (ldet_1000)
+    PASS  record       17 of 17 items passed, 0 s          (ldet_1000)
+    SIGNOFF PASS ldet: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At the release bars the control mutants count the design's own bench alone: 16 of 20 at each
+grade, against a bar of 14.
+
+CI (``.ci/run``) on a clean clone of ``6c10b7f`` with an empty ``HOME`` took 16.8 minutes and
+failed only ``scale-bench-bad``, on the patch context described above, which the next commit
+fixes. It now runs ``bank-bench-bad``, coverage at both grades and the mutants at 1.0 ns; the
+mutants at 1.111 ns run in ``make signoff``.
