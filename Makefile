@@ -12,10 +12,19 @@ SHELL := /bin/bash
 #
 # Each stage keeps its database and DEF under build/ and restarts only when its inputs change.
 # THREADS sets the threads of one run and PIN_CPUS pins it to those CPUs (as taskset -c).
+#
+# BLOCK picks the block: ldet (four engines, the default) or ldet3 (three engines). Each has its
+# settings in flow/BLOCK.mk and its own build folder, build for ldet and build/ldet3 for ldet3,
+# so that both layouts stand side by side. make signoff builds and signs off both.
 
-BUILD ?= build
-RTL_FILE_LIST ?= rtl/files.f
-ENGINES ?= 4
+BLOCK ?= ldet
+BLOCKS := ldet ldet3
+include flow/$(BLOCK).mk
+
+BUILD_ROOT ?= build
+BUILD ?= $(BUILD_ROOT)$(LDET_BUILD_FOLDER)
+RTL_FILE_LIST ?= $(LDET_FILE_LIST)
+ENGINES ?= $(LDET_ENGINES)
 THREADS ?= 8
 PIN_CPUS ?=
 PLACE_SEED ?= 1
@@ -25,8 +34,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 
-FLOW_SDC := constraints/ldet_flow.sdc
-SYNTH_SDC := constraints/ldet_synthesis.sdc
+FLOW_SDC := $(LDET_FLOW_SDC)
+SYNTH_SDC := $(LDET_SYNTH_SDC)
 # Each mode's SDC is $(MODE_SDC)MODE.sdc
 MODE_SDC ?= constraints/ldet_
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -35,8 +44,9 @@ RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILE_LIST) 2>/dev/nu
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 ORFS_WORK := $(abspath $(BUILD))/flow
-RESULTS := $(ORFS_WORK)/results/asap7/ldet/base
-ORFS_LOGS := $(ORFS_WORK)/logs/asap7/ldet/base
+RESULTS := $(ORFS_WORK)/results/asap7/$(LDET_TOP)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(LDET_TOP)/base
+SYNTH_NETLIST := $(SYNTH_DIR)/$(LDET_TOP).v
 
 include tools/tools.mk
 include tools/equivalence.mk
@@ -48,7 +58,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-	LDET_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
+	LDET_BLOCK=$(BLOCK) LDET_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_SETTINGS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -67,9 +77,13 @@ picture = LEFS="$(PLATFORM_LEFS)" DEF=$(LAYOUT_DIR)/$(1).def IMAGE=$(abspath $(L
 
 .PHONY: synth synth-units floorplan place ci-flow check-floorplan check-floorplan-bad clean-layout
 
-synth: $(SYNTH_DIR)/ldet.v
+synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/ldet.v: $(RTL_FILE_LIST) $(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+# ldet keeps its ENGINES parameter on the synthesis command line, as at release 1.0; ldet3 sets it
+# in its own top.
+SYNTH_ENGINES := $(if $(filter ldet,$(LDET_TOP)),$(ENGINES))
+
+$(SYNTH_NETLIST): $(RTL_FILE_LIST) $(RTL_SOURCES) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-042" $(SYNTH_DIR)/synth.log || true
@@ -86,11 +100,11 @@ $(BUILD)/synth_units/cell_usage.rpt: $(RTL_FILE_LIST) $(RTL_SOURCES) $(CONSTRAIN
 # Floorplan, SRAMs, pins, scan swap and power grid
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
-$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/ldet.v $(CONSTRAINTS) flow/config.mk flow/outline.tcl \
+$(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(CONSTRAINTS) flow/config.mk flow/$(BLOCK).mk flow/outline.tcl \
 		flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl tools/tools.mk
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	mkdir -p $(RESULTS)
-	cp $(SYNTH_DIR)/ldet.v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp constraints/ldet_common.tcl $(RESULTS)/
 	$(FLOW) floorplan
@@ -129,7 +143,7 @@ ci-flow: $(LAYOUT_DIR)/global_place.def $(LAYOUT_DIR)/global_place.png
 # Floorplan and scan targets on a placed DEF (DEF=...); check-floorplan-bad shows a failure
 CHECK_DEF ?= $(LAYOUT_DIR)/place.def
 check-floorplan:
-	LEFS="$(PLATFORM_LEFS)" DEF=$(or $(DEF),$(CHECK_DEF)) FLOW_CONFIG=flow/config.mk \
+	LEFS="$(PLATFORM_LEFS)" DEF=$(or $(DEF),$(CHECK_DEF)) FLOW_CONFIG="flow/config.mk flow/$(BLOCK).mk" \
 		$(PIN) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(LAYOUT_DIR)/global_place.def tests/cases/pin_on_east_edge.tcl
@@ -248,7 +262,7 @@ PLACED_STAGES := global_place place cts global_route route final
 CLOCKED_STAGES := cts global_route route final
 LATEST_DEF = $(firstword $(shell ls -t $(wildcard $(LAYOUT_STAGES:%=$(LAYOUT_DIR)/%.def)) 2>/dev/null))
 LATEST_STAGE = $(basename $(notdir $(LATEST_DEF)))
-LATEST_NETLIST = $(firstword $(wildcard $(LAYOUT_DIR)/$(LATEST_STAGE).v) $(wildcard $(SYNTH_DIR)/ldet.v))
+LATEST_NETLIST = $(firstword $(wildcard $(LAYOUT_DIR)/$(LATEST_STAGE).v) $(wildcard $(SYNTH_NETLIST)))
 PLACED_DEF = $(firstword $(shell ls -t $(wildcard $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/global_place.def) 2>/dev/null))
 
 NETLIST ?= $(LATEST_NETLIST)
@@ -289,18 +303,18 @@ check-clocks:
 	@$(call layout_check,$(CLOCK_DEF),$(SPEF),scripts/clock_report.tcl,$(OWN_DIR)/clock_report.log)
 
 # Worst setup slack by class of path, for the closure records (PATH_DEF=..., SPEF=...)
-# in functional mode at 1.0 ns
+# in functional mode at the block's fastest grade
 PATH_DEF ?= $(LOOP_DEF)
 
-path-classes: FLOW_SDC = $(MODE_SDC)1000_func.sdc
+path-classes: FLOW_SDC = $(MODE_SDC)$(LDET_PATH_MODE).sdc
 
 path-classes:
 	@$(call layout_check,$(PATH_DEF),$(SPEF),scripts/path_classes.tcl,$(OWN_DIR)/path_classes.log)
 
 # Hold at FF on the final layout, against the top's clock transition and against sign-off's
 # extraction, for the routed repair's margin (LDET_ECO_HOLD_MARGIN). It reads the fast-corner
-# extraction of the last sign-off run.
-SIGNOFF_FAST_SPEF := $(BUILD)/signoff/ldet_1000/parasitics/FF.spef
+# extraction of the block's last sign-off run.
+SIGNOFF_FAST_SPEF := $(BUILD)/signoff/$(lastword $(LDET_GRADES))/parasitics/FF.spef
 HOLD_MARGIN ?= $(shell sed -n 's/^export LDET_ECO_HOLD_MARGIN = //p' flow/config.mk)
 CLOCK_TRANSITIONS := 5 10 20 40 80 120
 
@@ -309,7 +323,7 @@ check-hold:
 	@test -n "$(HOLD_MARGIN)" || { echo "FAIL: no LDET_ECO_HOLD_MARGIN in flow/config.mk"; exit 1; }
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
-	for mode in func 1000_func shift; do \
+	for mode in $(LDET_HOLD_MODES); do \
 		log=$(OWN_DIR)/hold_margin_$$mode.log; \
 		$(LAYOUT_CHECK_ENV) DEF=$(LAYOUT_DIR)/final.def SPEF=$(FINAL_SPEF) SIGNOFF_SPEF=$(SIGNOFF_FAST_SPEF) \
 			LIBS="$(call corner_libs,FF)" SDC=$(MODE_SDC)$$mode.sdc TRANSITIONS="$(CLOCK_TRANSITIONS)" \
@@ -342,7 +356,7 @@ check-scan: $(SCAN_DIR)/cells/cells.f
 	@test -f "$(SCAN_NETLIST)" || { echo "FAIL: no stitched netlist ($(SCAN_NETLIST))"; exit 1; }
 	tclsh scripts/scan_shift/trace_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains
 	@echo "Scan shift simulation of $(SCAN_NETLIST)"
-	@$(SCAN_SIM_COMMAND) -f $(SCAN_DIR)/cells/cells.f macros/fakeregfile_64x64.v $(SCAN_NETLIST) \
+	@$(SCAN_SIM_COMMAND) $(call sim_define,LDET_TOP=$(LDET_TOP)) -f $(SCAN_DIR)/cells/cells.f macros/fakeregfile_64x64.v $(SCAN_NETLIST) \
 		scripts/scan_shift/ldet_scan_tb.sv -f $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains \
 		> $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log 2>&1; status=$$?; \
 		cat $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log; \
@@ -432,7 +446,7 @@ BENCH_MODELS := macros/fakeregfile_64x64.v tb/ldet_cell_models.v
 VERILATOR_BENCH = $(PIN) verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
 
 # Plusargs of each run, spaces turned to commas
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(LDET_DESIGN)"))["bench"]["plusargs"]))')
 RANDOM_RUNS := +test=resets,+seed=6 +test=apb_reset_sweep,+seed=7 +test=core_reset_sweep,+seed=8
 START_STATES ?= random:1 random:2 random:3 1
 
@@ -475,11 +489,14 @@ $(VERIFICATION_DIR)/model/Vldet_model_tb: model/ldet_model_pkg.sv tb/ldet_tb_pkg
 	mkdir -p $(@D)
 	$(VERILATOR_BENCH) --top-module ldet_model_tb -Mdir $(@D) $^ > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
-# design.json repeats the RTL file list, so the two are held equal
+# The design description repeats the RTL file list, so the two are held equal, and ldet3's list
+# is ldet's with its own top added
 design-files-check:
-	@python3 -c 'import json, sys; listed = json.load(open("design.json"))["files"]; \
+	@python3 -c 'import json, sys; listed = json.load(open("$(LDET_DESIGN)"))["files"]; \
 		built = [l.strip() for l in open("$(RTL_FILE_LIST)") if l.strip()]; \
-		sys.exit(0 if listed == built else "design.json files differ from $(RTL_FILE_LIST)")'
+		shared = [l.strip() for l in open("rtl/files.f") if l.strip()]; \
+		sys.exit("$(LDET_DESIGN) files differ from $(RTL_FILE_LIST)" if listed != built else \
+			"$(RTL_FILE_LIST) does not begin with rtl/files.f" if built[:len(shared)] != shared else 0)'
 
 $(VERIFICATION_DIR)/bench4/Vldet_tb: $(RTL_FILE_LIST) $(RTL_SOURCES) $(BENCH_MODELS) $(BENCH_FILES) tb/ldet_tb.sv
 	mkdir -p $(@D)
@@ -491,8 +508,16 @@ $(VERIFICATION_DIR)/bench3/Vldet_tb3: $(RTL_FILE_LIST) $(RTL_SOURCES) $(BENCH_MO
 	$(VERILATOR_BENCH) --top-module ldet_tb3 -Mdir $(@D) -f $(RTL_FILE_LIST) $(BENCH_MODELS) $(BENCH_FILES) \
 		tb/ldet_tb3.sv > $(@D)/build.log 2>&1 || (grep -A3 %Error $(@D)/build.log; exit 1)
 
-bench: design-files-check $(VERIFICATION_DIR)/bench4/Vldet_tb
-	@$(call bench_loop,$(BENCH_RUNS),$(VERIFICATION_DIR)/bench4/Vldet_tb $$args,$(VERIFICATION_DIR)/bench4)
+$(VERIFICATION_DIR)/bench_ldet3/Vldet3_tb: $(RTL_FILE_LIST) $(RTL_SOURCES) $(BENCH_MODELS) $(BENCH_FILES) tb/ldet3_tb.sv
+	mkdir -p $(@D)
+	$(VERILATOR_BENCH) --top-module ldet3_tb -Mdir $(@D) -f $(RTL_FILE_LIST) $(BENCH_MODELS) $(BENCH_FILES) \
+		tb/ldet3_tb.sv > $(@D)/build.log 2>&1 || (grep -A3 %Error $(@D)/build.log; exit 1)
+
+# The block's own bench: ldet_tb for ldet, ldet3_tb for ldet3
+BLOCK_BENCH := $(if $(filter ldet3,$(LDET_TOP)),bench_ldet3/Vldet3_tb,bench4/Vldet_tb)
+
+bench: design-files-check $(VERIFICATION_DIR)/$(BLOCK_BENCH)
+	@$(call bench_loop,$(BENCH_RUNS),$(VERIFICATION_DIR)/$(BLOCK_BENCH) $$args,$(dir $(VERIFICATION_DIR)/$(BLOCK_BENCH)))
 
 bench3: $(VERIFICATION_DIR)/bench3/Vldet_tb3
 	@$(call bench_loop,$(BENCH_RUNS),$(VERIFICATION_DIR)/bench3/Vldet_tb3 $$args,$(VERIFICATION_DIR)/bench3)
@@ -510,7 +535,7 @@ bench-random:
 	if [ -n "$$failed" ]; then echo "failed from start state:$$failed"; exit 1; fi
 
 # Four-state check on the RTL, and on a copy that must fail it
-xcheck_run = mkdir -p $(2); $(SIM_COMMAND) --top ldet_xcheck_tb -f $(1) $(BENCH_MODELS) tb/ldet_xcheck_tb.sv \
+xcheck_run = mkdir -p $(2); $(SIM_COMMAND) $(call sim_define,LDET_TOP=$(LDET_TOP)) --top ldet_xcheck_tb -f $(1) $(BENCH_MODELS) tb/ldet_xcheck_tb.sv \
 	> $(2)/xcheck.log 2>&1; status=$$?; grep -E "ERROR|XCHECK|four-state" $(2)/xcheck.log | head -12; \
 	[ $$status -eq 0 ] && [ "$$(grep -v -E '^(- |$$)' $(2)/xcheck.log | tail -1)" = "XCHECK PASS" ]
 
@@ -626,40 +651,61 @@ bank-bench-bad: tests/cases/bank_free_window_early.patch
 	@$(call bench_bad,bank_free_early3,$<,output cycles differ from the model,a bank counted as free one window early,ldet_tb3,$(BANK_BAD_RUNS))
 
 # ---------------------------------------------------------------------------
-# Sign-off: every result from the RTL to the GDS, then the sign-off command and the own checks
+# Sign-off: every result from the RTL to the GDS of both blocks, then the sign-off command and
+# the own checks
 #
-#   make signoff        the layout through the final GDS, the hand-off views, the whole sign-off
-#                       run at each grade (signoff/ldet.toml at 900 MHz, signoff/ldet_1000.toml at
-#                       1,000 MHz) on that one layout, and the own checks
-#   make signoff-record the same, and each run's figures written to runs/signoff.csv
+#   make signoff        both blocks, one after the other, each as make signoff-block
+#   make signoff-block  the layout of BLOCK through the final GDS, its hand-off views, the whole
+#                       sign-off run of each of its configurations (signoff/ldet.toml at 900 MHz and
+#                       signoff/ldet_1000.toml at 1,000 MHz on the one ldet layout, signoff/ldet3.toml
+#                       for ldet3), and its own checks
+#   make signoff-record the same as make signoff, and each run's figures written to runs/signoff.csv
 #
-# The sign-off command's verdict is its last line; SIGNOFF PASS alone is signed off.
+# The sign-off command's verdict is its last line; SIGNOFF PASS alone is signed off. Each block
+# builds in its own folder, so set BUILD_ROOT rather than BUILD for these targets.
 
-GRADES := ldet ldet_1000
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-record signoff-own
+.PHONY: signoff signoff-block signoff-record signoff-own
+
+signoff:
+	@status=0; \
+	for block in $(BLOCKS); do \
+		$(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
+	done; \
+	for block in $(BLOCKS); do \
+		$(MAKE) --no-print-directory -s signoff-verdicts BLOCK=$$block; \
+	done; \
+	exit $$status
 
 # One sign-off run at a time, since each needs most of the memory
-signoff: final
+signoff-block: final
 	$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/handoff.log; status=$${PIPESTATUS[0]}; \
 	[ $$status -eq 0 ] || echo "FAIL: the hand-off views"; \
-	for grade in $(GRADES); do \
+	for grade in $(LDET_GRADES); do \
 		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$grade $(SIGNOFF_FLAGS) \
 			2>&1 | tee $(BUILD)/signoff_$$grade.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	for grade in $(GRADES); do echo "$$grade: $$(tail -1 $(BUILD)/signoff_$$grade.log)"; done; \
+	$(MAKE) --no-print-directory signoff-own 2>&1 | tee $(BUILD)/signoff_own.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory -s signoff-verdicts; \
 	exit $$status
+
+.PHONY: signoff-verdicts
+signoff-verdicts:
+	@for grade in $(LDET_GRADES); do \
+		echo "$$grade: $$(tail -1 $(BUILD)/signoff_$$grade.log 2>/dev/null || echo "no sign-off run")"; \
+	done
+	@echo "$(LDET_TOP) own checks: $$(tail -1 $(BUILD)/signoff_own.log 2>/dev/null || echo "not run")"
 
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
-# The project's own checks of what the sign-off command does not measure
+# The project's own checks of what the sign-off command does not measure, those of the block's
+# settings (LDET_OWN_CHECKS), and the floorplan check on the final layout
 signoff-own:
 	@failed=""; \
-	for check in own-checks check-hold xcheck bench bench3 proof-buffer proof-scale-slot model-check tanh-check; do \
+	for check in $(LDET_OWN_CHECKS); do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -687,11 +733,18 @@ HANDOFF_THREADS ?= 4
 FINAL_SPEF := $(RESULTS)/6_final.spef
 STA ?= sta
 
-# Timing views by mode and corner, each written as ldet_MODE_CORNER.lib
+# Timing views by mode and corner, each written as TOP_MODE_CORNER.lib
 FUNC_VIEWS := func_ss func_tt func_ff
 SHIFT_VIEWS := shift_ss shift_ff
 TIMING_VIEWS := $(FUNC_VIEWS) $(SHIFT_VIEWS)
-VIEWS_DIR := views
+VIEWS_DIR := $(LDET_VIEWS_DIR)
+TOP := $(LDET_TOP)
+
+# Each mode's SDC is written as TOP_MODE.sdc, from $(MODE_SDC)MODE.sdc. ldet has a functional
+# mode for each grade; the timing views hold no period, so both grades take one set.
+SDC_VIEWS := $(LDET_VIEW_MODES:%=$(TOP)_%.sdc)
+VIEW_MODE_PERIODS := $(foreach mode,$(LDET_VIEW_MODES),$(mode) \
+	$(if $(filter shift,$(mode)),10000 10000,$(if $(filter 1000_func,$(mode)),1000,1111) 10000))
 
 # The cell libraries of one corner, as the flow reads them, and the SRAM's typical view:
 # $(call corner_libs,CORNER)
@@ -704,21 +757,22 @@ HANDOFF_ENV = LEFS="$(PLATFORM_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_
 
 # The first line of a written view names the program that wrote it. The views say instead how
 # they are made: $(call view_header,FILE,COMMENT_START,COMMENT_END)
-view_header = sed -i '1s@^.*generated-by.*$$@$(2) Generated by make handoff from the routed layout of ldet. Do not edit.$(3)@' $(1)
+view_header = sed -i '1s@^.*generated-by.*$$@$(2) Generated by make handoff from the routed layout of $(TOP). Do not edit.$(3)@' $(1)
 
 # One timing view, in a session of its own, because with several corners loaded the fast view
 # gets the slow clock-to-output: $(call timing_view,MODE,CORNER)
-timing_view = echo "timing view ldet_$(1)_$(2).lib"; \
+timing_view = echo "timing view $(TOP)_$(1)_$(2).lib"; \
 	$(HANDOFF_ENV) LIBS="$(call corner_libs,$(shell echo $(2) | tr a-z A-Z))" SDC=$(MODE_SDC)$(1).sdc \
-	VIEW_LIB=$(HANDOFF_DIR)/ldet_$(1)_$(2).lib VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/ldet_$(1)_$(2).ports \
-	$(PNR_SCRIPT_COMMAND) flow/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/ldet_$(1)_$(2).log 2>&1 \
-	|| { tail -20 $(HANDOFF_CHECK_DIR)/ldet_$(1)_$(2).log; exit 1; }; \
-	$(call view_header,$(HANDOFF_DIR)/ldet_$(1)_$(2).lib,/*, */)
+	VIEW_LIB=$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/$(TOP)_$(1)_$(2).ports \
+	$(PNR_SCRIPT_COMMAND) flow/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$(TOP)_$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(HANDOFF_CHECK_DIR)/$(TOP)_$(1)_$(2).log; exit 1; }; \
+	$(call view_header,$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib,/*, */)
 
 # One mode's SDC, and with the functional one the abstract: $(call mode_sdc,MODE,EXTRA)
-mode_sdc = $(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" SDC=$(MODE_SDC)$(1).sdc \
-	VIEW_SDC=$(HANDOFF_DIR)/ldet_$(1).sdc $(2) $(PNR_SCRIPT_COMMAND) flow/handoff_abstract.tcl \
-	> $(HANDOFF_CHECK_DIR)/sdc_$(1).log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/sdc_$(1).log; exit 1; }
+mode_sdc = echo "$(TOP)_$(1).sdc"; $(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" SDC=$(MODE_SDC)$(1).sdc \
+	VIEW_SDC=$(HANDOFF_DIR)/$(TOP)_$(1).sdc $(2) $(PNR_SCRIPT_COMMAND) flow/handoff_abstract.tcl \
+	> $(HANDOFF_CHECK_DIR)/sdc_$(1).log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/sdc_$(1).log; exit 1; }; \
+	$(call view_header,$(HANDOFF_DIR)/$(TOP)_$(1).sdc,#,)
 
 .PHONY: handoff handoff-check views
 
@@ -731,61 +785,57 @@ handoff:
 	@test ! $(FINAL_SPEF) -ot $(RESULTS)/6_final.def || { echo "FAIL: $(FINAL_SPEF) is older than the final layout"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/ldet.gds
-	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/ldet.v
-	cp $(FINAL_SPEF) $(HANDOFF_DIR)/ldet.spef
-	@echo "abstract ldet.lef and ldet_func.sdc"
-	@$(call mode_sdc,func,VIEW_LEF=$(HANDOFF_DIR)/ldet.lef)
-	@$(call view_header,$(HANDOFF_DIR)/ldet.lef,#,)
-	@$(call view_header,$(HANDOFF_DIR)/ldet_func.sdc,#,)
-	@echo "ldet_1000_func.sdc"
-	@$(call mode_sdc,1000_func)
-	@$(call view_header,$(HANDOFF_DIR)/ldet_1000_func.sdc,#,)
-	@echo "ldet_shift.sdc"
-	@$(call mode_sdc,shift)
-	@$(call view_header,$(HANDOFF_DIR)/ldet_shift.sdc,#,)
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(TOP).spef
+	@echo "abstract $(TOP).lef"
+	@$(call mode_sdc,func,VIEW_LEF=$(HANDOFF_DIR)/$(TOP).lef)
+	@$(call view_header,$(HANDOFF_DIR)/$(TOP).lef,#,)
+	@$(foreach mode,$(filter-out func,$(LDET_VIEW_MODES)),$(call mode_sdc,$(mode));)
 	@$(foreach view,$(TIMING_VIEWS),$(call timing_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))));)
-	@echo "the slow functional view again, from the 1,000 MHz grade's SDC"
-	@$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" SDC=$(MODE_SDC)1000_func.sdc \
-		VIEW_LIB=$(HANDOFF_CHECK_DIR)/ldet_func_ss.lib VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/ldet_1000_func_ss.ports \
-		$(PNR_SCRIPT_COMMAND) flow/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/ldet_1000_func_ss.log 2>&1 \
-		|| { tail -20 $(HANDOFF_CHECK_DIR)/ldet_1000_func_ss.log; exit 1; }
-	@$(call view_header,$(HANDOFF_CHECK_DIR)/ldet_func_ss.lib,/*, */)
+	@if [ -n "$(filter 1000_func,$(LDET_VIEW_MODES))" ]; then \
+		echo "the slow functional view again, from the 1,000 MHz grade's SDC"; \
+		$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" SDC=$(MODE_SDC)1000_func.sdc \
+			VIEW_LIB=$(HANDOFF_CHECK_DIR)/$(TOP)_func_ss.lib VIEW_FIGURES=$(HANDOFF_CHECK_DIR)/$(TOP)_1000_func_ss.ports \
+			$(PNR_SCRIPT_COMMAND) flow/handoff_timing.tcl > $(HANDOFF_CHECK_DIR)/$(TOP)_1000_func_ss.log 2>&1 \
+			|| { tail -20 $(HANDOFF_CHECK_DIR)/$(TOP)_1000_func_ss.log; exit 1; }; \
+		$(call view_header,$(HANDOFF_CHECK_DIR)/$(TOP)_func_ss.lib,/*, */); \
+	fi
 	$(MAKE) --no-print-directory handoff-check
 	@ls -l $(HANDOFF_DIR)
 
 handoff-check:
-	@for view in ldet.lef $(TIMING_VIEWS:%=ldet_%.lib) ldet.v ldet_func.sdc ldet_1000_func.sdc ldet_shift.sdc \
-			$(TIMING_VIEWS:%=check/ldet_%.ports) check/ldet_func_ss.lib; do \
+	@for view in $(TOP).lef $(TIMING_VIEWS:%=$(TOP)_%.lib) $(TOP).v $(SDC_VIEWS) $(TIMING_VIEWS:%=check/$(TOP)_%.ports) \
+			$(if $(filter 1000_func,$(LDET_VIEW_MODES)),check/$(TOP)_func_ss.lib); do \
 		test -f $(HANDOFF_DIR)/$$view || { echo "FAIL: no $(HANDOFF_DIR)/$$view (make handoff)"; exit 1; }; \
 	done
-	@# The timing views hold no period, so both grades take one set
-	@cmp -s $(HANDOFF_DIR)/ldet_func_ss.lib $(HANDOFF_CHECK_DIR)/ldet_func_ss.lib \
-		&& echo "ldet_func_ss.lib is the same from either grade's SDC" \
-		|| { echo "FAIL: ldet_func_ss.lib differs between the grades' SDCs"; exit 1; }
-	$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" NETLIST=$(HANDOFF_DIR)/ldet.v HANDOFF_DIR=$(HANDOFF_DIR) \
+	@if [ -n "$(filter 1000_func,$(LDET_VIEW_MODES))" ]; then \
+		cmp -s $(HANDOFF_DIR)/$(TOP)_func_ss.lib $(HANDOFF_CHECK_DIR)/$(TOP)_func_ss.lib \
+			&& echo "$(TOP)_func_ss.lib is the same from either grade's SDC" \
+			|| { echo "FAIL: $(TOP)_func_ss.lib differs between the grades' SDCs"; exit 1; }; \
+	fi
+	$(HANDOFF_ENV) LIBS="$(call corner_libs,SS)" NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_DIR=$(HANDOFF_DIR) \
+		VIEW_TOP=$(TOP) VIEW_MODE_PERIODS="$(strip $(VIEW_MODE_PERIODS))" \
 		VIEWS="$(TIMING_VIEWS)" $(PIN) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff_check.tcl \
 		> $(HANDOFF_CHECK_DIR)/pins.log 2>&1; \
-		status=$$?; grep -E "^(FAIL|Netlist|Views|ldet|Error)|not found" $(HANDOFF_CHECK_DIR)/pins.log; \
+		status=$$?; grep -E "^(FAIL|Netlist|Views|$(TOP)|Error)|not found" $(HANDOFF_CHECK_DIR)/pins.log; \
 		! grep -v "STA-1111" $(HANDOFF_CHECK_DIR)/pins.log | grep -q "not found" && exit $$status || exit 1
 	@status=0; \
 	for mode in func shift; do \
 		views="$(FUNC_VIEWS)"; [ $$mode = shift ] && views="$(SHIFT_VIEWS)"; \
-		NETLIST=$(HANDOFF_DIR)/ldet.v HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) MODE=$$mode \
-			VIEWS="$$views" $(PIN) $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/handoff_check_timing.tcl \
+		NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) MODE=$$mode \
+			VIEW_TOP=$(TOP) VIEWS="$$views" $(PIN) $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/handoff_check_timing.tcl \
 			> $(HANDOFF_CHECK_DIR)/timing_$$mode.log 2>&1 || status=1; \
-		grep -E "^(FAIL|view|ldet|Timing)" $(HANDOFF_CHECK_DIR)/timing_$$mode.log; \
+		grep -E "^(FAIL|view|$(TOP)|Timing)" $(HANDOFF_CHECK_DIR)/timing_$$mode.log; \
 	done; \
 	exit $$status
 
 # The committed copies, which sign-off holds equal to the views of the layout just built
 views:
-	@for view in ldet.lef $(TIMING_VIEWS:%=ldet_%.lib) ldet_func.sdc ldet_1000_func.sdc ldet_shift.sdc; do \
+	@for view in $(TOP).lef $(TIMING_VIEWS:%=$(TOP)_%.lib) $(SDC_VIEWS); do \
 		test -f $(HANDOFF_DIR)/$$view || { echo "FAIL: no $(HANDOFF_DIR)/$$view (make handoff)"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc
-	cp $(HANDOFF_DIR)/ldet.lef $(TIMING_VIEWS:%=$(HANDOFF_DIR)/ldet_%.lib) $(VIEWS_DIR)/
-	cp $(HANDOFF_DIR)/ldet_func.sdc $(HANDOFF_DIR)/ldet_1000_func.sdc $(HANDOFF_DIR)/ldet_shift.sdc $(VIEWS_DIR)/
-
-
+	cp $(HANDOFF_DIR)/$(TOP).lef $(TIMING_VIEWS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/
+	cp $(SDC_VIEWS:%=$(HANDOFF_DIR)/%) $(VIEWS_DIR)/

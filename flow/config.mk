@@ -1,16 +1,19 @@
-# OpenROAD-flow-scripts settings for ldet on ASAP7, by stage.
-# The top Makefile passes LDET_BUILD (the build folder) and the synthesized netlist.
+# OpenROAD-flow-scripts settings for ldet and ldet3 on ASAP7, by stage.
+# The top Makefile passes LDET_BLOCK (the block's settings file in this folder) and LDET_BUILD
+# (its build folder).
 
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 LDET_ROOT := $(abspath $(FLOW_DIR)/..)
+LDET_BLOCK ?= ldet
+include $(FLOW_DIR)/$(LDET_BLOCK).mk
 
-export DESIGN_NAME = ldet
-export DESIGN_NICKNAME = ldet
+export DESIGN_NAME = $(LDET_TOP)
+export DESIGN_NICKNAME = $(LDET_TOP)
 export PLATFORM = asap7
 
 # Synthesis is run outside the flow; the flow starts from its netlist
-export SYNTH_NETLIST_FILES = $(LDET_BUILD)/synth/ldet.v
-export SDC_FILE = $(LDET_ROOT)/constraints/ldet_flow.sdc
+export SYNTH_NETLIST_FILES = $(LDET_BUILD)/synth/$(LDET_TOP).v
+export SDC_FILE = $(LDET_ROOT)/$(LDET_FLOW_SDC)
 export LDET_SDC = $(SDC_FILE)
 
 # Libraries: LVT, RVT and SLVT, with the SRAM's typical view at both corners
@@ -23,14 +26,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: the frozen outline (core 275.67 x 55.35 um, die 279.99 x 59.67 um), then SRAMs and
-# pins by the data flow
-export LDET_CORE_ROWS = 205
-export LDET_CORE_SITES = 5105
-export LDET_CORE_MARGIN = 2.16
-export LDET_APB_SLICE = 10
-export LDET_CENTRE_SLICE = 25
-export LDET_MACRO_HALO = 2
+# Floorplan: the block's outline, then SRAMs and pins by the data flow
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -167,12 +167,13 @@ proc fence {name lx ly ux uy pattern} {
   return $area
 }
 
-fence centre_slice $centre_lx $core_ly [expr {$centre_lx + $centre_slice}] $core_uy {^u_output\.}
+set prefix [string map {. \\.} $::env(LDET_HIER_PREFIX)]
+fence centre_slice $centre_lx $core_ly [expr {$centre_lx + $centre_slice}] $core_uy "^${prefix}u_output\\."
 
 # LLR regions, at half density beside the SRAM's halo
 set llr_fill 0.5
 dict for {engine inst} $forward_rams {
-  set pattern [format {^g_engine\\?\[%d\\?\]\.u_engine\.u_llr\.} $engine]
+  set pattern [format {^%sg_engine\\?\[%d\\?\]\.u_engine\.u_llr\.} $prefix $engine]
   set area 0.0
   foreach cell [$block getInsts] {
     if {[regexp $pattern [$cell getName]]} {
@@ -190,4 +191,29 @@ dict for {engine inst} $forward_rams {
     set lx [expr {$ux - $width}]
   }
   fence llr$engine $lx $core_ly $ux $core_uy $pattern
+}
+
+# Midpoint stages
+# Where an engine lies far from the centre slice (LDET_MIDPOINT_ENGINES), its transport register
+# and its lane of the output stage stand in a small region midway between its LLR region and the
+# centre slice, so that each of the two hops is half the run. The lane is bits 8e to 8e + 7 of
+# the output stage's lane register.
+set stage_width [expr {4 * $dbu}]
+set stage_height [expr {10 * $dbu}]
+set mid_y [expr {($core_ly + $core_uy) / 2}]
+foreach engine $::env(LDET_MIDPOINT_ENGINES) {
+  set lanes [join [lmap bit {0 1 2 3 4 5 6 7} { expr {8 * $engine + $bit} }] |]
+  set pattern [format {^%s(g_engine\\?\[%d\\?\]\.transport_|u_output\.lane\\?\[(%s)\\?\])} $prefix $engine $lanes]
+  set llr_box [lindex [[$block findRegion llr$engine] getBoundaries] 0]
+  if {[$llr_box xMax] < $centre_lx} {
+    set x [expr {([$llr_box xMax] + $centre_lx) / 2}]
+  } else {
+    set x [expr {([$llr_box xMin] + $centre_lx + $centre_slice) / 2}]
+  }
+  set lx [snap_to_site [expr {$x - $stage_width / 2}] $core_lx $site_width]
+  set centre_group [$block findGroup centre_slice]
+  foreach inst [$centre_group getInsts] {
+    if {[regexp $pattern [$inst getName]]} { $centre_group removeInst $inst }
+  }
+  fence midpoint$engine $lx [expr {$mid_y - $stage_height / 2}] [expr {$lx + $stage_width}] [expr {$mid_y + $stage_height / 2}] $pattern
 }

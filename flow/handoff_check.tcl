@@ -1,9 +1,10 @@
 # Abstract LEF and timing views read back, their pins against the netlist's ports
 
+set top $::env(VIEW_TOP)
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_verilog $::env(NETLIST)
-link_design ldet
+link_design $top
 
 set failures 0
 proc fail {message} {
@@ -19,23 +20,23 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "Netlist: [dict size $ports] ports"
 
 # Each mode's SDC, whose every object must be in the netlist
-foreach {mode core_period apb_period} {func 1111 10000 1000_func 1000 10000 shift 10000 10000} {
-  read_sdc $::env(HANDOFF_DIR)/ldet_$mode.sdc
+foreach {mode core_period apb_period} $::env(VIEW_MODE_PERIODS) {
+  read_sdc $::env(HANDOFF_DIR)/${top}_$mode.sdc
   foreach {clock period} [list core_clk $core_period pclk $apb_period] {
     set found [get_clocks -quiet $clock]
     if {$found eq "" || abs([get_property $found period] - $period) > 0.01} {
-      fail "ldet_$mode.sdc does not give $clock a period of $period ps"
+      fail "${top}_$mode.sdc does not give $clock a period of $period ps"
     }
   }
-  puts "ldet_$mode.sdc: [llength [all_clocks]] clocks"
+  puts "${top}_$mode.sdc: [llength [all_clocks]] clocks"
 }
 
 # Abstract: size of the die, signal pins as the ports, supplies on M9
-read_lef $::env(HANDOFF_DIR)/ldet.lef
+read_lef $::env(HANDOFF_DIR)/$top.lef
 set pins {}
-set master [[ord::get_db] findMaster ldet]
+set master [[ord::get_db] findMaster $top]
 if {$master eq "NULL"} {
-  fail "ldet.lef has no macro ldet"
+  fail "$top.lef has no macro $top"
 } else {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set size [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
@@ -47,7 +48,7 @@ if {$master eq "NULL"} {
   close $def
   set die [list [expr {double($x1 - $x0) / $def_dbu}] [expr {double($y1 - $y0) / $def_dbu}]]
   if {$size ne $die} {
-    fail "ldet.lef is [join $size { by }] um, the die [join $die { by }] um"
+    fail "$top.lef is [join $size { by }] um, the die [join $die { by }] um"
   }
 
   set supplies {}
@@ -67,31 +68,31 @@ if {$master eq "NULL"} {
     }
     dict set supplies [$mterm getName] $type
     if {[lsort -unique $layers] ne "M9"} {
-      fail "supply pin [$mterm getName] of ldet.lef is on [lsort -unique $layers], not on M9 alone"
+      fail "supply pin [$mterm getName] of $top.lef is on [lsort -unique $layers], not on M9 alone"
     }
-    puts "ldet.lef: supply [$mterm getName] ($type), $shapes straps on M9"
+    puts "$top.lef: supply [$mterm getName] ($type), $shapes straps on M9"
   }
   if {[lsort -stride 2 $supplies] ne {VDD POWER VSS GROUND}} {
-    fail "ldet.lef has supply pins {$supplies}, not VDD and VSS"
+    fail "$top.lef has supply pins {$supplies}, not VDD and VSS"
   }
 }
 
 # Timing views: the cell's bit pins
-set views [list ldet.lef $pins]
+set views [list $top.lef $pins]
 foreach view $::env(VIEWS) {
-  read_liberty $::env(HANDOFF_DIR)/ldet_$view.lib
-  set cell [get_lib_cells -quiet ldet_$view/ldet]
+  read_liberty $::env(HANDOFF_DIR)/${top}_$view.lib
+  set cell [get_lib_cells -quiet ${top}_$view/$top]
   if {$cell eq ""} {
-    fail "ldet_$view.lib has no cell ldet in a library ldet_$view"
+    fail "${top}_$view.lib has no cell $top in a library ${top}_$view"
     continue
   }
   set lib_pins {}
-  foreach pin [get_lib_pins ldet_$view/ldet/*] {
+  foreach pin [get_lib_pins ${top}_$view/$top/*] {
     if {![$pin is_bus]} {
       dict set lib_pins [get_name $pin] [get_property $pin direction]
     }
   }
-  lappend views ldet_$view.lib $lib_pins
+  lappend views ${top}_$view.lib $lib_pins
 }
 
 foreach {view view_pins} $views {

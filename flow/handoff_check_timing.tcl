@@ -1,9 +1,10 @@
 # One mode's timing views read back in the timer, against the block's own figures at each corner
 
+set top $::env(VIEW_TOP)
 set views $::env(VIEWS)
 define_corners {*}$views
 foreach view $views {
-  read_liberty -corner $view $::env(HANDOFF_DIR)/ldet_$view.lib
+  read_liberty -corner $view $::env(HANDOFF_DIR)/${top}_$view.lib
 }
 
 # A wrapper with the netlist's ports, each tied to the pin of the same name
@@ -23,7 +24,7 @@ set wrapper_file $::env(CHECK_DIR)/ldet_wrapper.v
 set wrapper [open $wrapper_file w]
 puts $wrapper "module ldet_wrapper ([join $names {, }]);"
 puts $wrapper [join $declarations \n]
-puts $wrapper "  ldet u_ldet ([join [lmap name $names {string cat .$name ( $name )}] {, }]);"
+puts $wrapper "  $top u_block ([join [lmap name $names {string cat .$name ( $name )}] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 read_verilog $wrapper_file
@@ -44,7 +45,7 @@ set tolerance 2.0
 set failures 0
 puts [format "%-14s %10s %10s %10s %10s %12s" view "late out" "early out" "setup in" "hold in" "worst error"]
 foreach corner $views {
-  set block_file [open $::env(CHECK_DIR)/ldet_$corner.ports]
+  set block_file [open $::env(CHECK_DIR)/${top}_$corner.ports]
   set block [read $block_file]
   close $block_file
   set view [port_figures [concat $core_inputs $apb_inputs] [concat $core_outputs $apb_outputs] [list -scenes $corner]]
@@ -55,14 +56,14 @@ foreach corner $views {
   dict for {port figures} $block {
     dict for {figure block_value} $figures {
       if {![dict exists $view $port $figure]} {
-        puts "FAIL: ldet_$corner.lib has no pin $port"
+        puts "FAIL: ${top}_$corner.lib has no pin $port"
         incr failures
         continue
       }
       set view_value [dict get $view $port $figure]
       if {$block_value eq "-" || $view_value eq "-"} {
         if {$block_value ne $view_value} {
-          puts "FAIL: $port $figure is $view_value in ldet_$corner.lib and $block_value in the block"
+          puts "FAIL: $port $figure is $view_value in ${top}_$corner.lib and $block_value in the block"
           incr failures
         }
         continue
@@ -74,7 +75,7 @@ foreach corner $views {
         set worst_port "$port $figure"
       }
       if {$error > $tolerance} {
-        puts "FAIL: $port $figure is $view_value ps in ldet_$corner.lib and $block_value ps in the block"
+        puts "FAIL: $port $figure is $view_value ps in ${top}_$corner.lib and $block_value ps in the block"
         incr failures
       }
     }
@@ -83,7 +84,7 @@ foreach corner $views {
   set early($corner) [tcl::mathfunc::min {*}[dict get $collected early]]
   set setup [tcl::mathfunc::min {*}[dict get $collected setup]]
   set hold [tcl::mathfunc::min {*}[dict get $collected hold]]
-  puts [format "%-14s %10.1f %10.1f %10.1f %10.1f %8.2f ps (%s)" ldet_$corner $late($corner) $early($corner) \
+  puts [format "%-14s %10.1f %10.1f %10.1f %10.1f %8.2f ps (%s)" ${top}_$corner $late($corner) $early($corner) \
     $setup $hold $worst_error $worst_port]
 }
 
@@ -91,7 +92,7 @@ foreach corner $views {
 foreach slower [lrange $views 0 end-1] faster [lrange $views 1 end] {
   foreach figure {late early} {
     if {[set ${figure}($faster)] >= [set ${figure}($slower)]} {
-      puts "FAIL: $figure output of ldet_$faster.lib ([set ${figure}($faster)] ps) is not before that of ldet_$slower.lib"
+      puts "FAIL: $figure output of ${top}_$faster.lib ([set ${figure}($faster)] ps) is not before that of ${top}_$slower.lib"
       incr failures
     }
   }

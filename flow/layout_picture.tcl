@@ -14,7 +14,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 set group 0
 foreach pattern {g_engine??0??.* g_engine??1??.* g_engine??2??.* g_engine??3??.* u_output.* {u_apb.* u_config.*} g_pair*} {
   foreach name $pattern {
-    select -name $name -type Inst -highlight $group
+    select -name $::env(LDET_HIER_PREFIX)$name -type Inst -highlight $group
   }
   incr group
 }

@@ -16,7 +16,7 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Engines 0 to 3, output stage, APB, configuration, sample buffers
 set group 0
 foreach pattern {g_engine??0??.* g_engine??1??.* g_engine??2??.* g_engine??3??.* u_output.* u_apb.* u_config.* g_pair*} {
-  select -name $pattern -type Inst -highlight [expr {min($group, 7)}]
+  select -name $::env(LDET_HIER_PREFIX)$pattern -type Inst -highlight [expr {min($group, 7)}]
   incr group
 }
 

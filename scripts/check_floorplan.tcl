@@ -12,14 +12,17 @@ proc report {ok text} {
 }
 
 # Flow settings
+# FLOW_CONFIG lists the flow's settings file and the block's.
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file $::env(FLOW_CONFIG) {
+  set config [open $file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 proc setting {name} {
   upvar #0 settings settings
   if {![dict exists $settings $name]} {
@@ -44,6 +47,7 @@ proc um {value} {
   upvar #0 dbu dbu
   return [expr {double($value) / $dbu}]
 }
+set prefix [string map {. \\.} [setting LDET_HIER_PREFIX]]
 
 # Utilization
 # The plan starts at 52%. Scan flops and repair add to it, and past about 65% placement starts
@@ -75,12 +79,22 @@ report [expr {$slvt_cells <= 0.32 * $logic_cells}] [format "%d of %d cells SLVT 
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set die [$block getDieArea]
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-report [expr {$die_area <= 16708.0}] [format "die %.2f x %.2f um, %.0f um2, at most the frozen outline's 16,708 um2" \
-  [um [$die dx]] [um [$die dy]] $die_area]
+set die_limit [setting LDET_DIE_AREA_LIMIT]
+report [expr {$die_area <= $die_limit}] [format "die %.2f x %.2f um, %.0f um2, at most %d um2" \
+  [um [$die dx]] [um [$die dy]] $die_area $die_limit]
 report [expr {$utilization <= 65.0}] [format "placed utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), at most 65%%" \
   $utilization $cell_area $macro_area $core_area]
-set ratio [expr {double([$core dx]) / [$core dy]}]
-report [expr {abs($ratio - 5.0) < 0.1}] [format "core %.2f x %.2f um, aspect %.2f (plan: 5)" [um [$core dx]] [um [$core dy]] $ratio]
+# The 5:1 is on the core for ldet, whose outline is frozen, and on the die for ldet3, to within
+# a row of height.
+if {[setting LDET_ASPECT] eq "core"} {
+  set ratio [expr {double([$core dx]) / [$core dy]}]
+  report [expr {abs($ratio - 5.0) < 0.1}] [format "core %.2f x %.2f um, aspect %.2f (plan: 5)" [um [$core dx]] [um [$core dy]] $ratio]
+} else {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  report [expr {abs([$die dx] / 5.0 - [$die dy]) <= $row_height}] [format "die %.3f x %.3f um, aspect %.3f, 5:1 within a row (plan: 5)" \
+    [um [$die dx]] [um [$die dy]] $ratio]
+}
 
 # SRAMs
 # Upright on the south edge of the core, on the manufacturing grid, with halos of at most 3 um,
@@ -95,7 +109,8 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-report [expr {[llength $macros] == 6 || [llength $macros] == 5}] "[llength $macros] SRAMs (plan: 6, or 5 with three engines)"
+set planned_macros [expr {[setting LDET_ENGINES] + 2}]
+report [expr {[llength $macros] == $planned_macros}] "[llength $macros] SRAMs (plan: $planned_macros)"
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -138,7 +153,7 @@ foreach inst $macros {
     set sum 0
     set count 0
     foreach cell [$block getInsts] {
-      if {[regexp "^g_engine\\\\?\\\[$engine\\\\?\\\]\\.u_engine\\.u_llr\\." [$cell getName]]} {
+      if {[regexp "^${prefix}g_engine\\\\?\\\[$engine\\\\?\\\]\\.u_engine\\.u_llr\\." [$cell getName]]} {
         set cell_box [$cell getBBox]
         incr sum [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
         incr count
@@ -422,6 +437,13 @@ foreach inst [$block getInsts] {
 report [expr {$unchained == 0 && $plain == 0}] "[dict size $chained] flops chained, $unchained scan flops outside a chain, $plain flops without scan"
 
 # Centre slice contents
+# The transport and lane registers of the engines in LDET_MIDPOINT_ENGINES stand midway instead.
+set midway {}
+foreach engine [setting LDET_MIDPOINT_ENGINES] {
+  set lanes [join [lmap bit {0 1 2 3 4 5 6 7} { expr {8 * $engine + $bit} }] |]
+  lappend midway $engine [format {^%s(g_engine\\?\[%d\\?\]\.transport_|u_output\.lane\\?\[(%s)\\?\])} $prefix $engine $lanes]
+}
+set midway_cells {}
 set inside_area 0.0
 set output_inside 0
 set output_outside {}
@@ -434,7 +456,13 @@ foreach inst [$block getInsts] {
   if {$inside} {
     set inside_area [expr {$inside_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  if {[string match {u_output.*} [$inst getName]]} {
+  set stage ""
+  foreach {engine pattern} $midway {
+    if {[regexp $pattern [$inst getName]]} { set stage $engine }
+  }
+  if {$stage ne ""} {
+    dict lappend midway_cells $stage $x
+  } elseif {[regexp "^${prefix}u_output\\." [$inst getName]]} {
     if {$inside} { incr output_inside } else { lappend output_outside [$inst getName] }
   }
 }
@@ -443,6 +471,35 @@ report [expr {$density <= 85.0}] [format "centre slice %.1f to %.1f um holds %.0
   [um $centre_lx] [um $centre_ux] $inside_area $density]
 report [expr {$output_inside > 0 && [llength $output_outside] == 0}] \
   "$output_inside output-stage cells inside the centre slice, [llength $output_outside] outside[expr {[llength $output_outside] ? " (such as [lindex $output_outside 0])" : ""}]"
+
+# Midpoint stages: between the engine's LLR registers and the centre slice, within a tenth of the
+# run of its middle
+foreach {engine pattern} $midway {
+  set llr_sum 0
+  set llr_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}g_engine\\\\?\\\[$engine\\\\?\\\]\\.u_engine\\.u_llr\\." [$inst getName]]} {
+      set box [$inst getBBox]
+      incr llr_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr llr_count
+    }
+  }
+  if {![dict exists $midway_cells $engine] || $llr_count == 0} {
+    report 0 "engine $engine has no midpoint stage or no LLR registers"
+    continue
+  }
+  set xs [dict get $midway_cells $engine]
+  set llr_x [expr {$llr_sum / $llr_count}]
+  set centre_edge [expr {$llr_x < $centre_lx ? $centre_lx : $centre_ux}]
+  set middle [expr {($llr_x + $centre_edge) / 2}]
+  set run [expr {abs($centre_edge - $llr_x)}]
+  set far 0
+  foreach x $xs {
+    if {abs($x - $middle) > $run / 10} { incr far }
+  }
+  report [expr {$far == 0}] [format "engine %d midpoint stage: %d cells, %d more than a tenth of the %.1f um run from its middle at %.1f um" \
+    $engine [llength $xs] $far [um $run] [um $middle]]
+}
 
 if {$failures} {
   puts "Floorplan check: $failures failures"

@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# Cells of a block inside a top carry its instance name first (LDET_HIER_PREFIX)
+set prefix [string map {. \\.} $::env(LDET_HIER_PREFIX)]
+
 # A clock has a tree once its port no longer drives register, clock-gate or SRAM clock pins.
 set missing {}
 foreach port {core_clk pclk} {
@@ -80,7 +83,7 @@ foreach clock {core_clk pclk} {
       continue
     }
     dict lappend groups [list $clock flops] [list $late $early]
-    if {[regexp {^g_engine\[(\d+)\]\.} $name -> engine]} {
+    if {[regexp "^${prefix}g_engine\\\[(\\d+)\\\]\\." $name -> engine]} {
       dict lappend groups [list $clock engine$engine] [list $late $early]
     } else {
       dict lappend groups [list $clock other] [list $late $early]

@@ -9,6 +9,9 @@ proc fail {text} {
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
+# Cells of a block inside a top carry its instance name first (LDET_HIER_PREFIX)
+set prefix [string map {. \\.} $::env(LDET_HIER_PREFIX)]
+
 # A clock has a tree once its port no longer drives register, clock-gate or SRAM clock pins.
 set trees {}
 foreach port {core_clk pclk} {
@@ -58,7 +61,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set loops {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {^g_engine\[(\d+)\]\.u_engine\.(u_forward_acs|g_unit\[(\d+)\]\.u_acs)\.metric} $name -> engine unit index]} continue
+  if {![regexp "^${prefix}g_engine\\\[(\\d+)\\\]\\.u_engine\\.(u_forward_acs|g_unit\\\[(\\d+)\\\]\\.u_acs)\\.metric" $name -> engine unit index]} continue
   set recursion [expr {$unit eq "u_forward_acs" ? "forward" : "backward$index"}]
   dict lappend loops [list $engine $recursion] $name
 }

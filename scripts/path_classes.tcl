@@ -46,10 +46,22 @@ set classes {
   "SRAM reads" {u_macro$} {}
   "SRAM writes" {} {u_macro$}
   "LLR unit" {} {u_llr\.}
-  "output stage" {} {^u_output\.}
+  "output stage" {} {^PREFIXu_output\.}
   "sample buffers" {} {g_pair\[\d\]\.u_sample_buffer\.}
-  "configuration and sequencer" {} {^u_(config|sequencer|broadcast)\.}
+  "configuration and sequencer" {} {^PREFIXu_(config|sequencer|broadcast)\.}
 }
+
+# Transport and lane registers of each engine, on the long wires to and from the centre slice.
+# An engine's lane is bits 8e to 8e + 7 of the output stage's lane register.
+foreach engine {0 1 2 3} {
+  if {[$block findInst [format {%sg_engine\[%d\].u_engine.u_forward_ram.u_macro} $::env(LDET_HIER_PREFIX) $engine]] eq "NULL"} continue
+  lappend classes "into transport, engine $engine" {} [format {^PREFIXg_engine\[%d\]\.transport_} $engine]
+  lappend classes "out of transport, engine $engine" [format {^PREFIXg_engine\[%d\]\.transport_} $engine] {}
+  set lane [format {^PREFIXu_output\.lane\[(%s)\]} [join [lmap bit {0 1 2 3 4 5 6 7} { expr {8 * $engine + $bit} }] |]]
+  lappend classes "into lane, engine $engine" {} $lane
+  lappend classes "out of lane, engine $engine" $lane {}
+}
+set classes [string map [list PREFIX [string map {. \\.} $::env(LDET_HIER_PREFIX)]] $classes]
 
 proc instances {pattern} {
   global block

@@ -1,5 +1,10 @@
 // Four-state check: no control output of ldet is unknown once reset has acted
 `timescale 1ns / 1ps
+
+// The block under test: ldet, or ldet3 with +define+LDET_TOP=ldet3
+`ifndef LDET_TOP
+`define LDET_TOP ldet
+`endif
 module ldet_xcheck_tb;
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -24,7 +29,7 @@ module ldet_xcheck_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  ldet dut (.*);
+  `LDET_TOP dut (.*);
 
   int core_low = 0;
   int pclk_low = 0;

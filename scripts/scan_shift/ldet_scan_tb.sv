@@ -1,6 +1,11 @@
 // Scan shift through every chain of a stitched ldet netlist
 `timescale 1ns / 1ps
 
+// The block under test: ldet, or ldet3 with +define+LDET_TOP=ldet3
+`ifndef LDET_TOP
+`define LDET_TOP ldet
+`endif
+
 module ldet_scan_tb;
 
   localparam int CHAINS = 8;
@@ -21,7 +26,7 @@ module ldet_scan_tb;
   wire  [7:0] scan_out;
 
   // Functional inputs stay unknown, because shifting must not depend on them.
-  ldet dut (
+  `LDET_TOP dut (
     .core_clk   (core_clk),
     .pclk       (pclk),
     .core_rst_n (1'b1),
