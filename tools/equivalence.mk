@@ -18,16 +18,16 @@ EQ_LIBS := $(foreach vt,LVT RVT SLVT, \
 equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/report.json
 	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top ldet $(addprefix --lib ,$(EQ_LIBS)) --blackbox fakeregfile_64x64 \
+	$(GATESYN) ref --top $(LDET_TOP) $(addprefix --lib ,$(EQ_LIBS)) --blackbox fakeregfile_64x64 \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v \
 		--findings $(EQ_DIR)/in/findings.txt $(RTL_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
 		|| (tail -20 $(EQ_DIR)/ref.log; exit 1)
-	python3 scripts/drop_output_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top ldet --port scan_out
+	python3 scripts/drop_output_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(LDET_TOP) --port scan_out
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'ldet'"; \
-	  echo "verilog_design2_top: 'ldet'"; \
+	  echo "verilog_design1_top: '$(LDET_TOP)'"; \
+	  echo "verilog_design2_top: '$(LDET_TOP)'"; \
 	  printf "liberty_files: ['%s'" $(firstword $(EQ_LIBS)); \
 	  printf ", '%s'" $(wordlist 2,99,$(EQ_LIBS)); echo "]"; \
 	  echo "mode: replace"; \

@@ -9,3 +9,6 @@ sim_start = --two-state=$(1) --two-state-module ldet
 
 .PHONY: bench-poppy
 bench-poppy: bench-sim
+
+# A macro for the sources, such as the block a testbench instantiates: $(call sim_define,NAME=VALUE)
+sim_define = -D $(1)

@@ -1,4 +1,5 @@
-# Synthesis of ldet at the SS corner, with the settings of tools.mk in the environment
+# Synthesis of a block (ldet or ldet3) at the SS corner, with the settings of tools.mk in the
+# environment: SYNTH_TOP names the top, and ENGINES, where given, sets the engine count of ldet.
 
 set platform $env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
@@ -43,7 +44,12 @@ foreach line [split [read $list_file] "\n"] {
   }
 }
 close $list_file
-read_rtl -top ldet -parameter ENGINES=$env(ENGINES) {*}$includes {*}$sources
+set top $env(SYNTH_TOP)
+set parameters {}
+if {[info exists env(SYNTH_ENGINES)] && $env(SYNTH_ENGINES) ne ""} {
+  lappend parameters -parameter ENGINES=$env(SYNTH_ENGINES)
+}
+read_rtl -top $top {*}$parameters {*}$includes {*}$sources
 
 # Hierarchy
 # The output stage and the LLR units keep their names on every cell, for the
@@ -74,4 +80,4 @@ report_cell_usage -flat > $out/cell_usage_flat.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -path_count 20 > $out/checks.rpt
 write_register_record $out/registers.tsv
-write_netlist -flat -paths $out/ldet.v
+write_netlist -flat -paths $out/$top.v
