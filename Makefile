@@ -170,13 +170,14 @@ clean-layout:
 #   make route          detailed route
 #   make eco            timing repair on the extracted routes, then filler cells
 #   make final          final database, DEF, netlist, GDS and a picture of the layout
-#   make layout-picture the picture of the routed layout for the documents (doc/ldet_layout.png)
+#   make layout-picture the picture of the routed layout for the documents (doc/TOP_layout.png)
+#   make congestion-map horizontal routing demand by gcell, from the global route's guides
 #
 # Each stage writes NAME.def and NAME.v under build/layout.
 
 GDS := $(RESULTS)/6_final.gds
 
-.PHONY: cts global-route route eco final layout-picture
+.PHONY: cts global-route route eco final layout-picture congestion-map
 
 cts: $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.png
 
@@ -232,8 +233,13 @@ $(LAYOUT_DIR)/final.gds: $(GDS)
 	mkdir -p $(LAYOUT_DIR)
 	cp $< $@
 
+# Horizontal routing demand by gcell from the global route, with the band above each SRAM
+congestion-map: $(LAYOUT_DIR)/final.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(RESULTS)/route.guide $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/congestion.png \
+		--halo $(LDET_MACRO_HALO) | tee $(LAYOUT_DIR)/congestion.log
+
 layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
-	LEFS="$(PLATFORM_LEFS)" DEF=$(LAYOUT_DIR)/final.def IMAGE=$(abspath doc/ldet_layout.png) IMAGE_WIDTH=800 \
+	LEFS="$(PLATFORM_LEFS)" DEF=$(LAYOUT_DIR)/final.def IMAGE=$(abspath doc/$(LDET_TOP)_layout.png) IMAGE_WIDTH=800 \
 		QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -gui -no_init flow/layout_picture.tcl \
 		> $(LAYOUT_DIR)/layout_picture.log 2>&1
 

@@ -71,6 +71,9 @@ if {[dict size $loops] == 0} {
 }
 
 set engines [lsort -integer -unique [lmap key [dict keys $loops] { lindex $key 0 }]]
+if {[llength $engines] != $::env(LDET_ENGINES)} {
+  fail "metric registers of [llength $engines] engines found, the block has $::env(LDET_ENGINES)"
+}
 puts "Layout [file tail $::env(DEF)], clocks $clocks, parasitics $parasitics"
 puts [format "%-7s %-10s %9s %10s  %s" engine recursion registers "slack ps" "worst path"]
 foreach engine $engines {

@@ -94,6 +94,11 @@ from = ["u_ldet.u_core_reset.reset_n_registered"]
 reason = "core reset status into the pclk status synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ldet.u_sequencer.dropped"]
+reason = "sticky DROPPED flag into the pclk status synchronizer; it only rises until a core reset clears it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ldet.u_apb.shadow_levels"]
 to = ["u_ldet.u_config.levels"]
