@@ -360,3 +360,70 @@ fixes it in the testbench.
        (``make bench``, ``make bench3``, each grade's sign-off), and failing on a missing case;
        ``make bank-bench-bad`` at both periods; the phase-spread checks of the load and reset
        sweeps; ``ldet_1000`` SIGNOFF PASS with an empty ``tb/pending``
+
+Release 3.0: the three-engine block ldet3
+-----------------------------------------
+
+The plan for ``ldet3`` was reviewed by reading only. Two reviewers read the requirements and
+the plan, and recomputed its figures, which held: 183 rows by 4,549 sites at the trial area
+(replaced by a 5:1 die, G4), 1,170 um2 of SRAMs, 90 and 103 pins on the north and west edges,
+accepted slots 0-7, 11-18 and 22-29, a latency of 90 cycles, two scale slots enough at a switch
+gap of 85 cycles, 6 of 8 read ports used on the pair-0 sample SRAM and 3 of 8 on pair 1, and 36
+core cycles of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With three engines two switches can come 85 cycles apart, under the 90-cycle latency, so a
+       bare LOAD, or SCALE then LOAD without a poll, right after a switch loads the second
+       pending scale slot. The four-engine proof sets that slot aside, and no mutant had ever
+       been graded at three engines, so a mutant of the second slot could survive.
+     - serious
+     - The mutants of both scale slots are graded at three engines, and a survivor gets a
+       directed test of SCALE and LOAD at the first cycle not refused after switches from slots
+       11 and 22, with every soft decision checked across both switches.
+     - ``ldet3`` sign-off ``mutants`` and ``coverage``; the grading of the scale-slot mutants
+       at three engines in the run record of the release build
+   * - G2
+     - Every flow script now takes the engine count and the outline from the block's settings.
+       If one macro origin, pin or strap of ``ldet`` moved by a site, both grades would need a
+       new layout and new views, and nothing would notice.
+     - serious
+     - The four-engine layout must come out of the shared scripts as released in 2.1, shown by
+       comparing the rebuilt floorplan and routed design with release 2.1's.
+     - the comparison in ``runs/r26_ldet3_first_layout.rst`` (floorplan and routed DEF,
+       netlist and views identical); ``rebuilt`` of the four-engine views under both grades'
+       sign-off
+   * - G3
+     - The die ceiling of 13,465 um2 comes from the trial netlist's 6,311 um2 with no margin,
+       and no run had synthesized the frozen RTL with three engines.
+     - moderate
+     - The outline is derived from the first synthesis of ``ldet3`` at 1.111 ns (6,257.0 um2),
+       which gives a die of 13,355.8 um2, under the ceiling.
+     - the derivation in the specification (The three-engine block ldet3) and in r26's record;
+       ``ldet3`` sign-off ``goals``
+   * - G4
+     - A 5:1 core inside the margin gives a 4.65:1 die, 1.9 um taller than a 5:1 slot of the
+       same area.
+     - moderate
+     - ``ldet3`` has a 5:1 die, to within a row: 258.984 by 51.57 um (5.02:1). ``ldet`` keeps
+       its frozen outline (a 4.98:1 core, a 4.69:1 die).
+     - the floorplan check on ``ldet3`` (die ratio) in CI and at sign-off; the README's outline
+       rows
+   * - G5
+     - The plan's smaller figures: 17.5 um of rows above each SRAM, about 200 ``pclk`` flops,
+       engines about 70 um wide, and a run of about 160 um from the centre slice to engine 0,
+       two hops of about 80 um against the 70 um stage rule.
+     - minor
+     - Engine 0's transport and lane registers stand in a region midway to the centre slice,
+       and the first placed run reports their slack. Every hop keeps over 280 ps, so the
+       latency stays at 90 cycles with no further stage.
+     - the path-class report for the transport and lanes in r26's record; the floorplan check
+       of the midpoint stage; ``make congestion-map`` above the SRAMs

@@ -1,6 +1,9 @@
 ldet integration
 ================
 
+Release 3.0 adds ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in its own
+section below. The rest of these notes describe ``ldet``.
+
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
 its signal pins on the west and north edges and its supplies on M9. The top places it as a
 macro from the views below, which ``make signoff`` writes from the routed layout. Release 2.1
@@ -296,6 +299,110 @@ runs the block's testbench, which compares every output bit in every cycle with 
 runs every run at 1.111 and at 1.0 ns unless ``CORE_PERIODS_NS`` gives other periods, with
 ``pclk`` free against the core clock (specification, Testbench clocks).
 
+The three-engine block ldet3
+----------------------------
+
+``ldet3`` is the loop detector for an SoC whose drive runs at 2.7 GS/s: three engines at
+900 MHz instead of four. It has the same ports, registers, resets, modes, constraints and
+reference model as ``ldet``, in a smaller block of its own, and is delivered beside it under
+its own cell name, so that one library can hold both. Its sign-off configuration is
+``signoff/ldet3.toml`` (900 MHz only), and ``make signoff`` builds and signs off both blocks.
+Every figure here is from ``ldet3``'s sign-off run of r26 (``runs/r26_ldet3_first_layout.rst``)
+unless it names another source.
+
+Views
+~~~~~
+
+The views are those of ``ldet`` with ``ldet3`` in place of ``ldet``: ``ldet3.gds``,
+``ldet3.lef``, ``ldet3.v``, ``ldet3.spef``, the timing views ``ldet3_func_ss.lib``,
+``ldet3_func_tt.lib``, ``ldet3_func_ff.lib``, ``ldet3_shift_ss.lib`` and ``ldet3_shift_ff.lib``,
+and the SDCs ``ldet3_func.sdc`` and ``ldet3_shift.sdc``. ``make signoff`` writes them into
+``build/ldet3/handoff``, and the abstract, timing views and SDCs are committed in
+``views/ldet3/``, which sign-off holds equal to the built ones. The block's constraints are
+``constraints/ldet_func.sdc`` and ``constraints/ldet_shift.sdc``, as for ``ldet`` at 900 MHz.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 258.984 um wide and 51.57 um high (13,356 um2), a 5.02:1 rectangle, against
+``ldet``'s 279.99 by 59.67 um (4.69:1, its core being the 5:1 one). The south and east edges
+have no pins:
+
+======= ====== ================= =============================================================
+edge    layer  span (um)         ports, in order along the edge
+======= ====== ================= =============================================================
+west    M4     y 2.7 to 12.4     ``scan_en``, ``scan_in``, ``scan_mode``
+west    M4     y 13.5 to 26.3    ``scan_out``, ``pclk``, ``presetn``, ``core_clk``, ``core_rst_n``
+west    M4     y 27.9 to 49.3    ``apb_addr``, ``apb_enable``, ``apb_sel``, ``apb_wdata``,
+                                 ``apb_write``, ``apb_rdata``, ``apb_ready``, ``apb_slverr``
+north   M5     x 154.7 to 179.4  ``in_data``, ``in_valid``, ``out_accept``, ``out_llr``,
+                                 ``out_soft``, ``out_valid``
+======= ====== ================= =============================================================
+
+The sample and decision pins lie above the centre slice, which is east of the die's middle in
+``ldet3`` because the second sample SRAM stands between it and engine 2.
+
+Power
+~~~~~
+
+``VDD`` and ``VSS`` are each 12 straps on M9, 1.6 um wide and 21.6 um apart, running north to
+south from y = 2.15 um to 49.42 um. The ``VDD`` straps start at x = 8.56 um and the ``VSS``
+straps at x = 5.36 um, as in ``ldet``, so a top grid on the 21.6 um pitch meets both blocks.
+The drop counts the five SRAMs at 2 mW each:
+
+=============================== ==========================
+figure                          ``ldet3``, 900 MHz
+=============================== ==========================
+power at TT                     57.0 mW
+supply current at 0.70 V        81 mA
+block's static drop, ``VDD``    1.53% (10.7 mV)
+block's static drop, ``VSS``    1.37% (9.6 mV)
+left to the top, ``VDD``        1.47%
+left to the top, ``VSS``        1.63%
+=============================== ==========================
+
+Clocks
+~~~~~~
+
+========== ===================================== ============ ============
+clock      SS, earliest to latest flip-flop      mean at TT   mean at FF
+========== ===================================== ============ ============
+core_clk   312 to 357 ps                         245 ps       200 ps
+pclk       60 to 62 ps                           45 ps        37 ps
+========== ===================================== ============ ============
+
+At SS the mean ``core_clk`` arrival at the flip-flops is 325 ps, and every port register lies
+within 12.1 ps of it, against the 55.6 ps (5% of 1.111 ns) that sign-off allows. The skew over
+the 7,154 ``core_clk`` flip-flops is 45.0 ps (``make check-clocks BLOCK=ldet3``, without
+derates). Hold inside the block is +9.8 ps at FF for clock transitions from 5 to 120 ps at the
+pins (``make check-hold BLOCK=ldet3``). The port budgets are those of ``ldet``'s 900 MHz grade.
+
+Slots, out_accept and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With three engines the block takes a beat in 24 of every 32 slots, slots 0 to 7, 11 to 18 and
+22 to 29 counted from the first slot after core reset, and the other 8 are idle. The front-end
+DSP must follow ``out_accept``, which is high after edge ``n`` exactly when the slot two edges
+later is accepted (interface description, Sample and soft-decision ports). A beat offered
+with ``in_valid`` high in an idle slot is dropped, its output cycle is zero, and it sets
+DROPPED in STATUS until the next core reset. 24 beats of four samples in every 32 cycles carry
+three samples a cycle, which is 2.7 GS/s at 900 MHz, and each engine runs one sample per cycle.
+Each beat's soft decisions leave the output register 90 cycles after the beat is
+captured, against 87 with four engines; the reference model's ``latency`` and
+``slot_accepted`` give both for a top's testbench. The ID register reads 3 in its engine field.
+
+Scan
+~~~~
+
+The eight chains run between the same ports as in ``ldet``:
+
+======= =========== ============== ========== ===========
+chain   clock       ``scan_in``    flops      ``scan_out``
+======= =========== ============== ========== ===========
+0 to 6  core_clk    ``scan_in[n]`` 1,022 each true
+7       pclk        ``scan_in[7]`` 193        inverted
+======= =========== ============== ========== ===========
+
 Estimates and what was not run
 ------------------------------
 
@@ -303,8 +410,6 @@ Estimates and what was not run
   with that view and twice the derate, so every figure of a path through the SRAM is an
   estimate, at SS and FF in particular, as are the power and drop figures.
 - The drop was fed at every M9 pin of the block. The chip's bumps were not modelled.
-- At 1,000 MHz the testbench's load run fails its drain sweep, so the bench, the gate-level runs,
-  coverage and mutants of that grade are open (see Grades).
 - No flat timing of a chip was run. The views were checked against the block's own timing
   at every port, but not in a top.
 - No ATPG was run, and the SRAMs have no test access.

@@ -14,8 +14,10 @@ windows are dealt round-robin to ``ENGINES`` identical engines (four in the plan
 three in the lower-rate build). Each engine runs one sample per cycle. The block is hardened
 as one flat ASAP7 macro of about 50,000 placed cells with six 64x64 SRAMs.
 
-Release 2.0 is one routed layout that is signed off at two clock grades, 900 MHz and
-1,000 MHz (see `Clock grades`_). Release 2.1 keeps that layout and closes the 1,000 MHz grade
+Release 3.0 adds ``ldet3``, a second block with three engines for a 2.7 GS/s drive at
+900 MHz, built from the same RTL with a layout of its own (see `The three-engine block
+ldet3`_). Release 2.0 is one routed layout of ``ldet`` that is signed off at two clock grades,
+900 MHz and 1,000 MHz (see `Clock grades`_). Release 2.1 keeps that layout and closes the 1,000 MHz grade
 with a testbench whose ``pclk`` runs free against the core clock (see `Testbench clocks`_).
 Their function is release 1.1's. Release 1.1 added one register
 to release 1.0, SCALE, through which firmware scales the LLR magnitude before the soft-symbol
@@ -709,6 +711,64 @@ of it, and the 1.0 ns netlist fills about 53% before placement. After the scan s
 tree and repair the routed core is 64.8% full (run r22), against 62.9% in release 1.0.
 Sizing for speed raises the density inside the same outline, so placement density and
 congestion limit how far it can go.
+
+The three-engine block ldet3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ldet3`` serves the 2.7 GS/s drive: three engines at 900 MHz, one sample per engine per cycle,
+24 accepted slots of every 32 and a latency of 90 cycles. Its top, ``rtl/ldet3.sv``, holds one
+instance ``u_ldet`` of ``ldet`` with ``ENGINES`` set to 3, so every register and cell name of
+the derivative begins with ``u_ldet.`` and every view carries the cell name ``ldet3``. An SoC
+library can therefore hold both blocks. The RTL below the top is the four-engine block's, and
+the testbench and model are shared (``tb/ldet3_tb.sv`` instantiates ``ldet3`` and the bench
+with three engines). The block has its own outline, floorplan, layout, sign-off
+configuration (``signoff/ldet3.toml``, ``design3.json``) and views (``views/ldet3/``). The
+flow scripts are those of ``ldet``, and take the engine count, the outline, the slices and the
+hierarchy prefix from ``flow/ldet3.mk``.
+
+The outline is derived from the first synthesis of ``ldet3`` for its own 1.111 ns clock
+(``constraints/ldet3_synthesis.sdc``): 35,312 cells and 6,257.0 um2 with the five SRAMs. At
+the 52% starting utilization the core needs 12,033 um2. Unlike the frozen four-engine outline,
+whose core is 5:1, the derivative's die is 5:1, to within one row of height, and its core is
+made of whole rows and sites inside the 2.16 um margin. For each row count the fewest sites
+that keep the netlist at 52% give a die, and only 175 rows keep it within a row of 5:1:
+
+=============================== =========================================
+item                            ``ldet3``
+=============================== =========================================
+core                            175 rows of 4,716 sites, 254.664 by 47.25 um
+die                             258.984 by 51.57 um, 13,355.8 um2, 5.02:1
+utilization at the floorplan    52.0% by the synthesis area (52.2% by the
+                                SRAMs' LEF footprint)
+=============================== =========================================
+
+174 rows give a 5.08:1 die and 176 rows 4.97:1, each more than a row away from 5:1. The run
+record ``runs/r26_ldet3_first_layout.rst`` gives the table.
+
+From west to east the core holds the APB slice, engine 0, the sample SRAM of pair 0, engine 1,
+the centre slice with the output stage, the sample SRAM of pair 1 and engine 2. The pair-1
+SRAM feeds engine 2 alone and is written from the input register, so it stands next to the
+centre slice. The centre slice therefore lies east of the die's middle, at x = 154.5 to
+179.5 um, with the sample and decision pins above it on the north edge. The slices are
+10 um (APB), 64.98 um for each engine, 12.36 um for each sample SRAM with its halos, and 25 um
+(centre). Each forward-metric SRAM stands upright on the south edge in the middle of its engine,
+pins towards the engine's LLR unit, and leaves 17.25 um of rows (63) above it and its halo.
+
+The longest wire runs from engine 0 to the centre slice. Engine 0's LLR region ends at
+x = 59.1 um, so its lane runs about 95 um to the centre slice, and the input register at the
+centre feeds engine 0's units across x = 12 to 77 um. The transport register and engine 0's
+lane of the output stage therefore stand together in a 4 by 10 um region midway, at
+x = 104.8 to 108.8 um, and each hop is about 50 um. The engine is wider than in ``ldet`` (65 um
+against 54 um), but every hop of the three engines keeps over 280 ps of setup slack on the
+routed layout, so no further register stage is needed and the latency stays at 90 cycles.
+
+The grid has ``ldet``'s layers, widths and pitches. The narrower die holds 12 M9 straps of
+each rail (13 in ``ldet``), and the drop analysis counts five SRAMs at 2 mW. The ``core_clk``
+trunk enters at mid height on the west edge and runs to the centre slice, with one tap per
+engine and one for the centre, as in ``ldet``. Scan keeps eight chains on the same ports:
+seven of ``core_clk`` flops (1,022 each) and one of the 193 ``pclk`` flops.
+
+The block's figures, from its sign-off runs, are in the README and the integration notes.
 
 Assertions
 ~~~~~~~~~~

@@ -7,9 +7,10 @@ at the FF corner. Before the clock tree the clocks are ideal, and up to global r
 wires are estimated. The figures of routed runs are sign-off's, on its own extraction, and
 their hold is the worse of the func and shift modes. All figures rest on the SRAM's
 typical-only model and are estimates. The RTL was still changing between runs (45,002 to
-46,511 cells). From r16 on the core clock is 1.0 ns: the WNS of those runs is at 1.0 ns, and
-runs marked "flow" give the flow's own extraction of the routed layout. Overflow from r16 on is
-the global router's count of tracks short on gcell edges.
+46,511 cells). From r16 on the core clock of ``ldet`` is 1.0 ns and the WNS of those runs is at
+1.0 ns. The runs of ``ldet3`` (three engines, from r26) are at 1.111 ns. Runs marked "flow"
+give the flow's own extraction of the routed layout. Overflow from r16 on is the global
+router's count of tracks short on gcell edges.
 
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 Run   Engines  Stage reached       WNS (ps)  TNS     Hold WNS / TNS (ends)  Overflow  DRC  Area (um2), utilization
@@ -39,6 +40,7 @@ r22   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tr
 r23   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r24   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r25   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
+r26   3        routed, sign-off    +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -52,7 +54,9 @@ r14's database), ``scale_slot_proof.rst`` (the proof behind mutants 106 and 110)
 the closure levers at 1.0 ns), ``r22_release_2_0.rst`` (release 2.0 from a clean checkout,
 both grades, and its release run r23) and ``r24_free_pclk.rst`` (release 2.1: the testbench's
 free ``pclk`` and drain sweep, both grades signed off on release 2.0's layout, and its
-release run r25).
+release run r25), and ``r26_ldet3_first_layout.rst`` (the first layout of the three-engine
+block ``ldet3``, its outline, floorplan and first sign-off, and the four-engine layout rebuilt
+from the shared scripts).
 ``signoff.csv`` holds r24's sign-off figures under ``ldet`` (900 MHz) and ``ldet_1000``
 (1,000 MHz). The figures of releases 1.0 and 1.1 are in that file at their own
 commits.
