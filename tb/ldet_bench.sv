@@ -263,6 +263,7 @@ module ldet_bench
   endfunction
 
   function automatic bit traffic_wants_beat();
+    if (tail_erasure_on()) return tail_beat_wanted();
     case (traffic)
       TRAFFIC_CONTINUOUS, TRAFFIC_EXTREME: return 1'b1;
       TRAFFIC_ERASED: return !random.chance(erase_percent);
@@ -1239,6 +1240,7 @@ module ldet_bench
     transfer_levels(tied, window);
     extreme_kind = 5;
     wait_core(512);
+    erase_transported_beats();
 
     // A strong target under rising noise spreads the LLRs over their whole range
     channel = new(random, 24, 36, 20, -14, 2);
@@ -1705,6 +1707,7 @@ module ldet_bench
     end_phase_sweep(1'b1);
     $display("core reset sweep: %0d LOADs accepted, %0d refused", accepted, refused);
     if (accepted == 0 || refused == 0) fail("the sweep did not cross the point where LOAD becomes refused");
+    scan_mode_core_reset();
   endtask
 
   // Test: register access, refused transfers, ID
@@ -1912,6 +1915,7 @@ module ldet_bench
       if (!status[DROPPED]) fail("DROPPED not set after beats in idle slots");
       wait_core(LATENCY + 20);
     end
+    beats_before_slot0();
   endtask
 
   // Test: every scale value, read back and loaded on LLRs over their whole range, and a SCALE
@@ -2396,5 +2400,104 @@ module ldet_bench
     end
     $finish;
   end
+
+  // Slot 0, transport and scan reset checks
+
+  // Beats 6 and 7 of one engine's windows erased, every other beat sent. They reach the warm-up
+  // of the engine before it through its transport register, and with tied levels and zero
+  // samples that warm-up carries what they score to the window boundary.
+  int erased_tail_engine = -1;
+
+  function automatic bit tail_erasure_on();
+    return erased_tail_engine >= 0;
+  endfunction
+
+  function automatic bit tail_beat_wanted();
+    ldet_segment segment;
+    int beat;
+    segment = open_segment();
+    if (segment == null) return 1'b0;
+    beat = segment.model.beat_count();
+    return !((beat / 8) % ENGINES == erased_tail_engine && beat % 8 >= 6);
+  endfunction
+
+  task automatic erase_transported_beats();
+    int erased;
+    int first;
+    first = core_edge;
+    for (int e = 0; e < ENGINES; e++) begin
+      erased_tail_engine = e;
+      wait_core(8 * 32);
+    end
+    erased_tail_engine = -1;
+    erased = 0;
+    for (int e = first; e < core_edge; e++)
+      if (!record_valid[e] && segment_at(e) >= 0 && e >= segments[segment_at(e)].slot0_edge
+          && slot_accepted(e - segments[segment_at(e)].slot0_edge, ENGINES)) erased++;
+    $display("transport erasures: %0d erased beats 6 and 7 over %0d engines", erased, ENGINES);
+    if (erased < 8 * ENGINES) fail($sformatf("transport erasures: only %0d beats erased", erased));
+  endtask
+
+  // Beats offered in the two edges between the end of a core reset and slot 0 fall in no slot,
+  // so they are ignored and leave DROPPED clear
+  task automatic beats_before_slot0();
+    logic [31:0] status;
+    ldet_segment segment;
+    bit obeyed;
+    obeyed = obey_accept;
+    traffic = TRAFFIC_CONTINUOUS;
+    set_core_reset(1'b0);
+    wait_core(5);
+    obey_accept = 1'b0;
+    #(RESET_NS);
+    set_core_reset(1'b1);
+    while (open_segment() == null || core_edge < open_segment().slot0_edge) wait_core(1);
+    obey_accept = obeyed;
+    segment = open_segment();
+    if (record_valid[segment.start_edge] !== 1'b1 || record_valid[segment.start_edge + 1] !== 1'b1)
+      fail("no beat offered in the two edges before slot 0");
+    wait_core_reset_over(1'b0, status);
+    record_reload(shadow_levels(), status);
+    wait_core(40);
+    stop_traffic();
+    apb_idle(4);
+    register_read(STATUS, status);
+    if (segment.dropped_edges.size() != 0) fail("a beat was sent into an idle slot after slot 0");
+    else if (status[DROPPED]) fail("DROPPED set by beats offered in the two edges before slot 0");
+    wait_core(LATENCY + 20);
+  endtask
+
+  // With scan_mode high the core reset pin bypasses its synchronizer, so the core is in reset
+  // from the first core edge after core_rst_n falls. The pin falls just before an edge that
+  // captures slot 0 of an epoch, so that out_accept would stay high without the bypass.
+  task automatic scan_mode_core_reset();
+    logic [31:0] status;
+    ldet_segment segment;
+    int reset_edge;
+    traffic = TRAFFIC_CONTINUOUS;
+    wait_core(LATENCY + 40);
+    segment = open_segment();
+    while ((core_edge + 1 - segment.slot0_edge) % 32 != 0) wait_core(1);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    @(negedge core_clk);
+    while ((core_edge + 1 - segment.slot0_edge) % 32 != 0) @(negedge core_clk);
+    reset_edge = core_edge + 1;
+    segment.end_edge = reset_edge;
+    set_core_reset(1'b0);
+    @(negedge core_clk);
+    if (core_edge != reset_edge) fail("scan mode reset: the pin fell at the wrong edge");
+    if (out_accept !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("scan mode reset: out_accept %b and out_valid %b after the first core edge with core_rst_n low",
+                     out_accept, out_valid));
+    #(RESET_NS);
+    stop_traffic();
+    scan_mode = 1'b0;
+    #(RESET_NS);
+    set_core_reset(1'b1);
+    wait_core_reset_over(1'b0, status);
+    record_reload(shadow_levels(), status);
+    wait_core(LATENCY + 20);
+  endtask
 
 endmodule
