@@ -435,6 +435,8 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
 #   make scale-bench-bad   the testbench on copies with a broken scale path; must fail
 #   make bank-bench-bad    the load run on a copy that frees a level bank one window early; must fail
+#   make ldet3-bench-bad   the ldet3 testbench on copies with a beat before slot 0 setting DROPPED, an
+#                          erased transported beat taken as valid, or a late reset under scan_mode; must fail
 #   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
@@ -479,7 +481,7 @@ bench_loop = mkdir -p $(3); failed=""; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: tanh tanh-check model-check bench bench3 bench-sim bench-random xcheck xcheck-bad design-files-check
-.PHONY: gates-bad buffer-check-bad scale-bench-bad bank-bench-bad
+.PHONY: gates-bad buffer-check-bad scale-bench-bad bank-bench-bad ldet3-bench-bad
 
 tanh:
 	python3 model/gen_tanh_table.py
@@ -655,6 +657,20 @@ bank-bench-bad: BENCH_BAD_FLAGS = --no-assert
 bank-bench-bad: tests/cases/bank_free_window_early.patch
 	@$(call bench_bad,bank_free_early,$<,output cycles differ from the model,a bank counted as free one window early,ldet_tb,$(BANK_BAD_RUNS))
 	@$(call bench_bad,bank_free_early3,$<,output cycles differ from the model,a bank counted as free one window early,ldet_tb3,$(BANK_BAD_RUNS))
+
+# Survivors of ldet3's first mutant draw that a run now catches, each on a copy of ldet3 and in
+# the run that holds its check. The patches act on one instance each, as the mutants did.
+LDET3_FILE_LIST := rtl/files3.f
+DROPPED_BAD_RUNS := +test=slots,+seed=10
+TRANSPORT_BAD_RUNS := +test=extremes,+seed=4
+SCAN_RESET_BAD_RUNS := +test=core_reset_sweep,+seed=8
+
+ldet3-bench-bad: RTL_FILE_LIST = $(LDET3_FILE_LIST)
+ldet3-bench-bad: tests/cases/dropped_before_slot0.patch tests/cases/transport_valid_stuck.patch \
+		tests/cases/core_reset_bypass_late.patch
+	@$(call bench_bad,dropped_before_slot0,tests/cases/dropped_before_slot0.patch,DROPPED set by beats offered in the two edges before slot 0,DROPPED set before slot 0,ldet3_tb,$(DROPPED_BAD_RUNS))
+	@$(call bench_bad,transport_valid_stuck,tests/cases/transport_valid_stuck.patch,output cycles differ from the model,erased beats taken as valid by engine 0's transport register,ldet3_tb,$(TRANSPORT_BAD_RUNS))
+	@$(call bench_bad,core_reset_bypass_late,tests/cases/core_reset_bypass_late.patch,scan mode reset: out_accept 1,a core reset that waits for its synchronizer under scan_mode,ldet3_tb,$(SCAN_RESET_BAD_RUNS))
 
 # ---------------------------------------------------------------------------
 # Sign-off: every result from the RTL to the GDS of both blocks, then the sign-off command and
