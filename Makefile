@@ -438,6 +438,8 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make ldet3-bench-bad   the ldet3 testbench on copies with a beat before slot 0 setting DROPPED, an
 #                          erased transported beat taken as valid, or a late reset under scan_mode; must fail
 #   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
+#   make proof-survivors  proof that four survivors of ldet3's first mutant draw change no output
+#                         (proof-survivors-bad: two faster environments and two broken copies; must fail)
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
 
@@ -624,6 +626,7 @@ proof-buffer-bad: tests/cases/unit_word_early.patch
 	@echo "the proof rejects a read buffer half loaded early (engine 1, unit 1)"
 
 include scripts/scale_slot_proof/proof.mk
+include scripts/survivor_proof/proof.mk
 
 gates-bad: tests/cases/forward_gate_open_in_reset.patch
 	@$(call bench_bad,gates_bad,$<,clock gate g_engine\[1\]\.u_engine\.u_forward_gate passed an edge in an idle cycle,an engine clocked through core reset)
