@@ -437,6 +437,7 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make bank-bench-bad    the load run on a copy that frees a level bank one window early; must fail
 #   make ldet3-bench-bad   the ldet3 testbench on copies with a beat before slot 0 setting DROPPED, an
 #                          erased transported beat taken as valid, or a late reset under scan_mode; must fail
+#   make ldet3-survivors-bench  the ldet3 testbench on the four mutants that proof-survivors covers; must pass
 #   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
 #   make proof-survivors  proof that four survivors of ldet3's first mutant draw change no output
 #                         (proof-survivors-bad: two faster environments and two broken copies; must fail)
@@ -483,7 +484,7 @@ bench_loop = mkdir -p $(3); failed=""; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: tanh tanh-check model-check bench bench3 bench-sim bench-random xcheck xcheck-bad design-files-check
-.PHONY: gates-bad buffer-check-bad scale-bench-bad bank-bench-bad ldet3-bench-bad
+.PHONY: gates-bad buffer-check-bad scale-bench-bad bank-bench-bad ldet3-bench-bad ldet3-survivors-bench
 
 tanh:
 	python3 model/gen_tanh_table.py
@@ -664,6 +665,7 @@ bank-bench-bad: tests/cases/bank_free_window_early.patch
 # Survivors of ldet3's first mutant draw that a run now catches, each on a copy of ldet3 and in
 # the run that holds its check. The patches act on one instance each, as the mutants did.
 LDET3_FILE_LIST := rtl/files3.f
+LDET3_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design3.json"))["bench"]["plusargs"]))')
 DROPPED_BAD_RUNS := +test=slots,+seed=10
 TRANSPORT_BAD_RUNS := +test=extremes,+seed=4
 SCAN_RESET_BAD_RUNS := +test=core_reset_sweep,+seed=8
@@ -674,6 +676,24 @@ ldet3-bench-bad: tests/cases/dropped_before_slot0.patch tests/cases/transport_va
 	@$(call bench_bad,dropped_before_slot0,tests/cases/dropped_before_slot0.patch,DROPPED set by beats offered in the two edges before slot 0,DROPPED set before slot 0,ldet3_tb,$(DROPPED_BAD_RUNS))
 	@$(call bench_bad,transport_valid_stuck,tests/cases/transport_valid_stuck.patch,output cycles differ from the model,erased beats taken as valid by engine 0's transport register,ldet3_tb,$(TRANSPORT_BAD_RUNS))
 	@$(call bench_bad,core_reset_bypass_late,tests/cases/core_reset_bypass_late.patch,scan mode reset: out_accept 1,a core reset that waits for its synchronizer under scan_mode,ldet3_tb,$(SCAN_RESET_BAD_RUNS))
+
+# The mutants that proof-survivors shows to change no output. Every run must pass on each copy.
+# The design's own assertions are left out, as in sign-off's mutant runs, because the extra SRAM
+# reads of pair 1 meet a write to the same word, which no_read_during_write forbids although the
+# data read is never used.
+PROVED_SURVIVORS := levels_copied_always level_write_unreset unit_high_valid_low pair1_reads_always
+
+ldet3-survivors-bench: $(foreach name,$(PROVED_SURVIVORS),tests/cases/$(name).patch)
+	@failed=""; for name in $(PROVED_SURVIVORS); do \
+		dir=$(VERIFICATION_DIR)/survivor_$$name; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+		patch -s -p1 -d $$dir < tests/cases/$$name.patch || exit 1; \
+		sed "s@^rtl/@$$dir/rtl/@" $(LDET3_FILE_LIST) > $$dir/files.f; \
+		$(VERILATOR_BENCH) --no-assert --top-module ldet3_tb -Mdir $$dir/obj -f $$dir/files.f $(BENCH_MODELS) \
+			$(BENCH_FILES) tb/ldet3_tb.sv > $$dir/build.log 2>&1 || { grep -A3 %Error $$dir/build.log; exit 1; }; \
+		echo "$$name"; \
+		( $(call bench_loop,$(LDET3_RUNS),$$dir/obj/Vldet3_tb $$args,$$dir) ) || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "the testbench sees a difference in:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Sign-off: every result from the RTL to the GDS of both blocks, then the sign-off command and
