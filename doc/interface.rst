@@ -185,7 +185,8 @@ that samples the pin at its new level, the domain's registers are reset at edge 
 falls, and run again from edge 3 when it rises. Each reset must stay low for at least 40 ns
 (four ``pclk`` cycles, and 36 ``core_clk`` cycles at 900 MHz or 40 at 1,000 MHz), so that the
 other domain sees it through its own synchronizer and every handshake in flight has closed.
-With ``scan_mode`` high the pins reset the registers directly.
+With ``scan_mode`` high the pins reset the registers directly, without the synchronizer, so a
+domain is in reset from its first clock edge after its pin falls.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -194,7 +195,8 @@ From edge 3 after ``core_rst_n`` falls, the core drops every beat in flight, hol
 ``out_accept``, ``out_valid``, ``out_llr`` and ``out_soft`` at zero, ignores ``in_valid``,
 clears both level banks, sets its scale to 0 (from release 1.1), clears DROPPED and drops its
 acknowledge. Slot 0 is the beat captured at edge 5 after ``core_rst_n`` rises, and its soft
-decisions leave ``LATENCY`` cycles later.
+decisions leave ``LATENCY`` cycles later. The beats captured at edges 3 and 4 fall in no slot.
+They are ignored and do not set DROPPED.
 
 The ``pclk`` side shows the reset in CORE_RESET once its synchronizer sees it, and refuses LOAD
 from then until CORE_RESET falls. A request that is already raised is not cancelled: the core
