@@ -57,6 +57,8 @@ free ``pclk`` and drain sweep, both grades signed off on release 2.0's layout, a
 release run r25), and ``r26_ldet3_first_layout.rst`` (the first layout of the three-engine
 block ``ldet3``, its outline, floorplan and first sign-off, and the four-engine layout rebuilt
 from the shared scripts).
+``ldet3_survivors.rst`` holds the tests and proofs that answer the survivors of ``ldet3``'s
+first mutant draw.
 ``signoff.csv`` holds r24's sign-off figures under ``ldet`` (900 MHz) and ``ldet_1000``
 (1,000 MHz). The figures of releases 1.0 and 1.1 are in that file at their own
 commits.
