@@ -1254,11 +1254,24 @@ module ldet_bench
     wait_core(LATENCY + 40);
   endtask
 
+  // Waits for the first pclk edge that finds the core at edge position, or the one after it, of
+  // a 32-edge round of the slot schedule, and fails if no pclk edge within 40 cycles does
+  task automatic wait_round_position(int position, string what);
+    bit placed;
+    placed = 1'b0;
+    for (int tick = 0; tick < 40 && !placed; tick++) begin
+      @(pclk_tick);
+      placed = ((core_edge - open_segment().slot0_edge - position) % 32 + 32) % 32 < 2;
+    end
+    if (!placed) fail($sformatf("%s: no pclk edge in 40 cycles found the core at edge %0d or %0d of the slot round",
+                                what, position, (position + 1) % 32));
+  endtask
+
   // A LOAD of a new set, then a second LOAD retried until APB takes it, with one shadow write
   // retried in between unless shadow_word is negative (0 to 3 a LEVEL register, 4 SCALE with
   // another value). SWITCH gives the second switch, and the first is found from the outputs.
-  // With a position of 0 or more, the first LOAD's transfer starts at the first pclk edge that
-  // finds the core at that edge, or the one after it, of a 32-edge round of the slot schedule.
+  // With a position of 0 or more, the first LOAD's transfer starts at that position of the slot
+  // round (wait_round_position).
   task automatic load_pair(input level_set_t levels, input int scale, input int shadow_word, input int pause,
                            input string what, output int first_window, output int second_edge,
                            input int position = -1);
@@ -1275,11 +1288,7 @@ module ldet_bench
     logic [31:0] value;
 
     write_set(levels, scale < 0 ? next_scale() : scale);
-    if (position >= 0)
-      for (int tick = 0; tick < 40; tick++) begin
-        @(pclk_tick);
-        if (((core_edge - open_segment().slot0_edge - position) % 32 + 32) % 32 < 2) break;
-      end
+    if (position >= 0) wait_round_position(position, what);
     register_write(CONTROL, 32'h1, slverr);
     if (slverr) fail("first LOAD of a back-to-back pair refused");
     load_edge = last_decode_edge;
