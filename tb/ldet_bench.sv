@@ -2036,6 +2036,110 @@ module ldet_bench
     if (candidates.size() > 0) resolve_window(segment, entry, candidates, first_core_edge, core_edge, what);
   endtask
 
+  // Three LOADs of one level set in continuous traffic, each at the first transfer that APB
+  // takes. The first set has a scale other than 0, and an APB reset before the second LOAD
+  // (after_reset 1) or before the third (after_reset 2) makes the later sets scale 0. A SCALE
+  // write before a LOAD seldom leaves time for a switch 85 edges after the last, and never at
+  // 1.0 ns, so the APB reset is the only quick way to change the scale. Windows of the first and
+  // second sets that the outputs tell apart are found from them, and SWITCH gives the third.
+  // Returns the switch edges, -1 for one that the outputs cannot show, and the core edge that
+  // first saw the third LOAD.
+  task automatic scale_chain(input int after_reset, input int position, input string what, output int switch_edges[3],
+                             output int third_load_edge);
+    level_set_t levels;
+    bit slverr;
+    int refused;
+    int load_edges[3];
+    int entries[2];
+    int candidates[2][$];
+    int resolved;
+    int best[2];
+    int best_count;
+    int count;
+    int last_busy;
+    int window;
+    logic [31:0] status;
+    logic [31:0] value;
+    ldet_segment segment;
+
+    switch_edges = '{-1, -1, -1};
+    third_load_edge = -1;
+    levels = random_target_set();
+    write_set(levels, 1 + scale_random.below(3));
+    wait_round_position(position, what);
+    segment = open_segment();
+    for (int k = 0; k < 3; k++) begin
+      refused = 0;
+      if (k == after_reset) begin
+        apb_reset_pulse(RESET_NS);
+        wait_apb_release();
+      end
+      forever begin
+        register_write(CONTROL, 32'h1, slverr);
+        if (!slverr || k == 0 || k == after_reset) break;
+        refused++;
+      end
+      if (slverr) fail($sformatf("%s: LOAD %0d refused", what, k + 1));
+      if (k > 0 && k != after_reset && refused == 0)
+        fail($sformatf("%s: LOAD %0d accepted without waiting for BUSY", what, k + 1));
+      load_edges[k] = record_pclk_core_edge[last_decode_edge];
+
+      // A set that differs from the one before only in the scale is modelled only where the
+      // outputs show its switch.
+      if (k == 0 || (k == 1 && after_reset == 1)) begin
+        add_switch(-1, levels);
+        entries[k] = segment.model.switch_window.size() - 1;
+      end
+    end
+    resolved = after_reset == 1 ? 2 : 1;
+    for (int k = 0; k < resolved; k++)
+      for (int w = 0; w <= current_window() + 1; w++)
+        if (window_start_edge(segment, w) > load_edges[k] && window_start_edge(segment, w) <= load_edges[k + 1])
+          candidates[k].push_back(w);
+    if (resolved == 1) candidates[1].push_back(-1);
+
+    wait_not_busy(1000.0, status, last_busy);
+    register_read(SWITCH, value);
+    window = int'(value[15:0]);
+    check_switch(window, load_edges[2], what);
+    add_switch(window, levels);
+    wait_core(LATENCY + 24);
+
+    if (candidates[0].size() == 0 || candidates[1].size() == 0) begin
+      fail($sformatf("%s: no window between two of the LOADs", what));
+      return;
+    end
+    best = '{candidates[0][0], candidates[1][0]};
+    best_count = 32'h7fff_ffff;
+    foreach (candidates[0][i]) begin
+      foreach (candidates[1][j]) begin
+        segment.model.switch_window[entries[0]] = candidates[0][i];
+        if (resolved == 2) segment.model.switch_window[entries[1]] = candidates[1][j];
+        segment.model.forget();
+        count = compare_range(load_edges[0], core_edge, 1'b0);
+        if (count < best_count) begin
+          best_count = count;
+          best = '{candidates[0][i], candidates[1][j]};
+        end
+      end
+    end
+    segment.model.switch_window[entries[0]] = best[0];
+    if (resolved == 2) segment.model.switch_window[entries[1]] = best[1];
+    segment.model.forget();
+    if (best_count != 0)
+      fail($sformatf("%s: no switch window from %0d to %0d matches the outputs (best %0d and %0d with %0d mismatches)", what,
+                     candidates[0][0], candidates[resolved - 1][$], best[0], best[1], best_count));
+    switch_edges[0] = window_start_edge(segment, best[0]);
+    if (resolved == 2) switch_edges[1] = window_start_edge(segment, best[1]);
+    switch_edges[2] = window_start_edge(segment, window);
+    third_load_edge = load_edges[2];
+    $display("%s: switches at slots %0d, %0d and %0d (edges %0d, %0d and %0d), LOADs at edges %0d and %0d", what,
+             (switch_edges[0] - segment.slot0_edge) % 32,
+             switch_edges[1] < 0 ? -1 : (switch_edges[1] - segment.slot0_edge) % 32,
+             (switch_edges[2] - segment.slot0_edge) % 32, switch_edges[0], switch_edges[1], switch_edges[2],
+             load_edges[0], load_edges[2]);
+  endtask
+
   // Test: back-to-back LOADs with different scales in continuous traffic. The windows of each
   // set must leave with that set's scale, on both sides of two close switches, while the next
   // set is already copied. With three engines two switches can come closer than the latency.
@@ -2092,6 +2196,33 @@ module ldet_bench
         pairs_different++;
         if (distance < closest_different) closest_different = distance;
       end
+    end
+
+    // Three engines: three switches in a row, each 85 or 86 edges after the one before, so that
+    // the second goes to the second pending slot and the third comes while that slot still
+    // counts. An APB reset before the second LOAD changes the scale at the first of the two
+    // switches, and one before the third LOAD at the second. Where the second set differs
+    // from the first only in the scale, its switch is known to have come when the third set
+    // switched more than 24 edges after its LOAD, since with a free bank a set takes 12 to 22.
+    if (ENGINES == 3) begin
+      int switch_edges[3];
+      int third_load_edge;
+      bit reached[2];
+      reached = '{1'b0, 1'b0};
+      for (int attempt = 0; attempt < 64 && !(reached[0] && reached[1]); attempt++) begin
+        wait_core(40);
+        scale_chain(1 + attempt % 2, attempt / 2 % 32, $sformatf("scale chain %0d, APB reset before LOAD %0d", attempt,
+                    2 + attempt % 2), switch_edges, third_load_edge);
+        if (attempt % 2 == 0 && switch_edges[1] >= 0 && switch_edges[1] - switch_edges[0] <= 86
+            && switch_edges[2] - switch_edges[1] <= 86)
+          reached[0] = 1'b1;
+        if (attempt % 2 == 1 && switch_edges[0] >= 0 && switch_edges[2] - switch_edges[0] <= 172
+            && switch_edges[2] - third_load_edge > 24)
+          reached[1] = 1'b1;
+      end
+      if (!reached[0] || !reached[1])
+        fail($sformatf("scale chains: no three switches 85 or 86 edges apart with the scale changed at the %s",
+                       !reached[0] ? "first" : "second"));
     end
     stop_traffic();
     wait_core(LATENCY + 40);
