@@ -438,6 +438,8 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make ldet3-bench-bad   the ldet3 testbench on copies with a beat before slot 0 setting DROPPED, an
 #                          erased transported beat taken as valid, or a late reset under scan_mode; must fail
 #   make ldet3-survivors-bench  the ldet3 testbench on the four mutants that proof-survivors covers; must pass
+#   make slot-bench-bad    the scale_switch run of ldet3 on copies whose second scale slot loads at
+#                          every switch or takes the scale in every cycle; must fail
 #   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
 #   make proof-survivors  proof that four survivors of ldet3's first mutant draw change no output
 #                         (proof-survivors-bad: two faster environments and two broken copies; must fail)
@@ -484,7 +486,7 @@ bench_loop = mkdir -p $(3); failed=""; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: tanh tanh-check model-check bench bench3 bench-sim bench-random xcheck xcheck-bad design-files-check
-.PHONY: gates-bad buffer-check-bad scale-bench-bad bank-bench-bad ldet3-bench-bad ldet3-survivors-bench
+.PHONY: gates-bad buffer-check-bad scale-bench-bad bank-bench-bad ldet3-bench-bad ldet3-survivors-bench slot-bench-bad
 
 tanh:
 	python3 model/gen_tanh_table.py
@@ -676,6 +678,17 @@ ldet3-bench-bad: tests/cases/dropped_before_slot0.patch tests/cases/transport_va
 	@$(call bench_bad,dropped_before_slot0,tests/cases/dropped_before_slot0.patch,DROPPED set by beats offered in the two edges before slot 0,DROPPED set before slot 0,ldet3_tb,$(DROPPED_BAD_RUNS))
 	@$(call bench_bad,transport_valid_stuck,tests/cases/transport_valid_stuck.patch,output cycles differ from the model,erased beats taken as valid by engine 0's transport register,ldet3_tb,$(TRANSPORT_BAD_RUNS))
 	@$(call bench_bad,core_reset_bypass_late,tests/cases/core_reset_bypass_late.patch,scan mode reset: out_accept 1,a core reset that waits for its synchronizer under scan_mode,ldet3_tb,$(SCAN_RESET_BAD_RUNS))
+
+# The second scale slot of ldet3 overwritten or changed while it counts. Either shows only when a
+# third switch comes while the slot still counts for the second, which the scale chains of the
+# scale_switch run bring about with three engines. The block's own assertions are left out, so
+# that the comparison with the model alone must see it.
+SLOT_BAD_RUNS := +test=scale_switch,+seed=12
+slot-bench-bad: BENCH_BAD_FLAGS = --no-assert
+slot-bench-bad: RTL_FILE_LIST = $(LDET3_FILE_LIST)
+slot-bench-bad: tests/cases/scale_slot_every_switch.patch tests/cases/scale_slot_follows.patch
+	@$(call bench_bad,scale_slot_every_switch,tests/cases/scale_slot_every_switch.patch,$(SCALE_BAD_MESSAGE),a second scale slot that loads at every switch,ldet3_tb,$(SLOT_BAD_RUNS))
+	@$(call bench_bad,scale_slot_follows,tests/cases/scale_slot_follows.patch,$(SCALE_BAD_MESSAGE),a second scale slot that takes the scale in every cycle,ldet3_tb,$(SLOT_BAD_RUNS))
 
 # The mutants that proof-survivors shows to change no output. Every run must pass on each copy.
 # The design's own assertions are left out, as in sign-off's mutant runs, because the extra SRAM
