@@ -505,6 +505,19 @@ proof-scale-slot-bad`` finds the counterexample when the sequencer counts a bank
 second slot therefore change no output of the four-engine build after reset. The three-engine
 testbench rejects them (``make scale-bench-bad``).
 
+With three engines a switch 85 or 86 edges after the one before goes to slot 1, and a third
+switch as close again finds slot 0 free while slot 1 still counts. Only such a chain shows
+whether slot 1 keeps its own scale until it applies it. A slot 1 that also loads at every
+switch, or that takes ``beat_scale`` in every cycle, gives the middle set's windows the scale
+of the set before or after it, and changes no other output. The ``scale_switch`` run
+builds these chains (see `Testbench clocks`_), and ``make slot-bench-bad`` requires it to reject
+both faults on ``ldet3`` (``tests/cases/scale_slot_every_switch.patch`` and
+``tests/cases/scale_slot_follows.patch``).
+
+With three engines the two slots before every window start are idle (8-10, 19-21 and 30-31),
+so a scale that reaches the output register one or two edges early changes no output of the
+three-engine build.
+
 The index multiplexer sits between the LLR magnitude and the table in front of the output
 register, so the latency is unchanged.
 
@@ -912,9 +925,47 @@ now varies the parity, the pause and the place of the first LOAD in the 32-edge 
 slot schedule independently of one another. ``make bank-bench-bad`` runs the load run on a
 copy that counts a bank as free 8 edges early (``tests/cases/bank_free_window_early.patch``),
 with four and with three engines and at both periods, and requires every run to show outputs
-that differ from the model.
+that differ from the model. A pair waits at most 40 ``pclk`` cycles for an edge that finds the
+core at its place in the round (that edge or the next). If none does, the pair reports a bench
+error and sends its LOAD from where it stands, so a sweep that cannot place its pairs fails
+instead of quietly covering fewer cases.
 
 The load sweeps, the APB-reset sweep and the core-reset sweep print the ``pclk`` phases within
 the core cycle at which their transfers were decoded, and fail unless those phases met every
-tenth of the core cycle. The LOAD and SCALE sweeps after a core reset print theirs. The record
-of the change is ``runs/r24_free_pclk.rst``.
+tenth of the core cycle. The record of the change is ``runs/r24_free_pclk.rst``.
+
+Two sweeps only print their phases: the LOAD sweep of the ``resets`` run and the SCALE-write
+sweep of the ``scale_resets`` run. Each has eight steps, with the LOAD or the SCALE write at one
+of the first eight ``pclk`` edges after a core reset ends, and what each step checks is the
+outcome at that edge (one reload with LOADED and SWITCH, or a SCALE write accepted up to the
+edge at which CORE_RESET falls and refused after it). Where those edges fall in the core cycle
+follows from the seed's first ``pclk`` edge and not from the sweep, so a demand for every tenth
+would fail on the seed alone. The phases of the reset crossing are covered by the core-reset
+sweep, which moves the reset in 1 ns steps and must meet every tenth. The tenths of the core
+cycle that the two sweeps reach, with three engines on ``ldet3_tb`` (``ldet_tb3`` reaches the
+same):
+
+=============================== ============================== ======= ======== ======
+sweep                           run                            engines 1.111 ns 1.0 ns
+=============================== ============================== ======= ======== ======
+LOADs after a core reset        ``test=resets +seed=6``        4       10       6
+LOADs after a core reset        ``test=resets +seed=6``        3       10       6
+SCALE writes after a core reset ``test=scale_resets +seed=13`` 4       8        10
+SCALE writes after a core reset ``test=scale_resets +seed=13`` 3       8        10
+=============================== ============================== ======= ======== ======
+
+With three engines the ``scale_switch`` run ends with scale chains, each of three LOADs of one
+level set, every LOAD at the first transfer that APB takes. Their switches must come 85 or 86
+edges apart twice in a row, once with the scale changed at the first of the two close
+switches and once at the second (see `Scale path`_). The scale changes through an APB reset
+before the LOAD, which clears SCALE to 0 and lets the LOAD follow at once. A SCALE write before
+the LOAD costs a transfer, and in trial chains (seeds 3, 5, 12 and 21, 128 tries each) it
+brought the next switch within 86 edges in 6 to 9 tries per seed at 1.111 ns, never twice in a
+row, and never at 1.0 ns. A set that differs from the one before only in its scale shows its
+switch in the outputs only where the scale changes. Where the middle set has the first set's
+scale, its switch is known to have come when the third set switched more than 24 edges after
+the core edge at which its LOAD was decoded. With a free bank a set takes 12 to 22 edges from
+there, measured on the first LOAD of 512 chains (seeds 3, 5, 7 and 12 at both periods). The
+chains start from every second edge of the slot round in turn, and the run fails if either kind
+is missing after 64 chains. Seed 12 reaches both in 2 chains at 1.111 ns (slots 22, 11 and 0,
+85 edges apart twice) and in 6 at 1.0 ns.
