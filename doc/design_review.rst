@@ -386,11 +386,15 @@ core cycles of reset.
        pending scale slot. The four-engine proof sets that slot aside, and no mutant had ever
        been graded at three engines, so a mutant of the second slot could survive.
      - serious
-     - The mutants of both scale slots are graded at three engines, and a survivor gets a
-       directed test of SCALE and LOAD at the first cycle not refused after switches from slots
-       11 and 22, with every soft decision checked across both switches.
-     - ``ldet3`` sign-off ``mutants`` and ``coverage``; the grading of the scale-slot mutants
-       at three engines in the run record of the release build
+     - The mutants of both scale slots were graded at three engines (70 of them), and four on
+       slot 1 survived. A SCALE write before each LOAD never brought two switches 85 edges
+       apart twice in a row, so the directed test in ``test=scale_switch`` chains three LOADs,
+       each at the first transfer APB takes, from switches at slots 22 and 11, changes the
+       scale by an APB reset, and compares every soft decision with the model. It catches all
+       four. Two mutants that bring the scale two edges early change no output with three
+       engines, whose slots before each window are idle.
+     - ``make slot-bench-bad`` (two slot-1 faults rejected at both periods); ``ldet3``
+       sign-off ``mutants`` and ``coverage``; the grading table in ``runs/r27_release_3_0.rst``
    * - G2
      - Every flow script now takes the engine count and the outline from the block's settings.
        If one macro origin, pin or strap of ``ldet`` moved by a site, both grades would need a
