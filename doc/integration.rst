@@ -51,8 +51,8 @@ behave alike at every port, and with SCALE at 0 both behave as release 1.0, exce
 answered instead of refused (interface description, Registers).
 
 Releases 1.0, 1.1 and 2.0 have views of their own, because each layout differs, and the views
-of releases 1.0 and 1.1 stay in their own commits. Release 2.1 has release 2.0's layout and
-views:
+of releases 1.0 and 1.1 stay in their own commits. Releases 2.1 and 3.0 have release 2.0's
+layout and views of ``ldet``, and release 3.0 adds the block ``ldet3`` with views of its own:
 
 ======== ============ =========================== ========================================
 release  commit       grades                      committed views
@@ -61,6 +61,8 @@ release  commit       grades                      committed views
 1.1      ``9188088``  900 MHz                     ``views/1.1/`` of that commit
 2.0                   900 MHz                     ``views/``, with an SDC for each grade
 2.1                   900 MHz and 1,000 MHz       ``views/``, the same files as 2.0
+3.0                   900 MHz and 1,000 MHz;      ``views/``, the same files as 2.0;
+                      ``ldet3`` at 900 MHz        ``views/ldet3/`` for ``ldet3``
 ======== ============ =========================== ========================================
 
 Releases 1.0 and 1.1 are rebuilt from a clone of their own commit outside the working folder,

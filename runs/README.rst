@@ -41,6 +41,8 @@ r23   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tr
 r24   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r25   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r26   3        routed, sign-off    +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
+r27   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
+r27   3        routed, sign-off    +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -58,7 +60,9 @@ release run r25), and ``r26_ldet3_first_layout.rst`` (the first layout of the th
 block ``ldet3``, its outline, floorplan and first sign-off, and the four-engine layout rebuilt
 from the shared scripts).
 ``ldet3_survivors.rst`` holds the tests and proofs that answer the survivors of ``ldet3``'s
-first mutant draw.
-``signoff.csv`` holds r24's sign-off figures under ``ldet`` (900 MHz) and ``ldet_1000``
-(1,000 MHz). The figures of releases 1.0 and 1.1 are in that file at their own
+first mutant draw, and ``r27_release_3_0.rst`` release 3.0's build from a clean checkout, with
+both blocks signed off, the testbench's changes and the grading of the scale-slot mutants at
+three engines, and its release run r28.
+``signoff.csv`` holds r27's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
+(1,000 MHz) and ``ldet3``. The figures of releases 1.0 and 1.1 are in that file at their own
 commits.

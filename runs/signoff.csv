@@ -14,6 +14,21 @@ ldet,setup_slack_ns,0.136268
 ldet,synth_cells,47438
 ldet,timed_endpoints,40818
 ldet,wire_length_um,284927
+ldet3,bench_latency_cycles,90
+ldet3,bench_samples_per_engine_cycle,1
+ldet3,cell_area_um2,6308.85
+ldet3,core_area_um2,12032.9
+ldet3,die_area_um2,13355.8
+ldet3,excepted_endpoints,1784
+ldet3,exceptions,16
+ldet3,hold_slack_ns,0.009817
+ldet3,max_delays_ns,33.333
+ldet3,period_ns,1.111
+ldet3,power_mw,56.9894
+ldet3,setup_slack_ns,0.023393
+ldet3,synth_cells,35307
+ldet3,timed_endpoints,32124
+ldet3,wire_length_um,220073
 ldet_1000,bench_latency_cycles,87
 ldet_1000,bench_samples_per_engine_cycle,1
 ldet_1000,cell_area_um2,8415.21
