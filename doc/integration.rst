@@ -9,8 +9,8 @@ its signal pins on the west and north edges and its supplies on M9. The top plac
 macro from the views below, which ``make signoff`` writes from the routed layout. Release 2.1
 is release 2.0's layout with release 1.1's function, signed off at two grades of the core clock,
 and the top uses one abstract and one set of timing views at either grade, with the SDC of its
-grade. Every figure here is from the sign-off runs of r24 (``runs/signoff.csv``), which equal
-release 2.0's of r22, unless it names another source.
+grade. Every figure here is from the sign-off runs of r24, which equal release 2.0's of r22
+and release 3.0's of r27 (``runs/signoff.csv``), unless it names another source.
 
 Grades
 ------
@@ -309,8 +309,9 @@ The three-engine block ldet3
 reference model as ``ldet``, in a smaller block of its own, and is delivered beside it under
 its own cell name, so that one library can hold both. Its sign-off configuration is
 ``signoff/ldet3.toml`` (900 MHz only), and ``make signoff`` builds and signs off both blocks.
-Every figure here is from ``ldet3``'s sign-off run of r26 (``runs/r26_ldet3_first_layout.rst``)
-unless it names another source.
+Every figure here is from ``ldet3``'s sign-off run of r27, release 3.0's build, whose layout is
+that of its first run r26 (``runs/r26_ldet3_first_layout.rst``), unless it names another
+source.
 
 Views
 ~~~~~

@@ -43,6 +43,8 @@ r25   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tr
 r26   3        routed, sign-off    +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
 r27   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r27   3        routed, sign-off    +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
+r28   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
+r28   3        routed, release     +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),

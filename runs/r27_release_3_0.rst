@@ -126,3 +126,31 @@ not run at four engines, where ``make scale-bench-bad`` rejects a scale one edge
 
 The coverage of ``ldet3`` is 100% of lines and branches before and after these changes, so no
 exclusion beyond the two LLR saturation arms was needed.
+
+Release run (r28)
+-----------------
+
+The clean checkout then took commit ``3dcd628``, which adds r27's ``runs/signoff.csv`` and
+documents, and ran ``signoff run --release`` under each configuration on the same build. The
+release bars take the design's own testbench alone for coverage and mutants, and accept no
+open item::
+
+    SIGNOFF PASS ldet3: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Each passed its lock, ``rebuilt`` and ``record`` checks, so the committed views and figures
+belong to the signed-off layouts. ``make signoff`` took 52 minutes at eight threads for both
+blocks, and the release runs about 10 minutes each.
+
+What was not run
+----------------
+
+- The mutants of ``ldet3`` that bring the scale two edges early (E7 and F5) were not run at
+  four engines.
+- ``make proof-survivors`` covers the RTL of ``ldet3`` only, with ``pclk`` edges at least 8 core
+  edges apart and core resets of at least 36 edges, and says nothing about the cycles before
+  each clock's first reset. Sign-off does not read it, so 21, 96, 99 and 100 stay survivors in
+  its count.
+- CI runs ``ldet3``'s bench, coverage, flow through global placement, scan, SLVT, equivalence,
+  early sign-off and bad cases, but not its mutants or proofs, which ``make signoff`` runs.
