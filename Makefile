@@ -7,7 +7,7 @@ SHELL := /bin/bash
 #
 #   make synth        netlist at the SS corner
 #   make floorplan    outline, SRAMs, pins, scan flops and power grid
-#   make place        global and detailed placement, scan chains
+#   make place        global and detailed placement, scan chains, spare cells
 #   make ci-flow      through global placement, with the flow and floorplan checks
 #
 # Each stage keeps its database and DEF under build/ and restarts only when its inputs change.
@@ -113,15 +113,27 @@ $(LAYOUT_DIR)/floorplan.def: $(RESULTS)/2_floorplan.odb flow/write_def.tcl
 	mkdir -p $(LAYOUT_DIR)
 	$(call stage_def,$<,floorplan)
 
-# Global placement, scan chains, resizing and detailed placement
-place: $(LAYOUT_DIR)/global_place.def $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.png
+# Global placement, scan chains, resizing, detailed placement and spare cells
+place: $(LAYOUT_DIR)/global_place.def $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/place.png
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	rm -f $(RESULTS)/3_*
 	$(FLOW) $(RESULTS)/3_3_place_gp.odb
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
-	$(FLOW) place
+$(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) $(RESULTS)/3_5_place_dp.odb
+
+# Spare cells in free sites of the detailed placement; nothing placed moves
+$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb flow/spares.tcl flow/$(BLOCK).mk
+	mkdir -p $(ORFS_LOGS)
+	SPARES_IN=$< SPARES_OUT=$@ $(PNR_SCRIPT_COMMAND) flow/spares.tcl > $(ORFS_LOGS)/3_6_spares.log 2>&1 \
+		|| { tail -20 $(ORFS_LOGS)/3_6_spares.log; exit 1; }
+	grep -E "^(Spares|Grid point)" $(ORFS_LOGS)/3_6_spares.log
+	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
+
+$(LAYOUT_DIR)/detail_place.def: $(RESULTS)/3_5_place_dp.odb flow/write_def.tcl
+	mkdir -p $(LAYOUT_DIR)
+	$(call stage_def,$<,detail_place)
 
 $(LAYOUT_DIR)/global_place.def: $(RESULTS)/3_3_place_gp.odb flow/write_def.tcl
 	mkdir -p $(LAYOUT_DIR)

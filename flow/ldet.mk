@@ -32,3 +32,11 @@ export LDET_MIDPOINT_ENGINES =
 
 # Cells of the block sit at the top of the netlist
 export LDET_HIER_PREFIX =
+
+# Spare cells for metal-only ECOs: clusters on a grid of rows at these fractions of the core
+# height and columns at equal pitch, about 20 um apart, in the Vt of most of the logic. No
+# standard cell may lie further than LDET_SPARE_REACH um (Manhattan) from a cluster.
+export LDET_SPARE_ROWS = 1/6 1/2 5/6
+export LDET_SPARE_COLUMNS = 14
+export LDET_SPARE_VT = R
+export LDET_SPARE_REACH = 20
