@@ -184,12 +184,13 @@ clean-layout:
 #   make final          final database, DEF, netlist, GDS and a picture of the layout
 #   make layout-picture the picture of the routed layout for the documents (doc/TOP_layout.png)
 #   make congestion-map horizontal routing demand by gcell, from the global route's guides
+#   make spare-table    the spare cells of the routed layout, by cluster (doc/TOP_spares.csv)
 #
 # Each stage writes NAME.def and NAME.v under build/layout.
 
 GDS := $(RESULTS)/6_final.gds
 
-.PHONY: cts global-route route eco final layout-picture congestion-map
+.PHONY: cts global-route route eco final layout-picture congestion-map spare-table
 
 cts: $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.png
 
@@ -249,6 +250,10 @@ $(LAYOUT_DIR)/final.gds: $(GDS)
 congestion-map: $(LAYOUT_DIR)/final.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(RESULTS)/route.guide $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/congestion.png \
 		--halo $(LDET_MACRO_HALO) | tee $(LAYOUT_DIR)/congestion.log
+
+# The spare cells of the routed layout, for a metal-only ECO to choose from
+spare-table: $(LAYOUT_DIR)/final.def scripts/spare_table.py
+	python3 scripts/spare_table.py $(LAYOUT_DIR)/final.def doc/$(LDET_TOP)_spares.csv --top $(LDET_TOP)
 
 layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 	LEFS="$(PLATFORM_LEFS)" DEF=$(LAYOUT_DIR)/final.def IMAGE=$(abspath doc/$(LDET_TOP)_layout.png) IMAGE_WIDTH=800 \

@@ -253,7 +253,7 @@ foreach {name x y} $targets {
     occupy $lx $ly [expr {$lx + [$master getWidth]}] [expr {$ly + [$master getHeight]}]
     if {$group ne "NULL"} { $group addInst $inst }
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
       set iterm [$inst findITerm [$mterm getName]]
       if {$function eq "tielo"} {
         $iterm connect $tie_net
