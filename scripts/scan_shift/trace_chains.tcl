@@ -134,7 +134,12 @@ proc next_stage {net} {
   return $found
 }
 
-set scan_flops [lsort [dict keys [dict filter $master_of script {name master} { is_scan_flop $master }]]]
+# Spare flip-flops for metal-only ECOs stay off the chains, so they are counted apart
+set scan_flops {}
+set spare_flops {}
+foreach name [lsort [dict keys [dict filter $master_of script {name master} { is_scan_flop $master }]]] {
+  if {[string match spare_* $name]} { lappend spare_flops $name } else { lappend scan_flops $name }
+}
 set chained {}
 set lines {}
 puts [format "%-6s %-9s %7s %10s %9s  %s" chain clock flops inversions output "last flop"]
@@ -193,11 +198,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend lines "+chain${chain}_length=$length +chain${chain}_inverted=[expr {$inversions % 2}] +chain${chain}_pclk=[expr {$clock_names eq "pclk"}]"
 }
 
-set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
-puts "Scan flops: [llength $scan_flops], on chains: [dict size $chained]"
+set spares_chained [lmap flop $spare_flops { if {![dict exists $chained $flop]} continue; set flop }]
+set scan_chained [expr {[dict size $chained] - [llength $spares_chained]}]
+set unchained [expr {[llength $scan_flops] - $scan_chained}]
+puts "Scan flops: [llength $scan_flops], on chains: $scan_chained; spare flip-flops: [llength $spare_flops], on chains: [llength $spares_chained]"
 if {$unchained > 0} {
   set examples [lrange [lmap flop $scan_flops { if {[dict exists $chained $flop]} continue; set flop }] 0 2]
   fail "$unchained scan flops are on no chain (for example $examples)"
+}
+foreach flop $spares_chained {
+  fail "spare flip-flop $flop is on chain [dict get $chained $flop]"
 }
 if {[llength [dict keys [dict filter $master_of script {name master} { regexp {^DFF} $master }]]]} {
   fail "the netlist still holds flops without scan"
