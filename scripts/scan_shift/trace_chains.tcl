@@ -83,7 +83,7 @@ if {$unread} {
 }
 
 proc is_buffer {master} { regexp {^((BUF|HB)\w*_ASAP7_75t_\w+|ASSIGN)$} $master }
-proc is_inverter {master} { regexp {^INV\w*_ASAP7_75t_\w+$} $master }
+proc is_inverter {master} { regexp {^(CK)?INV\w*_ASAP7_75t_\w+$} $master }
 proc is_scan_flop {master} { regexp {^SDFH\w*_ASAP7_75t_\w+$} $master }
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
