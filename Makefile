@@ -152,10 +152,14 @@ ci-flow: $(LAYOUT_DIR)/global_place.def $(LAYOUT_DIR)/global_place.png
 		$(PNR_SCRIPT_COMMAND) flow/flow_checks.tcl 2>&1 | tee $(LAYOUT_DIR)/flow_checks.log
 	$(MAKE) --no-print-directory check-floorplan DEF=$(LAYOUT_DIR)/global_place.def
 
-# Floorplan and scan targets on a placed DEF (DEF=...); check-floorplan-bad shows a failure
+# Floorplan and scan targets on a placed DEF (DEF=...); check-floorplan-bad shows a failure.
+# DEFs of the stages before spare insertion hold no spares, which the check then reports as not
+# yet inserted. Any other DEF must hold them.
 CHECK_DEF ?= $(LAYOUT_DIR)/place.def
+SPARE_FREE_STAGES := floorplan global_place detail_place
 check-floorplan:
 	LEFS="$(PLATFORM_LEFS)" DEF=$(or $(DEF),$(CHECK_DEF)) FLOW_CONFIG="flow/config.mk flow/$(BLOCK).mk" \
+		SPARES_EXPECTED=$(if $(filter $(SPARE_FREE_STAGES),$(basename $(notdir $(or $(DEF),$(CHECK_DEF))))),no,yes) \
 		$(PIN) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(LAYOUT_DIR)/global_place.def tests/cases/pin_on_east_edge.tcl

@@ -428,13 +428,20 @@ report [expr {$scan_ports == 8 && $good_chains == $scan_ports}] "$good_chains wh
 set core_chains [expr {[dict exists $chains_by_clock core_clk] ? [dict get $chains_by_clock core_clk] : 0}]
 set pclk_chains [expr {[dict exists $chains_by_clock pclk] ? [dict get $chains_by_clock pclk] : 0}]
 report [expr {$core_chains == 7 && $pclk_chains == 1}] "$core_chains core_clk chains and $pclk_chains pclk chain (plan: 7 and 1)"
-set unchained [expr {[dict size $scan_flops] - [dict size $chained]}]
+
+# Spare flip-flops stay off the chains and are counted apart
+set spare_flops [dict keys [dict filter $scan_flops key spare_*]]
+set spares_chained [lmap name $spare_flops { if {![dict exists $chained $name]} continue; set name }]
+set scan_chained [expr {[dict size $chained] - [llength $spares_chained]}]
+set unchained [expr {[dict size $scan_flops] - [llength $spare_flops] - $scan_chained}]
 set plain 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[is_register $inst] && [$inst findITerm SI] eq "NULL"} { incr plain }
+  if {[is_register $inst] && [$inst findITerm SI] eq "NULL" && ![string match spare_* [$inst getName]]} { incr plain }
 }
-report [expr {$unchained == 0 && $plain == 0}] "[dict size $chained] flops chained, $unchained scan flops outside a chain, $plain flops without scan"
+report [expr {$unchained == 0 && $plain == 0}] "$scan_chained flops chained, $unchained scan flops outside a chain, $plain flops without scan"
+if {[llength $spare_flops]} {
+  report [expr {[llength $spares_chained] == 0}] "[llength $spare_flops] spare flip-flops, [llength $spares_chained] on a chain[expr {[llength $spares_chained] ? " ([lindex $spares_chained 0])" : ""}]"
+}
 
 # Centre slice contents
 # The transport and lane registers of the engines in LDET_MIDPOINT_ENGINES stand midway instead.
@@ -501,8 +508,186 @@ foreach {engine pattern} $midway {
     $engine [llength $xs] $far [um $run] [um $middle]]
 }
 
+# Spare cells
+# The flow inserts them after detailed placement. SPARES_EXPECTED is "no" for a DEF of an earlier
+# stage, where their absence is reported as not yet checked rather than passed.
+set not_yet 0
+proc verdict {problems text} {
+  if {[llength $problems]} {
+    report 0 "$text: [join [lrange $problems 0 2] {, }][expr {[llength $problems] > 3 ? " and [expr {[llength $problems] - 3}] more" : ""}]"
+  } else {
+    report 1 $text
+  }
+}
+
+set clusters {}
+set misnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {[regexp {^spare_(\d+_\d\d[we]?)_([a-z0-9]+_\d+)$} $name -> cluster function]} {
+    dict set clusters $cluster $function $inst
+  } else {
+    lappend misnamed $name
+  }
+}
+set spares_expected $::env(SPARES_EXPECTED)
+if {$spares_expected ni {yes no}} {
+  error "SPARES_EXPECTED must be yes or no, not '$spares_expected'"
+}
+
+if {[dict size $clusters] == 0 && [llength $misnamed] == 0} {
+  if {$spares_expected eq "no"} {
+    puts "NOT YET: no spare cells in this DEF, since they are inserted after detailed placement"
+    incr not_yet
+  } else {
+    report 0 "no spare cells in a DEF from after their insertion"
+  }
+} else {
+  set spare_vt [setting LDET_SPARE_VT]
+  report [expr {$spare_vt ne "SL"}] "spare cells in Vt $spare_vt (LDET_SPARE_VT), not SLVT"
+  set mix {
+    inv_0 INVx1 inv_1 INVx2 buf_0 BUFx2 buf_1 BUFx4 nand2_0 NAND2x1 nand2_1 NAND2x1
+    nor2_0 NOR2x1 nor2_1 NOR2x1 aoi22_0 AOI22x1 oai22_0 OAI22x1 xor2_0 XOR2x1 xnor2_0 XNOR2x1
+    sdfh_0 SDFHx1 sdfh_1 SDFHx1 tielo_0 TIELOx1
+  }
+
+  # Cells by function
+  set wrong_cells [lmap name $misnamed { string cat $name " is not named as a spare" }]
+  dict for {cluster cells} $clusters {
+    foreach {function cell} $mix {
+      if {![dict exists $cells $function]} { lappend wrong_cells "spare_$cluster lacks $function" }
+    }
+    dict for {function inst} $cells {
+      if {$function eq "tielo_1"} {
+        set allowed TIELOx1
+      } elseif {[dict exists $mix $function]} {
+        set allowed [dict get $mix $function]
+      } else {
+        set allowed ""
+      }
+      set master [[$inst getMaster] getName]
+      if {$allowed eq ""} {
+        lappend wrong_cells "spare_$cluster has an extra $function"
+      } elseif {$master ne "${allowed}_ASAP7_75t_$spare_vt"} {
+        lappend wrong_cells "[$inst getName] is $master"
+      }
+    }
+  }
+  set spare_count [tcl::mathop::+ {*}[lmap cells [dict values $clusters] { dict size $cells }]]
+  verdict $wrong_cells "$spare_count spare cells in [dict size $clusters] clusters, each of [expr {[llength $mix] / 2}] cells by function"
+
+  # Grid coverage
+  set grid_rows [llength [setting LDET_SPARE_ROWS]]
+  set grid_columns [setting LDET_SPARE_COLUMNS]
+  set uncovered {}
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $grid_columns} {incr column} {
+      set point [format %d_%02d $row $column]
+      if {![dict exists $clusters $point] && !([dict exists $clusters ${point}w] && [dict exists $clusters ${point}e])} {
+        lappend uncovered "grid point $point has no cluster"
+      }
+    }
+  }
+  dict for {cluster cells} $clusters {
+    regexp {^(\d+)_(\d\d)} $cluster -> row column
+    if {$row >= $grid_rows || [scan $column %d] >= $grid_columns} { lappend uncovered "spare_$cluster is off the grid" }
+  }
+  verdict $uncovered "clusters cover the $grid_rows x $grid_columns grid"
+
+  # Ties, clocks, open outputs and placement status
+  # Each TIELO drives a net of its own cluster. Every other input is on such a net, except a
+  # flip-flop's CLK, which must trace back to core_clk through the clock tree.
+  set untied {}
+  set connected {}
+  set unfixed {}
+  dict for {cluster cells} $clusters {
+    set tie_nets {}
+    dict for {function inst} $cells {
+      if {![string match tielo_* $function]} continue
+      set net [[$inst findITerm L] getNet]
+      if {$net eq "NULL"} {
+        lappend untied "[$inst getName] drives no net"
+        continue
+      }
+      dict set tie_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+          lappend connected "tie net [$net getName] reaches [[$iterm getInst] getName]"
+        }
+      }
+      if {[llength [$net getBTerms]]} { lappend connected "tie net [$net getName] reaches a port" }
+    }
+    dict for {function inst} $cells {
+      if {[$inst getPlacementStatus] ne "FIRM"} { lappend unfixed "[$inst getName] [$inst getPlacementStatus]" }
+      if {[string match tielo_* $function]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          if {$net ne "NULL"} { lappend connected "$pin on [$net getName]" }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          if {[clock_root $inst] ne "core_clk"} { lappend untied "$pin not on core_clk" }
+        } elseif {$net eq "NULL" || ![dict exists $tie_nets [$net getName]]} {
+          lappend untied "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+      }
+    }
+  }
+  verdict $untied "every spare input on its cluster's tie net, every spare CLK on core_clk"
+  verdict $connected "no spare output connected but the ties"
+  verdict $unfixed "every spare FIXED"
+
+  # Reach
+  # Manhattan from each logic cell's centre to the nearest cluster's centre, which is the mean of
+  # its cells' centres. Fillers, decaps (CORE SPACER) and taps (CORE WELLTAP) don't count.
+  set centres {}
+  dict for {cluster cells} $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach inst [dict values $cells] {
+      set box [$inst getBBox]
+      incr sum_x [expr {[$box xMin] + [$box xMax]}]
+      incr sum_y [expr {[$box yMin] + [$box yMax]}]
+    }
+    lappend centres spare_$cluster [expr {$sum_x / (2.0 * [dict size $cells])}] [expr {$sum_y / (2.0 * [dict size $cells])}]
+  }
+  set farthest 0
+  set farthest_cell ""
+  set logic_cells 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [string match spare_* [$inst getName]]} continue
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    incr logic_cells
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest ""
+    foreach {cluster cx cy} $centres {
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $cluster
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [list [$inst getName] $x $y $nearest_cluster]
+    }
+  }
+  set reach [setting LDET_SPARE_REACH]
+  lassign $farthest_cell name x y cluster
+  report [expr {[um $farthest] <= $reach}] [format "farthest of %d logic cells from a cluster: %s at %.2f %.2f um, %.2f um from %s, at most %s um" \
+    $logic_cells $name [um $x] [um $y] [um $farthest] $cluster $reach]
+}
+
 if {$failures} {
   puts "Floorplan check: $failures failures"
   exit 1
 }
-puts "Floorplan check: all pass"
+if {$not_yet} {
+  puts "Floorplan check: all pass, $not_yet section not yet checked"
+} else {
+  puts "Floorplan check: all pass"
+}
