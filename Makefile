@@ -267,6 +267,8 @@ layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 #   make check-clocks   insertion delay and skew of both clocks, after the tree (CLOCK_DEF=...)
 #   make check-hold     hold at FF against the clock transition and sign-off's extraction
 #   make check-scan     scan shift through every chain (SCAN_NETLIST=..., a stitched netlist)
+#   make check-spare-placement  the placement before spare insertion against the one after
+#                       (SPARE_BEFORE_DEF=..., SPARE_AFTER_DEF=...): nothing moved, only spares added
 #   make own-checks     those of the four that apply to the latest layout stage
 #   make path-classes   worst setup slack by class of path (PATH_DEF=..., SPEF=...), for the records
 #
@@ -311,6 +313,7 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed $(4)
 
 .PHONY: check-slvt check-loops check-clocks check-hold check-scan own-checks path-classes
 .PHONY: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad own-checks-bad
+.PHONY: check-spare-placement
 
 check-loops check-clocks check-hold check-scan path-classes check-loops-bad check-clocks-bad check-hold-bad check-scan-bad: THREADS = $(OWN_THREADS)
 
@@ -383,6 +386,14 @@ check-scan: $(SCAN_DIR)/cells/cells.f
 		> $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log 2>&1; status=$$?; \
 		cat $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log; \
 		[ $$status -eq 0 ] && grep -q "^Scan shift: .* none lost" $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).log
+
+SPARE_BEFORE_DEF ?= $(LAYOUT_DIR)/detail_place.def
+SPARE_AFTER_DEF ?= $(LAYOUT_DIR)/place.def
+
+check-spare-placement:
+	@test -f "$(SPARE_BEFORE_DEF)" -a -f "$(SPARE_AFTER_DEF)" || \
+		{ echo "FAIL: no placement before or after spare insertion ($(SPARE_BEFORE_DEF), $(SPARE_AFTER_DEF))"; exit 1; }
+	python3 scripts/compare_placement.py $(SPARE_BEFORE_DEF) $(SPARE_AFTER_DEF)
 
 # Every check that applies to the latest layout stage
 own-checks:

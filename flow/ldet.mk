@@ -10,7 +10,7 @@ LDET_FLOW_SDC := constraints/ldet_flow.sdc
 LDET_SYNTH_SDC := constraints/ldet_synthesis.sdc
 LDET_PATH_MODE := 1000_func
 LDET_HOLD_MODES := func 1000_func shift
-LDET_OWN_CHECKS := own-checks check-hold xcheck bench bench3 proof-buffer proof-scale-slot model-check tanh-check
+LDET_OWN_CHECKS := own-checks check-hold check-spare-placement xcheck bench bench3 proof-buffer proof-scale-slot model-check tanh-check
 LDET_VIEW_MODES := func 1000_func shift
 LDET_VIEWS_DIR := views
 

@@ -10,7 +10,7 @@ LDET_FLOW_SDC := constraints/ldet3_flow.sdc
 LDET_SYNTH_SDC := constraints/ldet3_synthesis.sdc
 LDET_PATH_MODE := func
 LDET_HOLD_MODES := func shift
-LDET_OWN_CHECKS := own-checks check-hold xcheck bench proof-buffer proof-survivors
+LDET_OWN_CHECKS := own-checks check-hold check-spare-placement xcheck bench proof-buffer proof-survivors
 LDET_VIEW_MODES := func shift
 LDET_VIEWS_DIR := views/ldet3
 
