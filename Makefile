@@ -273,7 +273,8 @@ layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 #   make path-classes   worst setup slack by class of path (PATH_DEF=..., SPEF=...), for the records
 #
 # Each has a -bad target, which makes a broken input from the built files and passes only if the
-# check rejects it. own-checks-bad runs them all.
+# check rejects it. check-spares-bad breaks the spare insertion four ways. own-checks-bad runs them
+# all.
 
 include tools/scan_sim.mk
 
@@ -313,9 +314,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed $(4)
 
 .PHONY: check-slvt check-loops check-clocks check-hold check-scan own-checks path-classes
 .PHONY: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad own-checks-bad
-.PHONY: check-spare-placement
+.PHONY: check-spare-placement check-spares-bad
 
 check-loops check-clocks check-hold check-scan path-classes check-loops-bad check-clocks-bad check-hold-bad check-scan-bad: THREADS = $(OWN_THREADS)
+check-spares-bad: THREADS = $(OWN_THREADS)
 
 check-slvt:
 	@test -f "$(NETLIST)" || { echo "FAIL: no netlist ($(NETLIST))"; exit 1; }
@@ -444,7 +446,26 @@ check-scan-bad: tests/cases/scan_pin_tied_low.tcl $(SCAN_DIR)/cells/cells.f
 	tclsh tests/cases/scan_pin_tied_low.tcl $(SCAN_NETLIST) $(OWN_DIR)/bad/scan_se_low.v SE
 	@$(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(OWN_DIR)/bad/scan_se_low.v,$(OWN_DIR)/bad/scan_se_low.log,Scan shift: [1-9][0-9]* of [0-9]+ bits lost,a netlist with one flop that does not shift)
 
-own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad
+# Broken spare insertions, made from the placement with spares: a spare flip-flop on a chain, a
+# cluster without its XOR2, the north-west cluster gone, and a logic cell moved by the insertion
+SPARE_BAD_DIR := $(OWN_DIR)/bad/spares
+spare_case = LEFS="$(PLATFORM_LEFS)" DEF=$(SPARE_AFTER_DEF) BAD_DEF=$(SPARE_BAD_DIR)/$(1).def \
+	BAD_NETLIST=$(SPARE_BAD_DIR)/$(1).v $(PIN) $(OPENROAD) -exit -no_init tests/cases/$(1).tcl > $(SPARE_BAD_DIR)/$(1).log 2>&1
+
+check-spares-bad: $(SCAN_DIR)/cells/cells.f
+	@test -f "$(SPARE_AFTER_DEF)" || { echo "FAIL: no placement with spares ($(SPARE_AFTER_DEF))"; exit 1; }
+	@mkdir -p $(SPARE_BAD_DIR)
+	$(call spare_case,spare_in_chain)
+	@$(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SPARE_BAD_DIR)/spare_in_chain.v,$(SPARE_BAD_DIR)/scan.log,^FAIL: spare flip-flop spare_2_04_sdfh_0 is on chain,a spare flip-flop on a chain in the scan trace)
+	@$(call expect_failure,$(MAKE) --no-print-directory check-floorplan DEF=$(SPARE_BAD_DIR)/spare_in_chain.def,$(SPARE_BAD_DIR)/floorplan_chain.log,^FAIL: .* 1 on a chain \(spare_2_04_sdfh_0\),a spare flip-flop on a chain in the floorplan check)
+	$(call spare_case,spare_cell_missing)
+	@$(call expect_failure,$(MAKE) --no-print-directory check-floorplan DEF=$(SPARE_BAD_DIR)/spare_cell_missing.def,$(SPARE_BAD_DIR)/floorplan_missing.log,^FAIL: .*spare_2_04 lacks xor2_0,a cluster without its XOR2)
+	$(call spare_case,spare_cluster_removed)
+	@$(call expect_failure,$(MAKE) --no-print-directory check-floorplan DEF=$(SPARE_BAD_DIR)/spare_cluster_removed.def,$(SPARE_BAD_DIR)/floorplan_reach.log,^FAIL: farthest of [0-9]+ logic cells from a cluster,the north-west cluster removed)
+	$(call spare_case,instance_moved)
+	@$(call expect_failure,$(MAKE) --no-print-directory check-spare-placement SPARE_AFTER_DEF=$(SPARE_BAD_DIR)/instance_moved.def,$(SPARE_BAD_DIR)/placement.log,^FAIL: 1 instances moved or changed,a logic cell moved by the insertion)
+
+own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad check-spares-bad
 
 # ---------------------------------------------------------------------------
 # Verification: reference model, testbench and simulations
