@@ -154,19 +154,20 @@ ci-flow: $(LAYOUT_DIR)/global_place.def $(LAYOUT_DIR)/global_place.png
 
 # Floorplan and scan targets on a placed DEF (DEF=...); check-floorplan-bad shows a failure.
 # DEFs of the stages before spare insertion hold no spares, which the check then reports as not
-# yet inserted. Any other DEF must hold them.
+# yet inserted. Any other DEF must hold them, unless SPARES_EXPECTED=no is given.
 CHECK_DEF ?= $(LAYOUT_DIR)/place.def
 SPARE_FREE_STAGES := floorplan global_place detail_place
+SPARES_EXPECTED ?= $(if $(filter $(SPARE_FREE_STAGES),$(basename $(notdir $(or $(DEF),$(CHECK_DEF))))),no,yes)
 check-floorplan:
 	LEFS="$(PLATFORM_LEFS)" DEF=$(or $(DEF),$(CHECK_DEF)) FLOW_CONFIG="flow/config.mk flow/$(BLOCK).mk" \
-		SPARES_EXPECTED=$(if $(filter $(SPARE_FREE_STAGES),$(basename $(notdir $(or $(DEF),$(CHECK_DEF))))),no,yes) \
+		SPARES_EXPECTED=$(SPARES_EXPECTED) \
 		$(PIN) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(LAYOUT_DIR)/global_place.def tests/cases/pin_on_east_edge.tcl
 	mkdir -p $(BUILD)/check_bad
 	LEFS="$(PLATFORM_LEFS)" DEF=$(LAYOUT_DIR)/global_place.def BAD_DEF=$(BUILD)/check_bad/pin_on_east_edge.def \
 		$(PIN) $(OPENROAD) -exit -no_init tests/cases/pin_on_east_edge.tcl > $(BUILD)/check_bad/make_def.log 2>&1
-	@if $(MAKE) --no-print-directory check-floorplan DEF=$(BUILD)/check_bad/pin_on_east_edge.def \
+	@if $(MAKE) --no-print-directory check-floorplan DEF=$(BUILD)/check_bad/pin_on_east_edge.def SPARES_EXPECTED=no \
 			> $(BUILD)/check_bad/check.log 2>&1; then \
 		cat $(BUILD)/check_bad/check.log; echo "the floorplan check passed a pin on the east edge"; exit 1; \
 	elif grep -q "FAIL: port in_valid on the east edge" $(BUILD)/check_bad/check.log; then \
