@@ -233,7 +233,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/eco_timing.tcl
 $(LAYOUT_DIR)/eco.def: $(RESULTS)/5_route.odb flow/write_def.tcl
 	$(call stage_def,$<,eco)
 
-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
+# The placements before and after spare insertion come first, for check-spare-placement; the
+# final DEF is then the latest stage
+final: $(LAYOUT_DIR)/detail_place.def $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds \
+	$(LAYOUT_DIR)/final.png
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb flow/grid_rc.tcl
 	rm -f $(RESULTS)/6_*
