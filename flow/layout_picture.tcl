@@ -1,4 +1,4 @@
-# Picture of the routed layout: units by colour, the clock trunk on top
+# Picture of the routed layout: units by colour, the clock trunk and the spare clusters on top
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -19,11 +19,12 @@ foreach pattern {g_engine??0??.* g_engine??1??.* g_engine??2??.* g_engine??3??.*
   incr group
 }
 
-# Trunk and taps of core_clk
+# Trunk and taps of core_clk, and the spare clusters, in one colour (blue)
 foreach name {clock_trunk_* clock_tap_*} {
   select -name $name -type Net -highlight 7
   select -name $name -type Inst -highlight 7
 }
+select -name spare_* -type Inst -highlight 7
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
