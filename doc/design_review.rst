@@ -431,3 +431,70 @@ core cycles of reset.
        latency stays at 90 cycles with no further stage.
      - the path-class report for the transport and lanes in r26's record; the floorplan check
        of the midpoint stage; ``make congestion-map`` above the SRAMs
+
+Release 3.1: spare cells for metal-only ECOs
+--------------------------------------------
+
+The plan for the spare cells was reviewed by reading, with its figures recomputed from the
+cell sizes and the floorplan. The plan held where these rows do not change it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A spare flip-flop with its clock pin tied low is an unclocked register. The timer's
+       setup check reports it, and sign-off's ``constrained`` check, which requires that check
+       to be clean, fails in both modes of all three configurations. CI's flow stops at global
+       placement, before the spares exist, so it would not see it.
+     - serious
+     - The spare flip-flops' clock pins join ``core_clk`` before the clock tree is built, and
+       the tree builder hangs them on the nearest branch. D, SI and SE stay tied low. The extra
+       sinks count in the skew and power figures.
+     - the sign-off trial on the first ``ldet3`` layout with spares, and the clean-checkout
+       sign-off of all three configurations (``constrained``, ``clocks``, ``structure``);
+       both in ``runs/r29_first_spares.rst`` and ``runs/r30_release_3_1.rst``
+   * - H2
+     - The scan-chain trace and the floorplan check counted every SDFH cell as a scan flop, so
+       spare flip-flops would have been reported as scan flops on no chain, and ``make
+       check-scan`` would fail inside ``make signoff``. A spare section run on the global
+       placement would find no clusters.
+     - moderate
+     - Both scripts count ``spare_*`` flip-flops apart and fail if one is on a chain. The
+       floorplan check's spare section reports on a placement before insertion that the spares
+       are not yet inserted, which is not a pass.
+     - ``make check-scan`` and the floorplan check on the placed and routed layouts, in CI and
+       at sign-off; ``make check-spares-bad`` (a spare on a chain, in both checks; a cluster
+       without its XOR2)
+   * - H3
+     - Each SRAM slot is 12.36 um wide with its halos, so some grid column always lands on
+       one. A cluster moved above the SRAM leaves the cells beside the SRAM's foot 26.4 um or
+       more from any cluster, against 20 um.
+     - moderate
+     - A grid point on an SRAM or its halo is replaced by one cluster at each side of the halo,
+       at the point's height. The floorplan check measures the farthest standard cell from a
+       cluster and holds it to 20 um (Manhattan): 19.15 um in ``ldet``, 18.13 um in ``ldet3``.
+     - the floorplan check's spare section on both blocks; ``make check-spares-bad`` (the
+       north-west cluster removed, a cell 32 um from the nearest one)
+   * - H4
+     - The plan watched only ``ldet_1000`` (+25.3 ps). Release 3.0's ``ldet3`` was tighter for
+       setup, +23.4 ps with engine 1's forward recursion at 15.0 ps, beside the congestion
+       peak above engine 1's forward-metric SRAM, where clusters split at SRAM halos go.
+     - moderate
+     - ``ldet3`` is named the tightest for setup and loop slack, ``ldet`` and ``ldet_1000``
+       for hold, and every engine's loop slack is recorded before and after the spares in all
+       three configurations.
+     - the before-and-after table in ``runs/r30_release_3_1.rst``
+   * - H5
+     - The plan's cluster held fourteen cells and a tie, not sixteen, and its area assumed
+       ``xp`` sizes, which synthesis and the flow bar.
+     - minor
+     - The mix is named cell by cell in sizes the flow allows: 15 cells, 7.56 um of row and
+       2.04 um2 a cluster.
+     - the floorplan check's cells per cluster by function; the derivation in the
+       specification (Spare cells)

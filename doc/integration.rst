@@ -1,6 +1,8 @@
 ldet integration
 ================
 
+Release 3.1 puts spare cells into both blocks, for logic fixes made in the metal layers alone
+(see `Spare cells and metal-only ECOs`_); function, ports, pins and outlines are release 3.0's.
 Release 3.0 adds ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in its own
 section below. The rest of these notes describe ``ldet``.
 
@@ -9,8 +11,10 @@ its signal pins on the west and north edges and its supplies on M9. The top plac
 macro from the views below, which ``make signoff`` writes from the routed layout. Release 2.1
 is release 2.0's layout with release 1.1's function, signed off at two grades of the core clock,
 and the top uses one abstract and one set of timing views at either grade, with the SDC of its
-grade. Every figure here is from the sign-off runs of r24, which equal release 2.0's of r22
-and release 3.0's of r27 (``runs/signoff.csv``), unless it names another source.
+grade. Every figure here is from the sign-off runs of r30, release 3.1's build from a clean
+checkout (``runs/signoff.csv``), unless it names another source. Release 3.1's layout of
+``ldet`` holds the spare cells; the figures of releases 2.0 to 3.0 are in
+``runs/r30_release_3_1.rst`` beside the new ones.
 
 Grades
 ------
@@ -63,7 +67,13 @@ release  commit       grades                      committed views
 2.1                   900 MHz and 1,000 MHz       ``views/``, the same files as 2.0
 3.0                   900 MHz and 1,000 MHz;      ``views/``, the same files as 2.0;
                       ``ldet3`` at 900 MHz        ``views/ldet3/`` for ``ldet3``
+3.1                   900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
+                      ``ldet3`` at 900 MHz        the LEF abstracts are 3.0's
 ======== ============ =========================== ========================================
+
+Release 3.1 is a new layout of both blocks, with spare cells placed into release 3.0's
+placement, so its timing views, hand-off SDCs, netlists, SPEF and GDS are new. The abstracts
+``ldet.lef`` and ``ldet3.lef`` are unchanged, so the top places either release in the same way.
 
 Releases 1.0 and 1.1 are rebuilt from a clone of their own commit outside the working folder,
 where ``make signoff`` builds and signs them off as it did at their release. Their timing,
@@ -158,7 +168,7 @@ therefore keep their drop up to the block's pins within the share that the block
 =============================== ========================== ==========================
 figure                          900 MHz grade              1,000 MHz grade
 =============================== ========================== ==========================
-power at TT                     70.9 mW                    78.5 mW
+power at TT                     70.8 mW                    78.4 mW
 supply current at 0.70 V        101 mA                     112 mA
 block's static drop, ``VDD``    1.56% (10.9 mV)            1.73% (12.1 mV)
 block's static drop, ``VSS``    1.38% (9.7 mV)             1.53% (10.7 mV)
@@ -180,14 +190,14 @@ and the latest register:
 ========== ===================================== ============ ============
 clock      SS, earliest to latest flip-flop      mean at TT   mean at FF
 ========== ===================================== ============ ============
-core_clk   293 to 337 ps                         231 ps       189 ps
+core_clk   296 to 326 ps                         228 ps       187 ps
 pclk       62 to 63 ps                           46 ps        38 ps
 ========== ===================================== ============ ============
 
 The SS range is from ``make check-clocks`` (without derates) and the means from sign-off.
 
-At SS the mean ``core_clk`` arrival at the block's flip-flops is 306.5 ps, and
-every port register lies within 10.5 ps of it, against the 50 ps (5% of 1.0 ns) that
+At SS the mean ``core_clk`` arrival at the block's port registers is 302.1 ps, and
+every port register lies within 6.5 ps of it, against the 50 ps (5% of 1.0 ns) that
 sign-off allows. The SRAM clock pins are not counted in either figure.
 
 Because of that latency, an input that changes at the clock edge as seen at the pin would miss
@@ -309,9 +319,8 @@ The three-engine block ldet3
 reference model as ``ldet``, in a smaller block of its own, and is delivered beside it under
 its own cell name, so that one library can hold both. Its sign-off configuration is
 ``signoff/ldet3.toml`` (900 MHz only), and ``make signoff`` builds and signs off both blocks.
-Every figure here is from ``ldet3``'s sign-off run of r27, release 3.0's build, whose layout is
-that of its first run r26 (``runs/r26_ldet3_first_layout.rst``), unless it names another
-source.
+Every figure here is from ``ldet3``'s sign-off run of r30, release 3.1's build with the spare
+cells, unless it names another source.
 
 Views
 ~~~~~
@@ -356,12 +365,12 @@ The drop counts the five SRAMs at 2 mW each:
 =============================== ==========================
 figure                          ``ldet3``, 900 MHz
 =============================== ==========================
-power at TT                     57.0 mW
-supply current at 0.70 V        81 mA
+power at TT                     57.4 mW
+supply current at 0.70 V        82 mA
 block's static drop, ``VDD``    1.53% (10.7 mV)
-block's static drop, ``VSS``    1.37% (9.6 mV)
+block's static drop, ``VSS``    1.38% (9.6 mV)
 left to the top, ``VDD``        1.47%
-left to the top, ``VSS``        1.63%
+left to the top, ``VSS``        1.62%
 =============================== ==========================
 
 Clocks
@@ -370,14 +379,14 @@ Clocks
 ========== ===================================== ============ ============
 clock      SS, earliest to latest flip-flop      mean at TT   mean at FF
 ========== ===================================== ============ ============
-core_clk   312 to 357 ps                         245 ps       200 ps
+core_clk   314 to 352 ps                         246 ps       201 ps
 pclk       60 to 62 ps                           45 ps        37 ps
 ========== ===================================== ============ ============
 
-At SS the mean ``core_clk`` arrival at the flip-flops is 325 ps, and every port register lies
-within 12.1 ps of it, against the 55.6 ps (5% of 1.111 ns) that sign-off allows. The skew over
-the 7,154 ``core_clk`` flip-flops is 45.0 ps (``make check-clocks BLOCK=ldet3``, without
-derates). Hold inside the block is +9.8 ps at FF for clock transitions from 5 to 120 ps at the
+At SS the mean ``core_clk`` arrival at the port registers is 326.6 ps, and every port register
+lies within 11.0 ps of it, against the 55.6 ps (5% of 1.111 ns) that sign-off allows. The skew
+over the 7,240 ``core_clk`` flip-flops, the 86 spare ones included, is 37.9 ps (``make
+check-clocks BLOCK=ldet3``, without derates). Hold inside the block is +9.0 ps at FF for clock transitions from 5 to 120 ps at the
 pins (``make check-hold BLOCK=ldet3``). The port budgets are those of ``ldet``'s 900 MHz grade.
 
 Slots, out_accept and latency
@@ -405,6 +414,23 @@ chain   clock       ``scan_in``    flops      ``scan_out``
 0 to 6  core_clk    ``scan_in[n]`` 1,022 each true
 7       pclk        ``scan_in[7]`` 193        inverted
 ======= =========== ============== ========== ===========
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both blocks hold clusters of spare gates and flip-flops, about every 20 um on three rows, for
+a logic fix made after the SoC's base layers (specification, Spare cells): 50 clusters and
+750 cells in ``ldet``, 43 clusters and 645 cells in ``ldet3``. Their inputs are tied low and
+their outputs open, so they change no function. The spare flip-flops are on the ``core_clk``
+tree and on no scan chain, so the chain lengths above are unchanged. ``doc/ldet_spares.csv`` and
+``doc/ldet3_spares.csv`` list every spare by cluster, with its place and cell.
+
+A metal-only ECO of either block rewires spare cells in the signal layers and vias only. It
+keeps the block's outline, every pin and its layer, the power grid and every cell's place and
+master, and so the LEF abstract: the top needs no new floorplan, no new pin access and no new
+abstract. It does change the netlist, the SPEF, the GDS, the timing views and the hand-off SDCs,
+which come with the ECO release, signed off like any other. A fix that needs a new pin, a new
+cell or more spares than a region holds is not a metal-only change.
 
 Estimates and what was not run
 ------------------------------

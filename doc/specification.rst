@@ -14,9 +14,10 @@ windows are dealt round-robin to ``ENGINES`` identical engines (four in the plan
 three in the lower-rate build). Each engine runs one sample per cycle. The block is hardened
 as one flat ASAP7 macro of about 50,000 placed cells with six 64x64 SRAMs.
 
-Release 3.0 adds ``ldet3``, a second block with three engines for a 2.7 GS/s drive at
-900 MHz, built from the same RTL with a layout of its own (see `The three-engine block
-ldet3`_). Release 2.0 is one routed layout of ``ldet`` that is signed off at two clock grades,
+Release 3.1 adds spare cells to both layouts, for fixes made in the metal layers alone (see
+`Spare cells`_); the function and the RTL are release 3.0's. Release 3.0 adds ``ldet3``, a
+second block with three engines for a 2.7 GS/s drive at 900 MHz, built from the same RTL with
+a layout of its own (see `The three-engine block ldet3`_). Release 2.0 is one routed layout of ``ldet`` that is signed off at two clock grades,
 900 MHz and 1,000 MHz (see `Clock grades`_). Release 2.1 keeps that layout and closes the 1,000 MHz grade
 with a testbench whose ``pclk`` runs free against the core clock (see `Testbench clocks`_).
 Their function is release 1.1's. Release 1.1 added one register
@@ -782,6 +783,99 @@ engine and one for the centre, as in ``ldet``. Scan keeps eight chains on the sa
 seven of ``core_clk`` flops (1,022 each) and one of the 193 ``pclk`` flops.
 
 The block's figures, from its sign-off runs, are in the README and the integration notes.
+
+Spare cells
+~~~~~~~~~~~
+
+Both blocks go into SoCs whose base layers are made once. A logic fix found after that can be
+made only in the metal and via layers, by rewiring cells that were placed for the purpose and
+left unused. From release 3.1 both layouts hold clusters of spare gates and flip-flops for such
+a fix. They change no function: every spare input is tied low and every spare output is open.
+
+Each cluster holds the cells that metal fixes usually need (a missing or inverted term, a
+compare bit, an added state bit, a weak or long net), in sizes that synthesis and the flow
+themselves may use, so no ``xp`` or ``x1p`` cell:
+
+============== ================================= =========================================
+function       cells                             use
+============== ================================= =========================================
+inverter       INVx1, INVx2                      polarity, buffering
+buffer         BUFx2, BUFx4                      a long or heavily loaded net
+NAND2, NOR2    2 x NAND2x1, 2 x NOR2x1           an added term, a decode
+AOI22, OAI22   AOI22x1, OAI22x1                  a two-term multiplexer or select
+XOR2, XNOR2    XOR2x1, XNOR2x1                   a compare, a parity bit
+flip-flop      2 x SDFHx1 (the chains' scan      a state bit, which a metal change can
+               flop)                             also stitch into a chain
+tie low        TIELOx1                           every spare data input, scan input and
+                                                 scan enable of the cluster
+============== ================================= =========================================
+
+That is 15 cells, 7.56 um of row and 2.04 um2 a cluster, from the cells' widths (0.162 um for
+INVx1 and TIELOx1, 0.216 um for INVx2, 0.27 um for BUFx2, 0.378 um for BUFx4, 0.324 um for
+each NAND2x1 and NOR2x1, 0.54 um for AOI22x1 and OAI22x1, 0.648 um for XOR2x1 and XNOR2x1 and
+1.35 um for each SDFHx1, all 0.27 um high). One tie serves the cluster: sign-off's electrical
+checks pass with it (``runs/r29_first_spares.rst``). The cells are RVT, the Vt of most of the
+block's logic, since a metal change cannot change a Vt; no spare is SLVT. Instances are named
+``spare_<row>_<column>_<function><n>``, for example ``spare_1_07_nand2_0``, with rows and
+columns of the grid counted from the south-west, and a suffix ``w`` or ``e`` on the column
+where a grid point is split (below).
+
+The clusters stand on a grid of three rows, at one sixth, one half and five sixths of the core
+height, and columns at an even pitch across the core: 14 columns 19.69 um apart in ``ldet`` and
+13 columns 19.59 um apart in ``ldet3``. A grid point that falls on an SRAM or its halo is
+replaced by one cluster at each side of the halo, at the point's height, since a single
+cluster moved above the SRAM would leave the cells beside the SRAM's foot about 26 um from
+any spare. A cluster whose grid point lies in a fenced region (the LLR regions, the centre
+slice) joins that region, where fixes are likeliest. The rule is that no standard cell lies
+more than 20 um (Manhattan) from a cluster; the floorplan check measures it on each layout.
+
+=============================== =============================== ===============================
+item                            ``ldet``                        ``ldet3``
+=============================== =============================== ===============================
+grid points                     42 (3 rows of 14)               39 (3 rows of 13)
+points on an SRAM, split        8 (4 columns, rows 0 and 1)     4 (2 columns, rows 0 and 1)
+clusters                        50                              43
+spare cells                     750, 100 of them flip-flops     645, 86 of them flip-flops
+area                            102.1 um2                       87.8 um2
+share of the core               0.67%                           0.73%
+farthest cell from a cluster    19.15 um                        18.13 um
+=============================== =============================== ===============================
+
+The rows at five sixths of the core pass above the SRAMs, so only the rows at one sixth and one
+half are split. The farthest cells are from the floorplan check on the routed layouts of
+release 3.1 (``runs/r29_first_spares.rst``). The routed utilization, the flow's design area
+over the core, is 65.5% in ``ldet`` and 63.7% in ``ldet3``, against 64.8% and 62.7% in release
+3.0: the spares add the figures above, and the clock tree and repair of the new layouts the
+rest.
+
+The flow inserts the spares after detailed placement and before the clock tree
+(``flow/spares.tcl``, one script for both blocks, with the grid in ``flow/ldet.mk`` and
+``flow/ldet3.mk``). Each cluster takes the free sites nearest its grid point, so no placed cell
+moves, and the placement that closed release 3.0 stays; ``make check-spare-placement``
+compares every other instance's place before and after. The spares are then fixed, so that
+later legalization leaves them where they are. They lie outside every scan chain, since the
+chains are stitched after global placement. The spare flip-flops' clock pins join ``core_clk``
+before the clock tree is built, so the tree builder hangs them on the nearest branch; a clock
+pin tied low would leave unclocked registers, which sign-off rejects. They add 100 sinks in
+``ldet`` and 86 in ``ldet3`` (about 1% of the ``core_clk`` flip-flops) and a little clock
+power. With D, SI and SE tied low they launch nothing.
+
+``make spare-table`` writes the spares of the routed layout, cluster by cluster with places,
+cells and tie nets, to ``doc/ldet_spares.csv`` and ``doc/ldet3_spares.csv``.
+
+A metal-only ECO uses a cluster as follows. The fix is made in the RTL and mapped to spare
+cells of the clusters nearest the logic it changes, chosen from the table. Each input of a
+chosen spare is cut from the cluster's tie net and wired to its new driver; its output is
+wired to the loads, whose old drivers lose them. A spare flip-flop is already on the clock
+tree: its D is wired to the new logic, and SI and SE stay tied low, unless the change also
+stitches it into a chain between two scan flops, with SE on the chain's scan enable. The
+change then needs the full sign-off again, and the equivalence check against the fixed RTL.
+
+Such a change may touch the signal routing (M1 to M7) and the vias between them, and nothing
+else. It keeps every cell, SRAM, filler and tap where it is, with its master; it adds and
+removes no cell; it keeps the power grid (M1 rails, M8 and M9), the outline, the pins and
+their layers, and so the LEF abstract, unchanged. A fix that needs more cells than the nearest
+clusters hold, a new Vt or a new pin is not a metal-only change and needs new base layers.
 
 Assertions
 ~~~~~~~~~~

@@ -45,6 +45,11 @@ r27   4        routed, sign-off    +25.3     0       +9.0 / 0 (0)           3 tr
 r27   3        routed, sign-off    +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
 r28   4        routed, release     +25.3     0       +9.0 / 0 (0)           3 tracks  0    9,820 (64.8%)
 r28   3        routed, release     +23.4     0       +9.8 / 0 (0)           2 tracks  0    7,543 (62.7%), ldet3
+r29   3        routed, sign-off    +25.6     0       +9.0 / 0 (0)           1 track   0    7,661 (63.7%), ldet3, trial
+r30   4        routed, sign-off    +28.0     0       +9.2 / 0 (0)           1 track   0    9,998 (65.5%)
+r30   3        routed, sign-off    +25.6     0       +9.0 / 0 (0)           1 track   0    7,661 (63.7%), ldet3
+r31   4        routed, release     +28.0     0       +9.2 / 0 (0)           1 track   0    9,998 (65.5%)
+r31   3        routed, release     +25.6     0       +9.0 / 0 (0)           1 track   0    7,661 (63.7%), ldet3
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -64,7 +69,10 @@ from the shared scripts).
 ``ldet3_survivors.rst`` holds the tests and proofs that answer the survivors of ``ldet3``'s
 first mutant draw, and ``r27_release_3_0.rst`` release 3.0's build from a clean checkout, with
 both blocks signed off, the testbench's changes and the grading of the scale-slot mutants at
-three engines, and its release run r28.
-``signoff.csv`` holds r27's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
+three engines, and its release run r28. ``r29_first_spares.rst`` holds the first layouts with
+spare cells and the sign-off trial of ``ldet3`` on them, and ``r30_release_3_1.rst`` release
+3.1's build from a clean checkout, with release 3.0's figures beside the new ones, and its
+release run r31.
+``signoff.csv`` holds r30's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
 (1,000 MHz) and ``ldet3``. The figures of releases 1.0 and 1.1 are in that file at their own
 commits.

@@ -1,46 +1,46 @@
 name,figure,value
 ldet,bench_latency_cycles,87
 ldet,bench_samples_per_engine_cycle,1
-ldet,cell_area_um2,8415.21
+ldet,cell_area_um2,8521.76
 ldet,core_area_um2,15258.3
 ldet,die_area_um2,16707
 ldet,excepted_endpoints,1788
 ldet,exceptions,16
-ldet,hold_slack_ns,0.009013
+ldet,hold_slack_ns,0.009229
 ldet,max_delays_ns,33.333
 ldet,period_ns,1.111
-ldet,power_mw,70.8587
-ldet,setup_slack_ns,0.136268
+ldet,power_mw,70.7825
+ldet,setup_slack_ns,0.138983
 ldet,synth_cells,47438
 ldet,timed_endpoints,40818
-ldet,wire_length_um,284927
+ldet,wire_length_um,286293
 ldet3,bench_latency_cycles,90
 ldet3,bench_samples_per_engine_cycle,1
-ldet3,cell_area_um2,6308.85
+ldet3,cell_area_um2,6426.72
 ldet3,core_area_um2,12032.9
 ldet3,die_area_um2,13355.8
 ldet3,excepted_endpoints,1784
 ldet3,exceptions,16
-ldet3,hold_slack_ns,0.009817
+ldet3,hold_slack_ns,0.009015
 ldet3,max_delays_ns,33.333
 ldet3,period_ns,1.111
-ldet3,power_mw,56.9894
-ldet3,setup_slack_ns,0.023393
+ldet3,power_mw,57.4349
+ldet3,setup_slack_ns,0.025618
 ldet3,synth_cells,35307
 ldet3,timed_endpoints,32124
-ldet3,wire_length_um,220073
+ldet3,wire_length_um,222714
 ldet_1000,bench_latency_cycles,87
 ldet_1000,bench_samples_per_engine_cycle,1
-ldet_1000,cell_area_um2,8415.21
+ldet_1000,cell_area_um2,8521.76
 ldet_1000,core_area_um2,15258.3
 ldet_1000,die_area_um2,16707
 ldet_1000,excepted_endpoints,1788
 ldet_1000,exceptions,16
-ldet_1000,hold_slack_ns,0.009013
+ldet_1000,hold_slack_ns,0.009229
 ldet_1000,max_delays_ns,33
 ldet_1000,period_ns,1
-ldet_1000,power_mw,78.469
-ldet_1000,setup_slack_ns,0.025269
+ldet_1000,power_mw,78.3846
+ldet_1000,setup_slack_ns,0.027983
 ldet_1000,synth_cells,47438
 ldet_1000,timed_endpoints,40818
-ldet_1000,wire_length_um,284927
+ldet_1000,wire_length_um,286293
