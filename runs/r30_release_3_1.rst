@@ -151,7 +151,19 @@ about 19 minutes on an otherwise idle machine, so the new CI is estimated at abo
 Release run (r31)
 -----------------
 
-RELEASERUN
+The clean checkout then took commit ``f01b4a0``, which adds r30's ``runs/signoff.csv`` and
+documents, and ran ``signoff run --release`` under each configuration on the same build. The
+release bars take the design's own testbench alone for coverage and mutants, and accept no
+open item::
+
+    SIGNOFF PASS ldet3: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Each passed its lock, ``rebuilt`` and ``record`` checks, so the committed views and figures
+belong to the signed-off layouts. ``ldet3`` ran first at eight threads; ``ldet`` and
+``ldet_1000`` then ran side by side at four threads each. ``make signoff`` itself took
+102 minutes at eight threads for both blocks, while CI and other runs shared the machine.
 
 What was not run
 ----------------
