@@ -954,3 +954,8 @@ views:
 	rm -f $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc
 	cp $(HANDOFF_DIR)/$(TOP).lef $(TIMING_VIEWS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/
 	cp $(SDC_VIEWS:%=$(HANDOFF_DIR)/%) $(VIEWS_DIR)/
+
+# ---------------------------------------------------------------------------
+# Release 3.2, the metal-only ECO on release 3.1
+
+include eco/eco.mk
