@@ -37,3 +37,69 @@ $(ECO_DIR)/model/.patched: model/ldet_model_pkg.sv $(wildcard $(ECO_MODEL_PATCH)
 	cp -r model $(ECO_DIR)/model
 	if [ -f $(ECO_MODEL_PATCH) ]; then patch -s -p1 -d $(ECO_DIR) < $(ECO_MODEL_PATCH); fi
 	touch $@
+
+# ECO layout: the patch's nets found in release 3.1's routed netlist, then the ECO stage on
+# release 3.1's final database in a flow variant of its own, then the flow's final report and
+# GDS
+#
+#   make eco-nets       the nets that the patch reads (build/eco/layout/nets.tcl)
+#   make eco-layout     the ECO stage, routed, with its final DEF, netlist, SPEF and GDS
+#                       (build/eco/layout/final.*), and the used spares against the committed list
+
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(LDET_TOP)/eco
+ECO_NETS := $(ECO_LAYOUT_DIR)/nets.tcl
+USED_SPARES_LIST := eco/$(LDET_TOP)_used_spares.csv
+ECO_USED_SPARES := $(ECO_LAYOUT_DIR)/used_spares.csv
+
+ECO_FLOW = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco \
+	LDET_BLOCK=$(BLOCK) LDET_BUILD=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_SETTINGS)
+
+.PHONY: eco-nets eco-layout eco-used-spares
+
+eco-nets: $(ECO_NETS)
+
+$(ECO_NETS): $(LAYOUT_DIR)/final.v scripts/eco_nets.py
+	mkdir -p $(ECO_LAYOUT_DIR)
+	python3 scripts/eco_nets.py $< $(PLATFORM_DIR)/lib/NLDM $@.tmp --prefix "$(LDET_HIER_PREFIX)" \
+		> $(ECO_LAYOUT_DIR)/nets.log 2>&1; status=$$?; cat $(ECO_LAYOUT_DIR)/nets.log; exit $$status
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.def $(ECO_NETS) flow/eco_levels.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_levels.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_START=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc ECO_NETS=$(abspath $(ECO_NETS)) \
+		ECO_REPORT=$(abspath $(ECO_LAYOUT_DIR))/eco_report.txt ECO_SPEF=$(abspath $(ECO_LAYOUT_DIR))/eco_route.spef \
+		ECO_USED_SPARES=$(abspath $(ECO_USED_SPARES)) > $(ECO_LAYOUT_DIR)/eco_route.log 2>&1 < /dev/null \
+		|| { tail -30 $(ECO_LAYOUT_DIR)/eco_route.log; exit 1; }
+	cat $(ECO_LAYOUT_DIR)/eco_report.txt
+	test -f $@ || { tail -30 $(ECO_LAYOUT_DIR)/eco_route.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/grid_rc.tcl
+	rm -f $(ECO_RESULTS)/6_final.*
+	$(ECO_FLOW) do-6_final.sdc do-6_report > $(ECO_LAYOUT_DIR)/final.log 2>&1 < /dev/null \
+		|| { tail -30 $(ECO_LAYOUT_DIR)/final.log; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds > $(ECO_LAYOUT_DIR)/gds.log 2>&1 < /dev/null || { tail -30 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT_DIR)/final.v
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
+	cp $< $@
+
+eco-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds eco-used-spares
+
+# The spares that the ECO used, against the committed list
+eco-used-spares: $(ECO_RESULTS)/6_1_fill.odb
+	@test -f $(USED_SPARES_LIST) || { echo "FAIL: no committed list of used spares ($(USED_SPARES_LIST))"; exit 1; }
+	@if diff <(grep -v '^#' $(USED_SPARES_LIST)) <(grep -v '^#' $(ECO_USED_SPARES)); then \
+		echo "used spares as in $(USED_SPARES_LIST): $$(grep -v -c -e '^#' -e '^instance' $(USED_SPARES_LIST)) pins of $$(grep -v -e '^#' -e '^instance' $(USED_SPARES_LIST) | cut -d, -f1 | sort -u | wc -l) spares"; \
+	else \
+		echo "FAIL: the ECO used other spares or connections than $(USED_SPARES_LIST)"; exit 1; \
+	fi
