@@ -67,6 +67,8 @@ $(ECO_NETS): $(LAYOUT_DIR)/final.v scripts/eco_nets.py
 		> $(ECO_LAYOUT_DIR)/nets.log 2>&1; status=$$?; cat $(ECO_LAYOUT_DIR)/nets.log; exit $$status
 	mv $@.tmp $@
 
+# In the hand-off and own-check passes RESULTS is the ECO's, and these rules stay out of them
+ifneq ($(RESULTS),$(ECO_RESULTS))
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.def $(ECO_NETS) flow/eco_levels.tcl
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
@@ -93,6 +95,8 @@ $(ECO_LAYOUT_DIR)/final.def: $(ECO_RESULTS)/6_final.def
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $< $@
 
+endif
+
 eco-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.gds eco-used-spares
 
 # The spares that the ECO used, against the committed list
@@ -103,3 +107,40 @@ eco-used-spares: $(ECO_RESULTS)/6_1_fill.odb
 	else \
 		echo "FAIL: the ECO used other spares or connections than $(USED_SPARES_LIST)"; exit 1; \
 	fi
+
+# Synthesis of the patched RTL: the reference for the ECO layout's equivalence
+#
+#   make eco-synth      netlist of release 3.2 at the SS corner, in build/eco/synth
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(LDET_TOP).v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): RTL_FILE_LIST = $(ECO_RTL_LIST)
+$(ECO_SYNTH_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_LIST) $(CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+# Release 3.2's hand-off views, own checks and sign-off: release 3.1's targets on the ECO layout
+#
+#   make eco-handoff    views of release 3.2 in build/eco/handoff, then their checks
+#   make eco-views      copies them into views/3.2 (views/3.2/ldet3), to be committed
+#   make eco-signoff    the ECO layout, its views, the sign-off run of each grade and the own checks
+
+ECO_GRADES := $(LDET_GRADES:%=%_eco)
+ECO_VIEWS_DIR := $(subst views,views/3.2,$(LDET_VIEWS_DIR))
+ECO_SETTINGS = RESULTS=$(ECO_RESULTS) LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	OWN_DIR=$(ECO_DIR)/own VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	SIGNOFF_FAST_SPEF=$(BUILD)/signoff/$(lastword $(ECO_GRADES))/parasitics/FF.spef
+
+.PHONY: eco-handoff eco-views eco-signoff
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_SETTINGS)
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_SETTINGS)
