@@ -769,7 +769,8 @@ ldet3-survivors-bench: $(foreach name,$(PROVED_SURVIVORS),tests/cases/$(name).pa
 # Sign-off: every result from the RTL to the GDS of both blocks, then the sign-off command and
 # the own checks
 #
-#   make signoff        both blocks, one after the other, each as make signoff-block
+#   make signoff        both blocks, one after the other, each as make signoff-block and then make
+#                       eco-signoff (release 3.2, the ECO on that layout, eco/eco.mk)
 #   make signoff-block  the layout of BLOCK through the final GDS, its hand-off views, the whole
 #                       sign-off run of each of its configurations (signoff/ldet.toml at 900 MHz and
 #                       signoff/ldet_1000.toml at 1,000 MHz on the one ldet layout, signoff/ldet3.toml
@@ -788,9 +789,11 @@ signoff:
 	@status=0; \
 	for block in $(BLOCKS); do \
 		$(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
+		$(MAKE) --no-print-directory eco-signoff BLOCK=$$block || status=1; \
 	done; \
 	for block in $(BLOCKS); do \
 		$(MAKE) --no-print-directory -s signoff-verdicts BLOCK=$$block; \
+		$(MAKE) --no-print-directory -s eco-verdicts BLOCK=$$block; \
 	done; \
 	exit $$status
 

@@ -144,3 +144,88 @@ eco-handoff:
 
 eco-views:
 	$(MAKE) --no-print-directory views $(ECO_SETTINGS)
+
+# The own checks of release 3.2 on the ECO layout and the patched sources. Those of the layout
+# are release 3.1's targets with the ECO's folders and its list of used spares; placement before
+# and after spare insertion is not compared again, since the frozen check of sign-off holds the
+# placement to release 3.1's.
+ECO_OWN_CHECKS_ldet := eco-xcheck eco-bench eco-bench3 eco-proof-buffer eco-proof-scale-slot tanh-check
+ECO_OWN_CHECKS_ldet3 := eco-xcheck eco-bench-ldet3 eco-proof-buffer eco-proof-survivors
+ECO_OWN_CHECKS := $(ECO_OWN_CHECKS_$(BLOCK))
+
+.PHONY: eco-signoff-own eco-proof-buffer eco-proof-scale-slot eco-proof-survivors eco-verdicts
+
+eco-proof-buffer: $(ECO_RTL_LIST)
+	@$(call buffer_proof,$(ECO_DIR)/rtl,$(PROOF_DIR)/eco_buffer,-a)
+	@grep -q "Properties:  All = $$((2 * $(ENGINES))). Proved = $$((2 * $(ENGINES))). Disproved = 0. Undecided = 0." \
+		$(PROOF_DIR)/eco_buffer/pdr.log || { echo "FAIL: the read-buffer order is not proved on release 3.2"; exit 1; }
+	@echo "read-buffer order proved for all $$((2 * $(ENGINES))) backward units of release 3.2"
+
+eco-proof-scale-slot: $(ECO_RTL_LIST)
+	@$(call scale_slot_proof,$(ECO_DIR)/rtl,$(PROOF_DIR)/eco_scale_slot,-a)
+	@grep -q "Properties:  All = 1. Proved = 1. Disproved = 0. Undecided = 0." $(PROOF_DIR)/eco_scale_slot/pdr.log \
+		|| { echo "FAIL: the second pending scale slot is not proved idle on release 3.2"; exit 1; }
+	@echo "the second pending scale slot never loads with $(ENGINES) engines in release 3.2"
+
+eco-proof-survivors: $(ECO_RTL_LIST)
+	@$(call survivor_proof,$(ECO_DIR)/rtl,$(PROOF_DIR)/eco_survivors,,-a)
+	@grep -q "Properties:  All = 7. Proved = 7. Disproved = 0. Undecided = 0." $(PROOF_DIR)/eco_survivors/pdr.log \
+		|| { echo "FAIL: the four survivors are not proved harmless on release 3.2"; exit 1; }
+	@echo "the four survivors of ldet3's first draw are proved harmless in release 3.2"
+
+eco-signoff-own:
+	@failed=""; \
+	for check in own-checks check-hold; do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check $(ECO_SETTINGS) USED_SPARES=$(USED_SPARES_LIST) || failed="$$failed $$check"; \
+	done; \
+	echo "=== check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan DEF=$(ECO_LAYOUT_DIR)/final.def USED_SPARES=$(USED_SPARES_LIST) \
+		|| failed="$$failed check-floorplan"; \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of release 3.2 failed:$$failed"; exit 1; fi; \
+	echo "own checks of release 3.2 passed"
+
+# The ECO layout, its views, the sign-off run of each grade and the own checks
+eco-signoff: eco-sources eco-synth eco-layout
+	$(MAKE) --no-print-directory eco-handoff 2>&1 | tee $(ECO_DIR)/handoff.log; status=$${PIPESTATUS[0]}; \
+	[ $$status -eq 0 ] || echo "FAIL: the hand-off views of release 3.2"; \
+	for grade in $(ECO_GRADES); do \
+		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$grade $(SIGNOFF_FLAGS) \
+			2>&1 | tee $(BUILD)/signoff_$$grade.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-signoff-own 2>&1 | tee $(ECO_DIR)/signoff_own.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory -s eco-verdicts; \
+	exit $$status
+
+eco-verdicts:
+	@for grade in $(ECO_GRADES); do \
+		echo "$$grade: $$(tail -1 $(BUILD)/signoff_$$grade.log 2>/dev/null || echo "no sign-off run")"; \
+	done
+	@echo "$(LDET_TOP) release 3.2 own checks: $$(tail -1 $(ECO_DIR)/signoff_own.log 2>/dev/null || echo "not run")"
+
+# The ECO layout's picture for the documents (doc/TOP_eco_layout.png), with a white frame around
+# each cluster that holds used spares, and the spare table with the used spares marked
+#
+#   make eco-layout-picture
+#   make eco-spare-table  the spares of the ECO layout, used ones marked (doc/TOP_eco_spares.csv)
+
+ECO_PICTURE := doc/$(LDET_TOP)_eco_layout.png
+
+.PHONY: eco-layout-picture eco-spare-table
+
+eco-layout-picture: $(ECO_LAYOUT_DIR)/final.def flow/eco_picture.tcl scripts/picture_marks.py $(USED_SPARES_LIST)
+	LEFS="$(PLATFORM_LEFS)" DEF=$(ECO_LAYOUT_DIR)/final.def USED_SPARES=$(USED_SPARES_LIST) IMAGE=$(abspath $(ECO_PICTURE)) \
+		IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen $(PIN) $(OPENROAD) -gui -no_init flow/eco_picture.tcl \
+		> $(ECO_LAYOUT_DIR)/layout_picture.log 2>&1 < /dev/null
+	@grep "^used cluster" $(ECO_LAYOUT_DIR)/layout_picture.log || { echo "FAIL: no used cluster in the picture's log"; exit 1; }
+	python3 scripts/picture_marks.py $(ECO_PICTURE) --size 12 --thickness 3 \
+		--die $$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $(ECO_LAYOUT_DIR)/final.def) \
+		$$(awk '/^used cluster/ { printf " --point %s %s", $$4, $$5 }' $(ECO_LAYOUT_DIR)/layout_picture.log)
+
+eco-spare-table: $(ECO_LAYOUT_DIR)/final.def scripts/spare_table.py $(USED_SPARES_LIST)
+	python3 scripts/spare_table.py $(ECO_LAYOUT_DIR)/final.def doc/$(LDET_TOP)_eco_spares.csv --top $(LDET_TOP) \
+		--used $(USED_SPARES_LIST)
