@@ -158,10 +158,15 @@ ci-flow: $(LAYOUT_DIR)/global_place.def $(LAYOUT_DIR)/global_place.png
 CHECK_DEF ?= $(LAYOUT_DIR)/place.def
 SPARE_FREE_STAGES := floorplan global_place detail_place
 SPARES_EXPECTED ?= $(if $(filter $(SPARE_FREE_STAGES),$(basename $(notdir $(or $(DEF),$(CHECK_DEF))))),no,yes)
+
+# The spares that a metal-only ECO connected: a file of instance,cell,pin,net lines, one for each
+# signal pin of a used spare. Only an ECO layout gets one. Without it every spare must be unused.
+USED_SPARES ?=
+
 check-floorplan:
 	LEFS="$(PLATFORM_LEFS)" DEF=$(or $(DEF),$(CHECK_DEF)) FLOW_CONFIG="flow/config.mk flow/$(BLOCK).mk" \
-		SPARES_EXPECTED=$(SPARES_EXPECTED) \
-		$(PIN) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+		SPARES_EXPECTED=$(SPARES_EXPECTED) USED_SPARES=$(USED_SPARES) \
+		timeout 600 $(PIN) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl < /dev/null
 
 check-floorplan-bad: $(LAYOUT_DIR)/global_place.def tests/cases/pin_on_east_edge.tcl
 	mkdir -p $(BUILD)/check_bad
@@ -390,7 +395,7 @@ $(SCAN_DIR)/cells/cells.f:
 
 check-scan: $(SCAN_DIR)/cells/cells.f
 	@test -f "$(SCAN_NETLIST)" || { echo "FAIL: no stitched netlist ($(SCAN_NETLIST))"; exit 1; }
-	tclsh scripts/scan_shift/trace_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains
+	USED_SPARES=$(USED_SPARES) tclsh scripts/scan_shift/trace_chains.tcl $(SCAN_NETLIST) $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains
 	@echo "Scan shift simulation of $(SCAN_NETLIST)"
 	@$(SCAN_SIM_COMMAND) $(call sim_define,LDET_TOP=$(LDET_TOP)) -f $(SCAN_DIR)/cells/cells.f macros/fakeregfile_64x64.v $(SCAN_NETLIST) \
 		scripts/scan_shift/ldet_scan_tb.sv -f $(SCAN_DIR)/$(notdir $(SCAN_NETLIST)).chains \

@@ -35,6 +35,10 @@ proc setting {name} {
   return $value
 }
 
+# Spares that an ECO connected, from USED_SPARES; none for a layout before the ECO
+source [file join [file dirname [info script]] used_spares.tcl]
+set used_spares [read_used_spares]
+
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -294,27 +298,32 @@ proc is_buffer {inst} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
-# Loads past buffers and inverters
+# Loads past buffers and inverters, each with the spare gates on its way. The search also goes
+# on through spare gates of any kind, so that a chain routed through one is reported as such
+# rather than as broken.
 proc reach {net} {
   set found {}
-  set todo [list $net]
+  set todo [list [list $net {}]]
   set seen {}
   while {[llength $todo]} {
-    set todo [lassign $todo current]
+    set todo [lassign $todo entry]
+    lassign $entry current via
     if {[dict exists $seen [$current getName]]} continue
     dict set seen [$current getName] 1
     foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] $via] }
     }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      set spare_gate [expr {[string match spare_* [$inst getName]] && ![is_register $inst]}]
+      if {[is_buffer $inst] || $spare_gate} {
+        set next_via [expr {$spare_gate ? [concat $via [list [$inst getName]]] : $via}]
         foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [list [$out getNet] $next_via] }
         }
       } else {
-        lappend found [list [[$iterm getMTerm] getName] $inst]
+        lappend found [list [[$iterm getMTerm] getName] $inst $via]
       }
     }
   }
@@ -383,16 +392,24 @@ for {set chain 0} {$chain < $scan_ports} {incr chain} {
   set clocks {}
   set last ""
   set end ""
+  set spare_gates {}
   while {$net ne "NULL"} {
     set next ""
     set ports {}
     foreach load [reach $net] {
-      lassign $load pin inst
-      if {$pin eq "port"} {
+      lassign $load pin inst via
+      if {$pin ni {port SI}} continue
+      if {[llength $via]} {
+        lappend spare_gates {*}$via
+      } elseif {$pin eq "port"} {
         lappend ports $inst
-      } elseif {$pin eq "SI"} {
+      } else {
         set next $inst
       }
+    }
+    if {[llength $spare_gates]} {
+      set end {}
+      break
     }
     if {$next eq "" || [dict exists $chained [$next getName]]} {
       set end $ports
@@ -407,6 +424,10 @@ for {set chain 0} {$chain < $scan_ports} {incr chain} {
   set clocks [dict keys $clocks]
   set ok [expr {$length > 0 && "scan_out\[$chain\]" in $end && [llength $clocks] == 1}]
   set text "chain $chain: $length flops on [join $clocks {, }], from scan_in\[$chain\] to [expr {[llength $end] ? [join $end {, }] : {no port}}]"
+  if {[llength $spare_gates]} {
+    set kinds [lmap gate [lsort -unique $spare_gates] { expr {[dict exists $used_spares $gate] ? "used spare gate $gate" : "unlisted spare gate $gate"} }]
+    append text ", as it passes through [join $kinds {, }] after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}]"
+  }
   if {$ok} {
     set domain [lindex $clocks 0]
     foreach source [data_sources $last] {
@@ -429,8 +450,10 @@ set core_chains [expr {[dict exists $chains_by_clock core_clk] ? [dict get $chai
 set pclk_chains [expr {[dict exists $chains_by_clock pclk] ? [dict get $chains_by_clock pclk] : 0}]
 report [expr {$core_chains == 7 && $pclk_chains == 1}] "$core_chains core_clk chains and $pclk_chains pclk chain (plan: 7 and 1)"
 
-# Spare flip-flops stay off the chains and are counted apart
-set spare_flops [dict keys [dict filter $scan_flops key spare_*]]
+# Spare flip-flops stay off the chains and are counted apart. A used one from the list of used
+# spares is a scan flop of the ECO and must be on a chain like any other.
+set used_flops [dict keys [dict filter $scan_flops script {name inst} { dict exists $used_spares $name }]]
+set spare_flops [lmap name [dict keys [dict filter $scan_flops key spare_*]] { if {$name in $used_flops} continue; set name }]
 set spares_chained [lmap name $spare_flops { if {![dict exists $chained $name]} continue; set name }]
 set scan_chained [expr {[dict size $chained] - [llength $spares_chained]}]
 set unchained [expr {[dict size $scan_flops] - [llength $spare_flops] - $scan_chained}]
@@ -439,6 +462,10 @@ foreach inst [$block getInsts] {
   if {[is_register $inst] && [$inst findITerm SI] eq "NULL" && ![string match spare_* [$inst getName]]} { incr plain }
 }
 report [expr {$unchained == 0 && $plain == 0}] "$scan_chained flops chained, $unchained scan flops outside a chain, $plain flops without scan"
+if {[llength $used_flops]} {
+  set used_off [lmap name $used_flops { if {[dict exists $chained $name]} continue; set name }]
+  report [expr {[llength $used_off] == 0}] "[expr {[llength $used_flops] - [llength $used_off]}] of [llength $used_flops] used spare flip-flops on a chain, counted as scan flops[expr {[llength $used_off] ? ", on no chain: [join $used_off {, }]" : ""}]"
+}
 if {[llength $spare_flops]} {
   report [expr {[llength $spares_chained] == 0}] "[llength $spare_flops] spare flip-flops, [llength $spares_chained] on a chain[expr {[llength $spares_chained] ? " ([lindex $spares_chained 0])" : ""}]"
 }
@@ -537,7 +564,9 @@ if {$spares_expected ni {yes no}} {
 }
 
 if {[dict size $clusters] == 0 && [llength $misnamed] == 0} {
-  if {$spares_expected eq "no"} {
+  if {[dict size $used_spares]} {
+    report 0 "[dict size $used_spares] used spares listed for a DEF without spare cells"
+  } elseif {$spares_expected eq "no"} {
     puts "NOT YET: no spare cells in this DEF, since they are inserted after detailed placement"
     incr not_yet
   } else {
@@ -620,6 +649,10 @@ if {[dict size $clusters] == 0 && [llength $misnamed] == 0} {
     }
     dict for {function inst} $cells {
       if {[$inst getPlacementStatus] ne "FIRM"} { lappend unfixed "[$inst getName] [$inst getPlacementStatus]" }
+      if {[dict exists $used_spares [$inst getName]]} {
+        if {[$inst findITerm CLK] ne "NULL" && [clock_root $inst] ne "core_clk"} { lappend untied "[$inst getName]/CLK not on core_clk" }
+        continue
+      }
       if {[string match tielo_* $function]} continue
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -635,9 +668,57 @@ if {[dict size $clusters] == 0 && [llength $misnamed] == 0} {
       }
     }
   }
-  verdict $untied "every spare input on its cluster's tie net, every spare CLK on core_clk"
-  verdict $connected "no spare output connected but the ties"
+  if {[dict size $used_spares]} {
+    verdict $untied "every unlisted spare input on its cluster's tie net, every spare CLK on core_clk"
+    verdict $connected "no unlisted spare output connected but the ties"
+  } else {
+    verdict $untied "every spare input on its cluster's tie net, every spare CLK on core_clk"
+    verdict $connected "no spare output connected but the ties"
+  }
   verdict $unfixed "every spare FIXED"
+
+  # Used spares against their list
+  # Every signal pin must be listed on the net that it is on, and nothing else listed. Names are
+  # compared without DEF's escapes, so that a list may give them as the netlist writes them.
+  if {[dict size $used_spares]} {
+    set differences {}
+    dict for {name entry} $used_spares {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend differences "$name is not in the layout"
+        continue
+      }
+      if {![regexp {^spare_(\d+_\d\d[we]?)_([a-z0-9]+_\d+)$} $name -> cluster function] \
+          || ![dict exists $clusters $cluster $function]} {
+        lappend differences "$name is not a spare cell"
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {$master ne [dict get $entry cell]} {
+        lappend differences "$name is $master, listed as [dict get $entry cell]"
+      }
+      set listed [dict get $entry pins]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "" : [string map {\\ ""} [$net getName]]}]
+        if {![dict exists $listed $pin]} {
+          lappend differences "$name/$pin on [expr {$actual eq "" ? "no net" : $actual}] is not listed"
+          continue
+        }
+        set want [string map {\\ ""} [dict get $listed $pin]]
+        if {$actual ne $want} {
+          lappend differences "$name/$pin on [expr {$actual eq "" ? "no net" : $actual}], listed on $want"
+        }
+        dict unset listed $pin
+      }
+      foreach pin [dict keys $listed] {
+        lappend differences "$name/$pin is listed, but $master has no such signal pin"
+      }
+    }
+    verdict $differences "[dict size $used_spares] used spares connected as listed"
+  }
 
   # Reach
   # Manhattan from each logic cell's centre to the nearest cluster's centre, which is the mean of

@@ -6,6 +6,10 @@ if {[llength $argv] != 2} {
 }
 lassign $argv netlist_file chain_file
 
+# Spares that an ECO connected, from USED_SPARES; none for a netlist before the ECO
+source [file join [file dirname [file dirname [file normalize [info script]]]] used_spares.tcl]
+set used_spares [read_used_spares]
+
 set failures 0
 proc fail {text} {
   global failures
@@ -105,40 +109,79 @@ proc clock_root {net} {
   return ""
 }
 
-# Next scan stage after a net: the SI pin or scan output reached through buffers and inverters
+# Next scan stage after a net: the SI pin or scan output reached through buffers and inverters,
+# with the spare gates on the way. The search also goes on through spare gates of any kind, so
+# that a chain routed through one is reported as such rather than as broken.
 proc next_stage {net} {
-  global loads_of master_of pins_of
+  global loads_of master_of pins_of output_pins
   set found {}
-  set queue [list [list $net 0]]
+  set queue [list [list $net 0 {}]]
   set seen [dict create $net 1]
   while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net inversions
+    lassign $entry net inversions via
     if {[regexp {^scan_out\[\d+\]$} $net]} {
-      lappend found [list port $net $inversions]
+      lappend found [list port $net $inversions $via]
     }
     if {![dict exists $loads_of $net]} continue
     foreach load [dict get $loads_of $net] {
       lassign $load inst pin
       set master [dict get $master_of $inst]
       if {$pin eq "SI" && [is_scan_flop $master]} {
-        lappend found [list flop $inst $inversions]
+        lappend found [list flop $inst $inversions $via]
+      } elseif {[string match spare_* $inst] && ![is_scan_flop $master]} {
+        dict for {output_pin output} [dict get $pins_of $inst] {
+          if {$output_pin ni $output_pins || [dict exists $seen $output]} continue
+          dict set seen $output 1
+          lappend queue [list $output [expr {$inversions + [is_inverter $master]}] [concat $via [list $inst]]]
+        }
       } elseif {$pin eq "A" && ([is_buffer $master] || [is_inverter $master])} {
         set output [dict get $pins_of $inst Y]
         if {[dict exists $seen $output]} continue
         dict set seen $output 1
-        lappend queue [list $output [expr {$inversions + [is_inverter $master]}]]
+        lappend queue [list $output [expr {$inversions + [is_inverter $master]}] $via]
       }
     }
   }
   return $found
 }
 
-# Spare flip-flops for metal-only ECOs stay off the chains, so they are counted apart
+# Listed spares against the netlist
+foreach name [dict keys $used_spares] {
+  if {![string match spare_* $name] || ![dict exists $master_of $name]} {
+    fail "used spare $name is not a spare cell of the netlist"
+  } elseif {[dict get $master_of $name] ne [dict get $used_spares $name cell]} {
+    fail "used spare $name is [dict get $master_of $name], listed as [dict get $used_spares $name cell]"
+  } else {
+    set listed [dict get $used_spares $name pins]
+    dict for {pin net} [dict get $pins_of $name] {
+      if {![dict exists $listed $pin]} {
+        fail "used spare $name/$pin on $net is not listed"
+      } elseif {[string map {\\ ""} [dict get $listed $pin]] ne $net} {
+        fail "used spare $name/$pin on $net, listed on [dict get $listed $pin]"
+      }
+      dict unset listed $pin
+    }
+    foreach pin [dict keys $listed] {
+      fail "used spare $name/$pin is listed, but the netlist connects no such pin"
+    }
+  }
+}
+
+# Spare flip-flops for metal-only ECOs stay off the chains, so they are counted apart. A used one
+# from the list of used spares is a scan flop of the ECO and must be on a chain like any other.
 set scan_flops {}
 set spare_flops {}
+set used_flops {}
 foreach name [lsort [dict keys [dict filter $master_of script {name master} { is_scan_flop $master }]]] {
-  if {[string match spare_* $name]} { lappend spare_flops $name } else { lappend scan_flops $name }
+  if {[dict exists $used_spares $name]} {
+    lappend scan_flops $name
+    lappend used_flops $name
+  } elseif {[string match spare_* $name]} {
+    lappend spare_flops $name
+  } else {
+    lappend scan_flops $name
+  }
 }
 set chained {}
 set lines {}
@@ -153,6 +196,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set complete 0
   while {1} {
     set stages [next_stage $net]
+    set spare_gates [lsort -unique [concat {*}[lmap stage $stages { lindex $stage 3 }]]]
+    if {[llength $spare_gates]} {
+      set kinds [lmap gate $spare_gates { expr {[dict exists $used_spares $gate] ? "used spare gate $gate" : "unlisted spare gate $gate"} }]
+      fail "chain $chain passes through [join $kinds {, }] after [expr {$last eq "" ? "scan_in\[$chain\]" : $last}]"
+      break
+    }
     if {[llength $stages] == 0} {
       fail "chain $chain is broken after [expr {$last eq "" ? "scan_in\[$chain\]" : $last}] (net $net reaches no SI pin or scan output)"
       break
@@ -208,6 +257,13 @@ if {$unchained > 0} {
 }
 foreach flop $spares_chained {
   fail "spare flip-flop $flop is on chain [dict get $chained $flop]"
+}
+foreach flop $used_flops {
+  if {[dict exists $chained $flop]} {
+    puts "Used spare flip-flop $flop is on chain [dict get $chained $flop]"
+  } else {
+    fail "used spare flip-flop $flop is on no chain"
+  }
 }
 if {[llength [dict keys [dict filter $master_of script {name master} { regexp {^DFF} $master }]]]} {
   fail "the netlist still holds flops without scan"
