@@ -283,12 +283,15 @@ layout-picture: $(LAYOUT_DIR)/final.def flow/layout_picture.tcl
 #   make check-scan     scan shift through every chain (SCAN_NETLIST=..., a stitched netlist)
 #   make check-spare-placement  the placement before spare insertion against the one after
 #                       (SPARE_BEFORE_DEF=..., SPARE_AFTER_DEF=...): nothing moved, only spares added
+#   make check-used-spares-bad  small ECOs on the routed layout, one that the spare checks
+#                       accept and broken ones that they reject
 #   make own-checks     those of the four that apply to the latest layout stage
 #   make path-classes   worst setup slack by class of path (PATH_DEF=..., SPEF=...), for the records
 #
 # Each has a -bad target, which makes a broken input from the built files and passes only if the
 # check rejects it. check-spares-bad breaks the spare insertion four ways. own-checks-bad runs them
-# all.
+# all. check-floorplan and check-scan take the list of a metal-only ECO's used spares as
+# USED_SPARES=FILE; without it every spare must be unused.
 
 include tools/scan_sim.mk
 
@@ -478,6 +481,63 @@ check-spares-bad: $(SCAN_DIR)/cells/cells.f
 	@$(call expect_failure,$(MAKE) --no-print-directory check-floorplan DEF=$(SPARE_BAD_DIR)/spare_cluster_removed.def,$(SPARE_BAD_DIR)/floorplan_reach.log,^FAIL: farthest of [0-9]+ logic cells from a cluster,the north-west cluster removed)
 	$(call spare_case,instance_moved)
 	@$(call expect_failure,$(MAKE) --no-print-directory check-spare-placement SPARE_AFTER_DEF=$(SPARE_BAD_DIR)/instance_moved.def,$(SPARE_BAD_DIR)/placement.log,^FAIL: 1 instances moved or changed,a logic cell moved by the insertion)
+
+# Used spares of a metal-only ECO, made from the routed layout before the ECO. A small ECO with
+# its list (a spare gate beside a scan link and a spare flip-flop stitched into that chain) must
+# pass the floorplan check and the scan check, and fail the floorplan check without its list.
+# Then the broken ones: an unlisted spare connected, a chain through a used spare gate and
+# through a used spare buffer, a used flip-flop on no chain, lists that differ from the layout,
+# and a list that is missing.
+USED_SPARES_DIR := $(OWN_DIR)/bad/used_spares
+USED_SPARES_BASE_DEF ?= $(LAYOUT_DIR)/final.def
+# $(call used_spares_case,NAME,SCRIPT,SETTINGS)
+used_spares_case = LEFS="$(PLATFORM_LEFS)" DEF=$(USED_SPARES_BASE_DEF) CASE_DEF=$(USED_SPARES_DIR)/$(1).def \
+	CASE_NETLIST=$(USED_SPARES_DIR)/$(1).v CASE_LIST=$(USED_SPARES_DIR)/$(1).csv $(3) \
+	timeout 600 $(PIN) $(OPENROAD) -exit -no_init tests/cases/$(2).tcl < /dev/null > $(USED_SPARES_DIR)/$(1).log 2>&1 \
+	|| { tail -20 $(USED_SPARES_DIR)/$(1).log; exit 1; }
+# $(call used_spares_floorplan,NAME,LIST,REASON,CASE) and the same for the scan check
+used_spares_floorplan = $(call expect_failure,$(MAKE) --no-print-directory check-floorplan DEF=$(USED_SPARES_DIR)/$(1).def \
+	USED_SPARES=$(2),$(USED_SPARES_DIR)/$(1)_$(notdir $(basename $(or $(2),none))).floorplan.log,$(3),$(4))
+used_spares_scan = $(call expect_failure,$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(USED_SPARES_DIR)/$(1).v \
+	USED_SPARES=$(2),$(USED_SPARES_DIR)/$(1)_$(notdir $(basename $(or $(2),none))).scan.log,$(3),$(4))
+
+.PHONY: check-used-spares-bad
+
+check-used-spares-bad: THREADS = $(OWN_THREADS)
+check-used-spares-bad: $(SCAN_DIR)/cells/cells.f
+	@test -f "$(USED_SPARES_BASE_DEF)" || { echo "FAIL: no routed layout ($(USED_SPARES_BASE_DEF))"; exit 1; }
+	@rm -rf $(USED_SPARES_DIR)
+	@mkdir -p $(USED_SPARES_DIR)/lists
+	$(call used_spares_case,spare_eco,spare_eco)
+	@for check in "check-floorplan DEF=$(USED_SPARES_DIR)/spare_eco.def" "check-scan SCAN_NETLIST=$(USED_SPARES_DIR)/spare_eco.v"; do \
+		log=$(USED_SPARES_DIR)/spare_eco.$${check%% *}.log; \
+		if ! $(MAKE) --no-print-directory $$check USED_SPARES=$(USED_SPARES_DIR)/spare_eco.csv > $$log 2>&1; then \
+			cat $$log; echo "$${check%% *} rejects the small ECO with its list"; exit 1; \
+		fi; \
+		grep -E "used spare|Used spare|Floorplan check:|Scan shift:|Scan flops:" $$log; \
+		echo "$${check%% *} accepts the small ECO with its list"; \
+	done
+	@$(call used_spares_floorplan,spare_eco,,^FAIL: no spare output connected but the ties: spare_2_04_,the small ECO without its list)
+	$(call used_spares_case,used_spare_unlisted,used_spare_unlisted)
+	@$(call used_spares_floorplan,used_spare_unlisted,$(USED_SPARES_DIR)/used_spare_unlisted.csv,^FAIL: no unlisted spare output connected but the ties: spare_2_04_nand2_1/Y,a spare connected but not listed)
+	$(call used_spares_case,chain_through_nor2,chain_through_spare_gate,SPARE_GATE=nor2_1)
+	@$(call used_spares_scan,chain_through_nor2,$(USED_SPARES_DIR)/chain_through_nor2.csv,^FAIL: chain [0-7] passes through used spare gate spare_2_04_nor2_1 after spare_2_04_sdfh_0,a chain through a used spare NOR2 in the scan trace)
+	@$(call used_spares_floorplan,chain_through_nor2,$(USED_SPARES_DIR)/chain_through_nor2.csv,^FAIL: chain [0-7]: .* passes through used spare gate spare_2_04_nor2_1 after spare_2_04_sdfh_0,a chain through a used spare NOR2 in the floorplan check)
+	$(call used_spares_case,chain_through_buffer,chain_through_spare_gate,SPARE_GATE=buf_0)
+	@$(call used_spares_scan,chain_through_buffer,$(USED_SPARES_DIR)/chain_through_buffer.csv,^FAIL: chain [0-7] passes through used spare gate spare_2_04_buf_0 after spare_2_04_sdfh_0,a chain through a used spare buffer in the scan trace)
+	@$(call used_spares_floorplan,chain_through_buffer,$(USED_SPARES_DIR)/chain_through_buffer.csv,^FAIL: chain [0-7]: .* passes through used spare gate spare_2_04_buf_0 after spare_2_04_sdfh_0,a chain through a used spare buffer in the floorplan check)
+	$(call used_spares_case,used_flop_unchained,used_flop_unchained)
+	@$(call used_spares_scan,used_flop_unchained,$(USED_SPARES_DIR)/used_flop_unchained.csv,^FAIL: used spare flip-flop spare_2_04_sdfh_0 is on no chain,a used spare flip-flop on no chain in the scan trace)
+	@$(call used_spares_floorplan,used_flop_unchained,$(USED_SPARES_DIR)/used_flop_unchained.csv,^FAIL: 0 of 1 used spare flip-flops on a chain.*on no chain: spare_2_04_sdfh_0,a used spare flip-flop on no chain in the floorplan check)
+	tclsh tests/cases/used_spares_list_differs.tcl $(USED_SPARES_DIR)/spare_eco.csv $(USED_SPARES_DIR)/lists
+	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/net_changed.csv,^FAIL: 2 used spares connected as listed: spare_2_04_nor2_0/A on .*listed on spare_2_04_tie,an input listed on another net)
+	@$(call used_spares_scan,spare_eco,$(USED_SPARES_DIR)/lists/net_changed.csv,^FAIL: used spare spare_2_04_nor2_0/A on .*listed on spare_2_04_tie,an input listed on another net in the scan trace)
+	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/pin_missing.csv,^FAIL: 2 used spares connected as listed: spare_2_04_nor2_0/Y on eco_case_gate_out is not listed,a list without the gate's output)
+	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/pin_extra.csv,^FAIL: 2 used spares connected as listed: spare_2_04_nor2_0/C is listed,a list with a pin that the cell lacks)
+	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/cell_changed.csv,^FAIL: 2 used spares connected as listed: spare_2_04_nor2_0 is NOR2x1_ASAP7_75t_R. listed as NAND2x1,a list with the wrong cell)
+	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/instance_unknown.csv,^FAIL: 2 used spares connected as listed: spare_2_04_nor2_7 is not in the layout,a list naming a spare that the layout lacks)
+	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/missing.csv,^FAIL: no list of used spares at,a list that is missing)
+	@$(call used_spares_scan,spare_eco,$(USED_SPARES_DIR)/lists/missing.csv,^FAIL: no list of used spares at,a list that is missing in the scan trace)
 
 own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad check-spares-bad
 
