@@ -539,7 +539,7 @@ check-used-spares-bad: $(SCAN_DIR)/cells/cells.f
 	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/missing.csv,^FAIL: no list of used spares at,a list that is missing)
 	@$(call used_spares_scan,spare_eco,$(USED_SPARES_DIR)/lists/missing.csv,^FAIL: no list of used spares at,a list that is missing in the scan trace)
 
-own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad check-spares-bad
+own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad check-spares-bad check-used-spares-bad
 
 # ---------------------------------------------------------------------------
 # Verification: reference model, testbench and simulations

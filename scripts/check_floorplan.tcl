@@ -400,7 +400,8 @@ for {set chain 0} {$chain < $scan_ports} {incr chain} {
       lassign $load pin inst via
       if {$pin ni {port SI}} continue
       if {[llength $via]} {
-        lappend spare_gates {*}$via
+        # A spare gate may read a chain net for its function, so only a scan link through it counts
+        if {$pin eq "SI" || [string match scan_out* $inst]} { lappend spare_gates {*}$via }
       } elseif {$pin eq "port"} {
         lappend ports $inst
       } else {
