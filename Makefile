@@ -850,12 +850,25 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-block signoff-record signoff-own
 
+# SIGNOFF_PARALLEL=yes runs the blocks side by side, each into build/signoff_BLOCK.log, on a
+# machine with the cores and memory of two sign-off runs.
+SIGNOFF_PARALLEL ?= no
+
 signoff:
 	@status=0; \
-	for block in $(BLOCKS); do \
-		$(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
-		$(MAKE) --no-print-directory eco-signoff BLOCK=$$block || status=1; \
-	done; \
+	if [ "$(SIGNOFF_PARALLEL)" = yes ]; then \
+		for block in $(BLOCKS); do \
+			( result=0; $(MAKE) --no-print-directory signoff-block BLOCK=$$block || result=1; \
+			  $(MAKE) --no-print-directory eco-signoff BLOCK=$$block || result=1; exit $$result ) \
+				> $(BUILD_ROOT)/signoff_$$block.log 2>&1 & \
+		done; \
+		for block in $(BLOCKS); do wait -n || status=1; done; \
+	else \
+		for block in $(BLOCKS); do \
+			$(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
+			$(MAKE) --no-print-directory eco-signoff BLOCK=$$block || status=1; \
+		done; \
+	fi; \
 	for block in $(BLOCKS); do \
 		$(MAKE) --no-print-directory -s signoff-verdicts BLOCK=$$block; \
 		$(MAKE) --no-print-directory -s eco-verdicts BLOCK=$$block; \
