@@ -73,7 +73,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.def $(ECO_NETS) flow/eco_levels.
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT_DIR)
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/eco_levels.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-		ECO_START=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc ECO_NETS=$(abspath $(ECO_NETS)) \
+		ECO_START=$(RESULTS)/6_final.odb ECO_START_SDC=$(RESULTS)/6_final.sdc \
+		ECO_START_SPEF=$(RESULTS)/6_final.spef ECO_NETS=$(abspath $(ECO_NETS)) \
 		ECO_REPORT=$(abspath $(ECO_LAYOUT_DIR))/eco_report.txt ECO_SPEF=$(abspath $(ECO_LAYOUT_DIR))/eco_route.spef \
 		ECO_USED_SPARES=$(abspath $(ECO_USED_SPARES)) > $(ECO_LAYOUT_DIR)/eco_route.log 2>&1 < /dev/null \
 		|| { tail -30 $(ECO_LAYOUT_DIR)/eco_route.log; exit 1; }

@@ -26,8 +26,8 @@ spare_2_07_inv_1,INVx2_ASAP7_75t_R,Y,eco_beat_clear
 spare_2_07_nor2_1,NOR2x1_ASAP7_75t_R,A,u_ldet.u_output._0121_
 spare_2_07_nor2_1,NOR2x1_ASAP7_75t_R,B,eco_levels_in_force_n
 spare_2_07_nor2_1,NOR2x1_ASAP7_75t_R,Y,eco_beat_out
-spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,CLK,clknet_leaf_70_clock_tap_centre_net
+spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,CLK,clknet_leaf_74_clock_tap_centre_net
 spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,D,eco_levels_in_force_d
 spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,QN,eco_levels_in_force_n
-spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,SE,net3731
-spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,SI,u_ldet.u_output._0185_
+spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,SE,net3625
+spare_2_07_sdfh_0,SDFHx1_ASAP7_75t_R,SI,_00769_

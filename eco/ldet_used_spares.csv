@@ -26,8 +26,8 @@ spare_2_06_inv_1,INVx2_ASAP7_75t_R,Y,eco_beat_clear
 spare_2_06_nor2_0,NOR2x1_ASAP7_75t_R,A,u_output._0118_
 spare_2_06_nor2_0,NOR2x1_ASAP7_75t_R,B,eco_levels_in_force_n
 spare_2_06_nor2_0,NOR2x1_ASAP7_75t_R,Y,eco_beat_out
-spare_2_06_sdfh_0,SDFHx1_ASAP7_75t_R,CLK,clknet_leaf_86_clock_tap_centre_net
+spare_2_06_sdfh_0,SDFHx1_ASAP7_75t_R,CLK,clknet_leaf_85_clock_tap_centre_net
 spare_2_06_sdfh_0,SDFHx1_ASAP7_75t_R,D,eco_levels_in_force_d
 spare_2_06_sdfh_0,SDFHx1_ASAP7_75t_R,QN,eco_levels_in_force_n
 spare_2_06_sdfh_0,SDFHx1_ASAP7_75t_R,SE,net5619
-spare_2_06_sdfh_0,SDFHx1_ASAP7_75t_R,SI,net4017
+spare_2_06_sdfh_0,SDFHx1_ASAP7_75t_R,SI,u_output._0206_

@@ -161,9 +161,61 @@ set levels_d [new_net eco_levels_in_force_d]
 set beat_out [new_net eco_beat_out]
 set beat_clear [new_net eco_beat_clear]
 
-# The register joins the valid flop's clock leaf, so that its paths to the output register
-# and from the pending counters see that leaf's arrival, not the root's.
-set leaf [[$valid_register findITerm CLK] getNet]
+# Clock leaf
+# The spare flop sits on whatever leaf the tree builder gave it, an engine's gated one here, so
+# it moves to a leaf of the valid flop's clock tap near the change point. A new sink makes its
+# leaf a little later, which eats the hold slack of every path captured there, so we take the
+# candidate whose captures have the most hold slack on the start's extraction.
+proc tap_of {net} {
+  for {set level 0} {$level < 12} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc worst_capture_hold {net} {
+  set pins {}
+  foreach cell [get_cells -quiet -of_objects [get_pins -of_objects [get_nets [$net getName]]]] {
+    foreach pin {D SI} {
+      lappend pins {*}[get_pins -quiet "[get_full_name $cell]/$pin"]
+    }
+  }
+  set path [lindex [find_timing_paths -to $pins -path_delay min -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} { return 1e9 }
+  return [get_property $path slack]
+}
+
+read_spef $::env(ECO_START_SPEF)
+set valid_leaf [[$valid_register findITerm CLK] getNet]
+set valid_tap [tap_of $valid_leaf]
+if {$valid_tap eq ""} { error "ECO: no clock tap above [$valid_leaf getName]" }
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
+  if {[distance [centre $inst] $output_point] > 20 * $dbu} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  if {[tap_of $net] ne $valid_tap} continue
+  dict set leaves [$net getName] [list $net [worst_capture_hold $net] [distance [centre [[driver_of $net] getInst]] $output_point]]
+}
+set leaf ""
+dict for {name entry} $leaves {
+  lassign $entry net slack gap
+  note [format "leaf %-40s worst hold of its captures %6.1f ps, driver %s um away" $name $slack [microns $gap]]
+  if {$leaf eq "" || $slack > $leaf_slack || ($slack == $leaf_slack && $gap < $leaf_gap)} {
+    set leaf $net
+    set leaf_slack $slack
+    set leaf_gap $gap
+  }
+}
+if {$leaf eq ""} { error "ECO: no leaf of $valid_tap near the output stage" }
+note "levels_in_force joins [$leaf getName] under $valid_tap"
 connect $levels_register CLK $leaf
 connect $levels_register D $levels_d
 connect $levels_register QN $levels_n
