@@ -139,7 +139,7 @@ reason = "the LLR magnitude is at most 124, four branch metrics of 31, so neithe
 [frozen]
 start = "build/ldet3/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_2_07_sdfh_0"]
 reason = "levels_in_force is the spare flip-flop spare_2_07_sdfh_0, whose clock pin moves in metal from the engine leaf that the tree gave it to the output stage's leaf, so that its paths to the output register and from the pending counters see that leaf's arrival"
 
