@@ -37,3 +37,4 @@ $(ECO_DIR)/model/.patched: model/ldet_model_pkg.sv $(wildcard $(ECO_MODEL_PATCH)
 	cp -r model $(ECO_DIR)/model
 	if [ -f $(ECO_MODEL_PATCH) ]; then patch -s -p1 -d $(ECO_DIR) < $(ECO_MODEL_PATCH); fi
 	touch $@
+include eco/bench.mk
