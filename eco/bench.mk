@@ -113,25 +113,52 @@ eco_bench_bad = dir=$(ECO_VERIFICATION_DIR)/$(1)_$(3); rm -rf $$dir; mkdir -p $$
 # The level-gate cases alone and the slots run, which streams from several offsets after each
 # core reset. A gate one edge early shows at the outputs only with four engines, because with
 # three the slot before every window is idle; the checker in the output stage sees it with both.
+# A run stops printing after 30 errors, and the slots run's own latency checks may fill those
+# before the gate's check at the end. Each case is a target of its own (eco-bad-NAME).
 ECO_BAD_RUNS := +test=levels,+seed=14 +test=slots,+seed=10
-ECO_GATE_MESSAGE := level gate: segment [0-9]+
+ECO_GATE_MESSAGE := level gate: segment [0-9]+|first beat at slot [0-9]+
 ECO_EARLY_MESSAGE := $(ECO_GATE_MESSAGE)|levels_in_force 1 after core edge
+ECO_BAD_CASES := levels_gate_valid_only levels_gate_data_only levels_not_reset levels_reset_open levels_set_early \
+	levels_set_late levels_set_slot1 levels_set_at_switch levels_gate_or levels_version_02
 
-eco-bench-bad: eco-sources tests/cases/levels_gate_valid_only.patch tests/cases/levels_gate_data_only.patch \
-		tests/cases/levels_not_reset.patch tests/cases/levels_reset_open.patch tests/cases/levels_set_early.patch \
-		tests/cases/levels_set_late.patch tests/cases/levels_set_slot1.patch tests/cases/levels_set_at_switch.patch \
-		tests/cases/levels_gate_or.patch tests/cases/levels_version_02.patch
+eco-bench-bad: $(addprefix eco-bad-,$(ECO_BAD_CASES))
+
+.PHONY: $(addprefix eco-bad-,$(ECO_BAD_CASES))
+
+eco-bad-levels_gate_valid_only: eco-sources tests/cases/levels_gate_valid_only.patch
 	@$(call eco_bench_bad,levels_gate_valid_only,tests/cases/levels_gate_valid_only.patch,ldet_tb,$(ECO_BAD_RUNS),outputs not zero while out_valid is low,out_llr and out_soft without the gate)
+
+eco-bad-levels_gate_data_only: eco-sources tests/cases/levels_gate_data_only.patch
 	@$(call eco_bench_bad,levels_gate_data_only,tests/cases/levels_gate_data_only.patch,ldet_tb,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),out_valid without the gate)
+
+eco-bad-levels_not_reset: eco-sources tests/cases/levels_not_reset.patch
 	@for top in ldet_tb ldet_tb3; do \
-		$(call eco_bench_bad,levels_not_reset,tests/cases/levels_not_reset.patch,$$top,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),levels_in_force never cleared by a core reset) || exit 1; \
-		$(call eco_bench_bad,levels_set_early,tests/cases/levels_set_early.patch,$$top,$(ECO_BAD_RUNS),$(ECO_EARLY_MESSAGE),levels_in_force set one edge early) || exit 1; \
-		$(call eco_bench_bad,levels_set_late,tests/cases/levels_set_late.patch,$$top,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),levels_in_force set one edge late) || exit 1; \
+		$(call eco_bench_bad,levels_not_reset,tests/cases/levels_not_reset.patch,$$top,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),levels_in_force never cleared by a core reset); \
 	done
+
+eco-bad-levels_set_early: eco-sources tests/cases/levels_set_early.patch
+	@for top in ldet_tb ldet_tb3; do \
+		$(call eco_bench_bad,levels_set_early,tests/cases/levels_set_early.patch,$$top,$(ECO_BAD_RUNS),$(ECO_EARLY_MESSAGE),levels_in_force set one edge early); \
+	done
+
+eco-bad-levels_set_late: eco-sources tests/cases/levels_set_late.patch
+	@for top in ldet_tb ldet_tb3; do \
+		$(call eco_bench_bad,levels_set_late,tests/cases/levels_set_late.patch,$$top,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),levels_in_force set one edge late); \
+	done
+
+eco-bad-levels_reset_open: eco-sources tests/cases/levels_reset_open.patch
 	@$(call eco_bench_bad,levels_reset_open,tests/cases/levels_reset_open.patch,ldet_tb,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),levels_in_force set by a core reset)
+
+eco-bad-levels_set_slot1: eco-sources tests/cases/levels_set_slot1.patch
 	@$(call eco_bench_bad,levels_set_slot1,tests/cases/levels_set_slot1.patch,ldet_tb,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),levels_in_force set from the second pending slot alone)
+
+eco-bad-levels_set_at_switch: eco-sources tests/cases/levels_set_at_switch.patch
 	@$(call eco_bench_bad,levels_set_at_switch,tests/cases/levels_set_at_switch.patch,ldet_tb,$(ECO_BAD_RUNS),$(ECO_GATE_MESSAGE),levels_in_force set at the switch)
+
+eco-bad-levels_gate_or: eco-sources tests/cases/levels_gate_or.patch
 	@$(call eco_bench_bad,levels_gate_or,tests/cases/levels_gate_or.patch,ldet_tb,$(ECO_BAD_RUNS),out_valid 1. expected 0,a gate that ORs levels_in_force into the valid term)
+
+eco-bad-levels_version_02: eco-sources tests/cases/levels_version_02.patch
 	@$(call eco_bench_bad,levels_version_02,tests/cases/levels_version_02.patch,ldet_tb,$(ECO_BAD_RUNS),ID reads 4c4402,ID version left at 0x02)
 
 # The first switch after a core reset always takes the first pending slot, since the reset
@@ -143,3 +170,5 @@ eco-bench-equivalent: eco-sources tests/cases/levels_set_slot0.patch
 	$(VERILATOR_ECO_BENCH) --top-module ldet_tb3 -Mdir $$dir/obj -f $$dir/files.f $(BENCH_MODELS) $(ECO_BENCH_FILES) \
 		$(ECO_TB_DIR)/ldet_tb3.sv > $$dir/build.log 2>&1 || { grep -A3 %Error $$dir/build.log; exit 1; }; \
 	$(call bench_loop,$(ECO_BENCH_RUNS),$$dir/obj/Vldet_tb3 $$args,$$dir)
+
+include scripts/levels_proof/proof.mk

@@ -268,18 +268,19 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
      fork
        core_reset_pulse(RESET_NS);
        apb_reset_pulse(RESET_NS);
-@@ -1658,6 +1817,10 @@
+@@ -1658,6 +1817,11 @@
      end_phase_sweep(1'b1);
    endtask
  
-+  // A request held across a core reset is copied right after it, and its switch, at window 2,
-+  // is the earliest that a core reset allows
-+  localparam int EARLIEST_SWITCH = 2;
++  // A request held across a core reset is copied right after it, and its switch is the earliest
++  // that a core reset allows: window 2 with four engines, and window 1 with three, whose second
++  // window starts at slot 11
++  localparam int EARLIEST_SWITCH = ENGINES == 3 ? 1 : 2;
 +
    // Test: a LOAD moved across the core reset assertion in 1 ns steps (R7)
    task automatic test_core_reset_sweep();
      int window;
-@@ -1669,11 +1832,14 @@
+@@ -1669,11 +1833,14 @@
      logic [31:0] value;
      int accepted;
      int refused;
@@ -294,7 +295,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
  
      begin_phase_sweep("core reset sweep");
      for (int offset = -36; offset <= 12; offset++) begin
-@@ -1705,6 +1871,7 @@
+@@ -1705,6 +1872,7 @@
          fail($sformatf("offset %0d ns: LOAD %s but LOADED reads %b", offset, slverr ? "refused" : "accepted",
                         status[LOADED]));
        record_reload(levels, status);
@@ -302,7 +303,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
        if (slverr) begin
          register_read(SWITCH, value);
          if (value !== '0) fail($sformatf("offset %0d ns: SWITCH %h after a refused LOAD", offset, value));
-@@ -1714,8 +1881,10 @@
+@@ -1714,8 +1882,10 @@
        wait_core(LATENCY + 20);
      end
      end_phase_sweep(1'b1);
@@ -314,7 +315,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
      scan_mode_core_reset();
    endtask
  
-@@ -1838,7 +2007,27 @@
+@@ -1838,7 +2008,27 @@
      wait_core(LATENCY + 40);
    endtask
  
@@ -343,7 +344,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
    task automatic test_slots();
      int window;
      int offsets[$];
-@@ -1847,8 +2036,10 @@
+@@ -1847,8 +2037,10 @@
      int first_out;
      ldet_segment segment;
      int start;
@@ -354,7 +355,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
      channel = new(random, 10, 16, 6, -4, 9);
      transfer_levels(channel.levels(), window);
      offsets = '{0, 1, 3, 7, 8, 9, 10, 11, 19, 21, 22, 29, 30, 31, 40};
-@@ -1859,26 +2050,31 @@
+@@ -1859,26 +2051,31 @@
        segment = open_segment();
        start = core_edge;
        traffic = TRAFFIC_CONTINUOUS;
@@ -401,7 +402,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
      end
  
      if (ENGINES == 3) begin
-@@ -1941,6 +2137,7 @@
+@@ -1941,6 +2138,7 @@
      int last_busy;
  
      start_up();
@@ -409,7 +410,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
  
      // Each value through an aliased byte address, read back through another
      register_read(SCALE, value);
-@@ -2264,13 +2461,15 @@
+@@ -2264,13 +2462,15 @@
      level_set_t levels;
  
      start_up();
@@ -426,7 +427,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
      core_reset_and_wait(status);
      record_reload(shadow_levels(), status);
      zero_windows = windows_before_switch(open_segment());
-@@ -2328,6 +2527,8 @@
+@@ -2328,6 +2528,8 @@
      write_set(levels, 3);
      load_and_switch(levels, window);
      wait_core(150);
@@ -435,7 +436,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
      stop_traffic();
      wait_core(LATENCY + 40);
  
-@@ -2335,6 +2536,157 @@
+@@ -2335,6 +2537,157 @@
      if (zero_windows == 0) fail("no window with a valid beat ran between a core reset and its reload");
    endtask
  
@@ -593,7 +594,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
    // One process per test keeps each generated function small
    bit test_known = 1'b0;
    bit test_done = 1'b0;
-@@ -2458,6 +2810,15 @@
+@@ -2458,6 +2811,15 @@
  
    initial begin
      wait (settings_ready);
@@ -609,7 +610,7 @@ diff -ruN a/tb/ldet_bench.sv b/tb/ldet_bench.sv
      #(1.0);
      if (!test_known) test_done = 1'b1;
    end
-@@ -2531,6 +2892,8 @@
+@@ -2531,6 +2893,8 @@
        if (scale_saturated[1] == 0 || scale_saturated[2] == 0) fail("scales 1 and 2 did not both saturate at entry 63");
      end
      report_checks();
