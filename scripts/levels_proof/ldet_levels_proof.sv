@@ -1,12 +1,19 @@
 // Two mutants of the output stage behind the level gate, as properties for the model checker
 //
-// Bit 0 of proof_bad rises when the output register would take a different valid term from a
-// copy of valid_delay that has no reset, while levels_in_force lets that term through. The copy
-// shifts as the lost-reset mutant would. Both take the same beat_valid, and valid_delay reaches
-// no other register, so if the bit never rises once the core has been reset, the mutant changes
-// no output.
+// The lost-reset mutant of valid_delay differs from the RTL only in bits that were in the
+// register at a core reset edge, and the output register reads its last bit, so it can differ
+// there only within LATENCY - 2 edges after a core reset edge. Bit 0 of proof_bad rises when
+// levels_in_force is set that soon after a core reset. Bit 1 rises when a copy of valid_delay
+// without reset differs from it in the last bit later than that. Together they show that the
+// mutant changes no output.
 //
-// Bit 1 rises when the second pending scale slot alone would set levels_in_force. A
+// Bit 0 carries the invariants that make it inductive: a switch comes at least one edge after
+// a core reset, and a pending slot loads LATENCY - 2 one edge after its switch, so the slot's
+// count and the edges since the reset add up to at least LATENCY while it counts. The slot
+// that reaches 1 sets levels_in_force at the next edge, LATENCY - 1 or more edges after the
+// reset.
+//
+// Bit 2 rises when the second pending scale slot alone would set levels_in_force. A
 // levels_in_force set from the first slot alone differs from the RTL only then.
 module ldet_levels_proof #(
   parameter int LATENCY = 87
@@ -16,6 +23,7 @@ module ldet_levels_proof #(
   input logic                 beat_valid,
   input logic [LATENCY-2:0]   valid_delay,
   input logic [1:0][6:0]      pending_count,
+  input logic                 switch_done,
   input logic                 levels_in_force
 );
 
@@ -28,16 +36,37 @@ module ldet_levels_proof #(
     end
   end
 
+  // Edges since the last edge in core reset, saturating
+  logic [6:0] clean_edges;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clean_edges <= 7'd0;
+    end else if (clean_edges != 7'd127) begin
+      clean_edges <= clean_edges + 7'd1;
+    end
+  end
+
   logic [LATENCY-2:0] unreset_delay;
 
   always_ff @(posedge clk) begin
     unreset_delay <= {unreset_delay[LATENCY-3:0], beat_valid};
   end
 
-  (* keep *) logic [1:0] proof_bad;
+  logic       clean;
+  logic [1:0] slot_early;
 
-  assign proof_bad[0] = armed && !reset && levels_in_force && (unreset_delay[LATENCY-2] != valid_delay[LATENCY-2]);
-  assign proof_bad[1] = armed && !reset && !levels_in_force && (pending_count[1] == 7'd1) && (pending_count[0] != 7'd1);
+  assign clean = clean_edges >= 7'(LATENCY - 1);
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign slot_early[s] = pending_count[s] != 7'd0 && !clean && 8'(clean_edges) + 8'(pending_count[s]) < 8'(LATENCY);
+  end
+
+  (* keep *) logic [2:0] proof_bad;
+
+  assign proof_bad[0] = armed && ((switch_done && clean_edges == 7'd0) || slot_early != 2'b00 || (levels_in_force && !clean));
+  assign proof_bad[1] = armed && clean && (unreset_delay[LATENCY-2] != valid_delay[LATENCY-2]);
+  assign proof_bad[2] = armed && !reset && !levels_in_force && (pending_count[1] == 7'd1) && (pending_count[0] != 7'd1);
 
 endmodule
 
@@ -49,6 +78,7 @@ bind ldet_output ldet_levels_proof #(
   .beat_valid      (beat_valid),
   .valid_delay     (valid_delay),
   .pending_count   (pending_count),
+  .switch_done     (switch_done),
   .levels_in_force (levels_in_force)
 );
 
