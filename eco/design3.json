@@ -22,28 +22,12 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
+    {"port": "presetn", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "ldet3_tb",
@@ -73,21 +57,13 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ldet_model_pkg.sv",
-  "macros": [
-    "macros/fakeregfile_64x64.v"
-  ],
+  "model": "build/ldet3/eco/model/ldet_model_pkg.sv",
+  "macros": ["macros/fakeregfile_64x64.v"],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": [
-      "constraints/ldet_func.sdc",
-      "constraints/ldet_shift.sdc"
-    ]
+    "sdc": ["constraints/ldet_func.sdc", "constraints/ldet_shift.sdc"]
   },
   "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "lineage": {"kind": "own", "documents": []}
 }

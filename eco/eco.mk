@@ -150,7 +150,7 @@ eco-views:
 # are release 3.1's targets with the ECO's folders and its list of used spares; placement before
 # and after spare insertion is not compared again, since the frozen check of sign-off holds the
 # placement to release 3.1's.
-ECO_OWN_CHECKS_ldet := eco-xcheck eco-bench eco-bench3 eco-proof-buffer eco-proof-scale-slot tanh-check
+ECO_OWN_CHECKS_ldet := eco-xcheck eco-bench eco-bench3 eco-proof-buffer eco-proof-scale-slot proof-levels tanh-check
 ECO_OWN_CHECKS_ldet3 := eco-xcheck eco-bench-ldet3 eco-proof-buffer eco-proof-survivors
 ECO_OWN_CHECKS := $(ECO_OWN_CHECKS_$(BLOCK))
 
@@ -230,3 +230,6 @@ eco-layout-picture: $(ECO_LAYOUT_DIR)/final.def flow/eco_picture.tcl scripts/pic
 eco-spare-table: $(ECO_LAYOUT_DIR)/final.def scripts/spare_table.py $(USED_SPARES_LIST)
 	python3 scripts/spare_table.py $(ECO_LAYOUT_DIR)/final.def doc/$(LDET_TOP)_eco_spares.csv --top $(LDET_TOP) \
 		--used $(USED_SPARES_LIST)
+
+# The testbench of release 3.2 on the patched copies
+include eco/bench.mk

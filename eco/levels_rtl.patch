@@ -24,15 +24,14 @@ diff -ruN a/rtl/ldet_output.sv b/rtl/ldet_output.sv
  module ldet_output
    import ldet_pkg::*;
  #(
-@@ -200,6 +202,21 @@
+@@ -200,6 +202,20 @@
      end
    end
  
 +  // Level set in force
 +  // Set at the edge where the output register takes the scale of a new set, which is the first
 +  // beat of that set's first window, and cleared only by the core reset. Until then the engines
-+  // ran on the zero levels of the reset, or on a set transferred before it, and their beats
-+  // leave as zero.
++  // ran on the zero levels that the reset left in both banks, and their beats leave as zero.
 +  logic levels_in_force;
 +
 +  always_ff @(posedge clk) begin
@@ -46,7 +45,7 @@ diff -ruN a/rtl/ldet_output.sv b/rtl/ldet_output.sv
    pending_slot_free: assert property (
      @(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1)
      switch_done |-> (pending_count[0] == 7'd0) || (pending_count[1] == 7'd0)
-@@ -233,8 +250,12 @@
+@@ -233,8 +249,12 @@
      assign symbol[l] = read_llr[l][7] ? 6'(-{1'b0, table_value}) : {1'b0, table_value};
    end
  
