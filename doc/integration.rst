@@ -432,6 +432,35 @@ abstract. It does change the netlist, the SPEF, the GDS, the timing views and th
 which come with the ECO release, signed off like any other. A fix that needs a new pin, a new
 cell or more spares than a region holds is not a metal-only change.
 
+Release 3.2: a metal-only ECO
+-----------------------------
+
+Release 3.2 is the first metal-only ECO of both blocks. From a core reset until the first beat
+of the first window scored with a level set transferred since that reset, ``out_valid``,
+``out_llr`` and ``out_soft`` now stay zero, so the timing and gain loops no longer take the
+decisions that the engines make on zero levels (specification, Release 3.2). ID reads version
+``0x03``, which firmware uses to tell release 3.2 from 3.1 (``0x02``). A loop that waits for
+``out_valid`` after a core reset waits until the first switch: window 2 with four engines and
+window 1 with three when a LOAD was held across the reset, window 4 to 6 after the automatic
+reload, and the window of firmware's first LOAD when LOADED is clear.
+
+The ECO was made on release 3.1's routed layouts with nine spare cells in each block, so the
+following are release 3.1's, unchanged:
+
+- the outline, every pin with its layer and place, and so the LEF abstract (``views/3.2/ldet.lef``
+  and ``views/3.2/ldet3/ldet3.lef`` equal release 3.1's);
+- every cell, SRAM, filler and tap with its master and place, the clock tree's cells, and the
+  base layers;
+- the power grid on M8 and M9, with the vias V7 to V9.
+
+The signal layers M1 to M7 and the vias V1 to V6 change in both blocks, so those masks are new.
+The netlist, SPEF, GDS, timing views and hand-off SDCs are new and lie in ``views/3.2/`` and
+``views/3.2/ldet3/``, beside release 3.1's. One scan chain of each block is one flip-flop
+longer (1,310 in ``ldet``'s chain 6, 1,023 in ``ldet3``'s chain 6) and its data are inverted
+from the new flip-flop on, which an ATPG tool takes from the netlist. ``doc/ldet_eco_spares.csv``
+and ``doc/ldet3_eco_spares.csv`` mark the nine used spares, which are no longer free for a later
+ECO.
+
 Estimates and what was not run
 ------------------------------
 

@@ -877,6 +877,79 @@ removes no cell; it keeps the power grid (M1 rails, M8 and M9), the outline, the
 their layers, and so the LEF abstract, unchanged. A fix that needs more cells than the nearest
 clusters hold, a new Vt or a new pin is not a metal-only change and needs new base layers.
 
+Release 3.2: the level-set gate on out_valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the engines run on zero levels until a set is transferred. With every
+reference level at zero all branch metrics of a sample are equal, so those decisions carry no
+information, yet up to release 3.1 the block raised ``out_valid`` for them and the timing and
+gain loops took them as valid. From release 3.2 ``out_valid``, ``out_llr`` and ``out_soft``
+stay zero from a core reset until the first beat of the first window scored with a level set
+transferred since that reset. The version field of ID reads ``0x03``.
+
+A register ``levels_in_force`` in the output stage holds the rule. The core reset clears it,
+and it is set at the edge where the output register takes the scale of a new set, which is
+when a pending scale slot counts 1 (Scale path). That is the first beat of the set's first
+window, ``LATENCY`` cycles after the switch (87 with four engines, 90 with three). The output
+register then takes ``valid_delay[LATENCY-2] && levels_in_force`` wherever it took
+``valid_delay[LATENCY-2]``, for all three outputs. An APB reset leaves it as it is, since the
+core keeps its levels. Every other port, register and cycle is release 3.1's, and the
+sustained workload, which transfers its levels before its traffic, keeps its figures.
+
+The window at which the gate opens is the one numbered in SWITCH, except after an APB reset
+that withdrew the acknowledge of that very transfer: SWITCH then reads 0 while the gate still
+opens at the switch. The gate hides the first windows after every core reset:
+
+========================================== ===================================================
+case after a core reset                    first window out
+========================================== ===================================================
+a request held across the reset            window 2, the earliest switch (its first beat
+                                           leaves at core edge 107 after the reset)
+LOADED set, the automatic reload           window 4 to 6
+LOADED clear                               the window that firmware's first LOAD switches to
+========================================== ===================================================
+
+The reset of ``valid_delay`` no longer reaches an output. Its bits leave the pipeline within
+85 edges of the reset, before the earliest switch reaches the output register at edge 107.
+
+Release 3.2 is a metal-only ECO on release 3.1's routed layouts of both blocks, made with their
+spare cells (Spare cells). In the netlist the valid term is the QN output of the scan flop
+``valid_delay[LATENCY-2]``, and the output register's clear term is one OR2 of that QN and the
+reset, ahead of a buffer tree. The same QN net also feeds the next flop's SI. The ECO moves
+only the OR2's input to the new gate, so the chain still shifts the flop's own data:
+
+- ``levels_in_force`` is a spare SDFHx1. Its D is an AOI22 of its QN and the inverted
+  scale-load term, with both B inputs on the core reset, which gives ``!reset && (lif ||
+  load)``. Its clock pin moves to the clock leaf of the valid flop, and it joins the nearest
+  scan chain through SI and SE, so that chain is one bit longer.
+- A NOR2 of the valid QN and ``levels_in_force``'s QN gives ``valid && levels_in_force``, and
+  an INVx2 drives the OR2's input with its complement.
+- For ID, read data bit 8 becomes ``old || (read && apb_addr[5:2] == 0)``: two NOR2 decode the
+  address bits, a NAND2 joins them, an INVx1 inverts the old bit, and an OAI22 of the read
+  enable's complement, the NAND2 and the inverted bit drives the flip-flop. The read enable
+  already requires ``apb_addr[11:6]`` to be zero.
+
+Nine spares in two clusters per block do it, all within 15 um of their change point:
+
+================================ ============================ ============================
+change point                     ``ldet``                     ``ldet3``
+================================ ============================ ============================
+output stage (north edge)        ``spare_2_06``: SDFHx1,      ``spare_2_07``: SDFHx1,
+                                 AOI22, NOR2, INVx2           AOI22, NOR2, INVx2
+APB unit (west edge)             ``spare_2_00``: 2 NOR2,      ``spare_2_00``: 2 NOR2,
+                                 NAND2, INVx1, OAI22          NAND2, INVx1, OAI22
+nets rerouted                    24                           26
+layers changed                   M1 to M7, V1 to V6           M1 to M6, V1 to V5
+================================ ============================ ============================
+
+``eco/ldet_used_spares.csv`` and ``eco/ldet3_used_spares.csv`` list every pin of the used spares
+with its net, and ``doc/ldet_eco_spares.csv`` and ``doc/ldet3_eco_spares.csv`` mark them in the
+spare tables. No cell is added, removed, moved or resized, and the outline, pins, LEF abstract,
+power grid (M8, M9 and their vias) and base layers are release 3.1's. The ECO stage
+(``flow/eco_levels.tcl``) finds the nets by query in each block's own routed netlist
+(``scripts/eco_nets.py``), takes the nearest free spares, and reroutes only the nets whose pins
+changed; ``runs/r32_first_eco.rst`` gives the look-up and the mapping.
+
 Assertions
 ~~~~~~~~~~
 
