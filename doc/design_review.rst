@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan of ``ldet`` was given, with the requirements only, to reviewers who had no part in
-it. They worked concrete cases through it and reported the faults they could show. Each row
-below is one such case, with the fix that is now in the specification and the test or run that
+The plan of ``ldet`` was reviewed against the requirements alone, by working concrete cases
+through it and keeping the faults that a case could show. Each row below is one
+such case, with the fix that is now in the specification and the test or run that
 covers it. Bench runs are named by their plusargs. ``make bench`` runs them all except
 ``test=resets``, which runs in the extra testbench with the clock-gate monitor and read-buffer
 checker bound, and in ``make bench-random``.
@@ -270,9 +270,9 @@ four engines and ``make bench3`` at three.
 Release 2.0: the 1,000 MHz grade
 --------------------------------
 
-The plan to sign off one layout at 900 MHz and at 1,000 MHz was reviewed by reading only. One
-reviewer read the requirements, the plan, the proposed 1,000 MHz limits and the signed-off
-release 1.1. The plan's own figures were recomputed and held: 550 ps inside the block for the
+The plan to sign off one layout at 900 MHz and at 1,000 MHz was reviewed by reading only,
+against the requirements, the plan, the proposed 1,000 MHz limits and the signed-off release
+1.1. The plan's own figures were recomputed and held: 550 ps inside the block for the
 sample inputs and 500 ps for the decision outputs, misses of about 80 and 50 ps at 1.0 ns with
 release 1.1's cells, 8.5% SLVT, +6.0 ps of hold, a latency of 87 or 90 cycles, and the die area.
 The review took the testbench to run unchanged at 1.0 ns, since it reads its period from
@@ -364,8 +364,8 @@ fixes it in the testbench.
 Release 3.0: the three-engine block ldet3
 -----------------------------------------
 
-The plan for ``ldet3`` was reviewed by reading only. Two reviewers read the requirements and
-the plan, and recomputed its figures, which held: 183 rows by 4,549 sites at the trial area
+The plan for ``ldet3`` was reviewed by reading only, against the requirements, and its
+figures were recomputed and held: 183 rows by 4,549 sites at the trial area
 (replaced by a 5:1 die, G4), 1,170 um2 of SRAMs, 90 and 103 pins on the north and west edges,
 accepted slots 0-7, 11-18 and 22-29, a latency of 90 cycles, two scale slots enough at a switch
 gap of 85 cycles, 6 of 8 read ports used on the pair-0 sample SRAM and 3 of 8 on pair 1, and 36
@@ -498,3 +498,71 @@ cell sizes and the floorplan. The plan held where these rows do not change it.
        2.04 um2 a cluster.
      - the floorplan check's cells per cluster by function; the derivation in the
        specification (Spare cells)
+
+Release 3.2: the level-set gate on out_valid, as a metal-only ECO
+-----------------------------------------------------------------
+
+The plan for the gate and its ECO was reviewed by reading the RTL, the testbench, the spare
+table and the sign-off documentation, with the gate's timing worked through edge by edge. The
+plan held where these rows do not change it. One figure of the plan did not hold: with three
+engines the earliest switch after a core reset, a LOAD held across it, is window 1, not 2,
+since that block's second window starts at slot 11. The testbench expects window 1 at three
+engines and window 2 at four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The valid term is the QN output of the scan flop ``valid_delay[LATENCY-2]``, and that net
+       is also the scan link to the next flop's SI. Moving every load of the net to the new gate
+       would put the gate on the chain, so shift would corrupt the rest of that chain, and the
+       chain trace, which follows only buffers and inverters, would stop at the gate. The OR of
+       two inverted outputs also takes a NOR2 and an inverter, not one gate.
+     - moderate
+     - The ECO stage moves only the functional sinks of the net (one OR2 in each block) to the
+       gate; the scan sink stays on the flop's QN, and ``levels_in_force`` is stitched in
+       elsewhere. The chain trace fails when a chain passes through a used spare gate.
+     - ``make check-scan`` with the used-spares list on both ECO layouts (one chain one bit
+       longer, none lost); ``make check-used-spares-bad`` (chains through a used NOR2 and a
+       used buffer); ``runs/r32_first_eco.rst``
+   * - J2
+     - One committed list of used spares, read by every run of the spare checks, would fail
+       release 3.1's layouts and CI's placements, on which every spare is still tied, open and
+       off the chains.
+     - moderate
+     - The spare checks read the list only where ``USED_SPARES`` names it, which only the ECO
+       targets do; release 3.1's layouts and CI get none. The ECO stage writes the list and
+       ``make eco-used-spares`` compares it with ``eco/ldet_used_spares.csv`` and
+       ``eco/ldet3_used_spares.csv``.
+     - CI with the lists committed; the floorplan check on both ECO layouts;
+       ``make check-used-spares-bad`` (an unlisted spare connected, five lists that differ
+       from the layout, a missing list)
+   * - J3
+     - The gate hides the first windows after every core reset. The slots run starts traffic
+       0 to 40 slots after a core reset and requires the first output exactly ``LATENCY``
+       after the first input, and runs that stream before their first LOAD expect decisions
+       that are now zero. The reset of ``valid_delay`` no longer reaches an output, so its
+       lost-reset mutant survives.
+     - moderate
+     - The patched testbench and model move the slot and latency checks to the first window at
+       or after the switch, expect zeros before it, and bind a checker into the output stage
+       that holds the pipeline behind the gate in the masked windows. ``make proof-levels``
+       proves that the stale bits of ``valid_delay`` leave before the gate can open.
+     - the patched slots, extremes and reset runs in ``make eco-bench``, ``eco-bench3`` and
+       ``eco-bench-ldet3``; ``make eco-bench-bad``; ``make proof-levels`` and
+       ``runs/levels_survivors.rst``; the mutant check of the ECO configurations
+   * - J4
+     - With LOADED clear, an APB reset before the acknowledge of firmware's LOAD leaves the
+       core switching at window ``k`` while SWITCH reads 0, so a testbench or firmware that
+       predicts the gate from SWITCH expects output from window 0.
+     - minor
+     - The rule is stated as "from the first window scored with a set transferred since the
+       core reset", and the interface description notes that SWITCH reads 0 in this case.
+     - the APB-reset-during-LOAD case of the patched testbench, checked against the core's
+       switch

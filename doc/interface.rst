@@ -5,6 +5,10 @@ ldet interface
 and scan ports. The two clocks are asynchronous. Everything here is seen at the block's pins,
 and the cycle numbers count rising edges of the clock named.
 
+Release 3.2 holds the soft-decision port at zero after a core reset until a level set is in
+force, and reads version ``0x03`` in ID; the rest of this description holds for it unchanged.
+Release 3.1 has release 3.0's function, and release 3.0 release 2.0's with ``ldet3`` added.
+
 This description covers release 2.0, which has release 1.1's ports, registers and timing in
 cycles at both of its clock grades, 900 MHz and 1,000 MHz. Release 1.1 added one register to
 release 1.0, SCALE, with which firmware scales the LLR magnitude before the soft-symbol table,
@@ -69,6 +73,16 @@ cycle all three are zero. A beat with ``in_valid`` high in an idle slot is dropp
 ``DROPPED``. From release 1.1 on, ``out_soft`` also depends on the scale in force for the
 beat's window (see SCALE below), while ``out_llr`` does not.
 
+From release 3.2 the port stays zero from a core reset until the first beat of the first
+window scored with a set transferred since that reset, because until then the engines work
+with the zero levels that the reset left. Beats before that window leave as zero, with
+``out_valid`` low, at their usual edge. The window is the one that SWITCH numbers after the
+transfer, except when an APB reset withdrew that transfer's acknowledge: SWITCH then reads 0,
+and the port still opens at the switch. A LOAD held across the core reset switches at the
+earliest, in window 2 with four engines and window 1 with three; the automatic reload of a
+LOADED set switches in window 4 to 6; with LOADED clear the port stays zero until firmware's
+first LOAD. An APB reset alone leaves the port as it is, since the core keeps its levels.
+
 APB port
 --------
 
@@ -99,7 +113,8 @@ offset  name       access contents
                           31:2 read as 0
 ======= ========== ====== =====================================================================
 
-The version field of ID reads ``0x01`` in release 1.0 and ``0x02`` in releases 1.1 and 2.0.
+The version field of ID reads ``0x01`` in release 1.0, ``0x02`` in releases 1.1 to 3.1 and
+``0x03`` in release 3.2.
 Level ``p`` is the reference level of branch label ``p`` (the specification, Trellis).
 
 SCALE is the only word mapped above ``0x01C``. Bits 1:0 of ``apb_addr`` are ignored, so

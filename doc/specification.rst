@@ -903,14 +903,17 @@ opens at the switch. The gate hides the first windows after every core reset:
 ========================================== ===================================================
 case after a core reset                    first window out
 ========================================== ===================================================
-a request held across the reset            window 2, the earliest switch (its first beat
-                                           leaves at core edge 107 after the reset)
+a request held across the reset            the earliest switch: window 2 with four engines,
+                                           window 1 with three
 LOADED set, the automatic reload           window 4 to 6
 LOADED clear                               the window that firmware's first LOAD switches to
 ========================================== ===================================================
 
-The reset of ``valid_delay`` no longer reaches an output. Its bits leave the pipeline within
-85 edges of the reset, before the earliest switch reaches the output register at edge 107.
+The reset of ``valid_delay`` no longer reaches an output. ``levels_in_force`` cannot rise
+within ``LATENCY - 1`` edges of a core reset, since even a switch one edge after the reset
+needs that long to reach the output register, and by then every bit that was in the pipeline
+at the reset has left it. ``make proof-levels`` proves both for four and three engines
+(``runs/levels_survivors.rst``).
 
 Release 3.2 is a metal-only ECO on release 3.1's routed layouts of both blocks, made with their
 spare cells (Spare cells). In the netlist the valid term is the QN output of the scan flop
