@@ -150,8 +150,8 @@ eco-views:
 # are release 3.1's targets with the ECO's folders and its list of used spares; placement before
 # and after spare insertion is not compared again, since the frozen check of sign-off holds the
 # placement to release 3.1's.
-ECO_OWN_CHECKS_ldet := eco-xcheck eco-bench eco-bench3 eco-proof-buffer eco-proof-scale-slot proof-levels tanh-check
-ECO_OWN_CHECKS_ldet3 := eco-xcheck eco-bench-ldet3 eco-proof-buffer eco-proof-survivors
+ECO_OWN_CHECKS_ldet := eco-paths eco-xcheck eco-bench eco-bench3 eco-proof-buffer eco-proof-scale-slot proof-levels tanh-check
+ECO_OWN_CHECKS_ldet3 := eco-paths eco-xcheck eco-bench-ldet3 eco-proof-buffer eco-proof-survivors
 ECO_OWN_CHECKS := $(ECO_OWN_CHECKS_$(BLOCK))
 
 .PHONY: eco-signoff-own eco-proof-buffer eco-proof-scale-slot eco-proof-survivors eco-verdicts
@@ -233,3 +233,31 @@ eco-spare-table: $(ECO_LAYOUT_DIR)/final.def scripts/spare_table.py $(USED_SPARE
 
 # The testbench of release 3.2 on the patched copies
 include eco/bench.mk
+
+# Setup at SS and hold at FF through each used spare, on sign-off's extraction of the ECO layout,
+# in each mode (build/eco/own/eco_paths_MODE.log)
+ECO_SIGNOFF_PARASITICS = $(BUILD)/signoff/$(lastword $(ECO_GRADES))/parasitics
+
+.PHONY: eco-paths eco-paths-bad
+
+eco-paths: THREADS = $(OWN_THREADS)
+eco-paths:
+	@mkdir -p $(ECO_DIR)/own
+	@status=0; \
+	for mode in $(LDET_HOLD_MODES); do \
+		echo "mode $$mode"; \
+		LEFS="$(PLATFORM_LEFS)" DEF=$(ECO_LAYOUT_DIR)/final.def SDC=$(MODE_SDC)$$mode.sdc \
+			SS_LIBS="$(call corner_libs,SS)" FF_LIBS="$(call corner_libs,FF)" \
+			SS_SPEF=$(ECO_SIGNOFF_PARASITICS)/SS.spef FF_SPEF=$(ECO_SIGNOFF_PARASITICS)/FF.spef \
+			USED_SPARES=$(USED_SPARES_LIST) $(PNR_SCRIPT_COMMAND) scripts/eco_paths.tcl \
+			> $(ECO_DIR)/own/eco_paths_$$(basename $$mode).log 2>&1 < /dev/null || status=1; \
+		grep -v -E '^(read |wrote |generated-by|\[INFO |\[WARNING )' $(ECO_DIR)/own/eco_paths_$$(basename $$mode).log; \
+	done; \
+	exit $$status
+
+# The same with 100 ps of hold uncertainty, which must fail
+eco-paths-bad: THREADS = $(OWN_THREADS)
+eco-paths-bad: tests/cases/eco_paths_hold_100.sdc
+	@mkdir -p $(ECO_DIR)/own/bad
+	@$(call expect_failure,$(MAKE) --no-print-directory eco-paths LDET_HOLD_MODES=../tests/cases/eco_paths_hold_100 \
+		MODE_SDC=constraints/,$(ECO_DIR)/own/bad/eco_paths.log,^FAIL: .* misses timing,100 ps of hold uncertainty)
