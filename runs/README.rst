@@ -50,6 +50,12 @@ r30   4        routed, sign-off    +28.0     0       +9.2 / 0 (0)           1 tr
 r30   3        routed, sign-off    +25.6     0       +9.0 / 0 (0)           1 track   0    7,661 (63.7%), ldet3
 r31   4        routed, release     +28.0     0       +9.2 / 0 (0)           1 track   0    9,998 (65.5%)
 r31   3        routed, release     +25.6     0       +9.0 / 0 (0)           1 track   0    7,661 (63.7%), ldet3
+r32   4        ECO, sign-off       +139.0    0       +7.5 / 0 (0)           --        0    9,998 (65.5%), first ECO
+r32   3        ECO, sign-off       +25.6     0       +9.0 / 0 (0)           --        0    7,661 (63.7%), ldet3, trial
+r33   4        ECO, sign-off       R33_LDET_SETUP    0       R33_LDET_HOLD / 0 (0)           --        0    9,998 (65.5%), release 3.2
+r33   3        ECO, sign-off       R33_LDET3_SETUP     0       R33_LDET3_HOLD / 0 (0)           --        0    7,661 (63.7%), ldet3, release 3.2
+r34   4        ECO, release        R33_LDET_SETUP    0       R33_LDET_HOLD / 0 (0)           --        0    9,998 (65.5%), release 3.2
+r34   3        ECO, release        R33_LDET3_SETUP     0       R33_LDET3_HOLD / 0 (0)           --        0    7,661 (63.7%), ldet3, release 3.2
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -73,6 +79,11 @@ three engines, and its release run r28. ``r29_first_spares.rst`` holds the first
 spare cells and the sign-off trial of ``ldet3`` on them, and ``r30_release_3_1.rst`` release
 3.1's build from a clean checkout, with release 3.0's figures beside the new ones, and its
 release run r31.
-``signoff.csv`` holds r30's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
-(1,000 MHz) and ``ldet3``. The figures of releases 1.0 and 1.1 are in that file at their own
+``r32_first_eco.rst`` holds the netlist look-up, the first ECO layouts of release 3.2 and the
+sign-off trial of ``ldet3_eco``, ``levels_survivors.rst`` the tests and proof of the level
+gate's mutants, and ``r33_release_3_2.rst`` release 3.2's build from a clean checkout, with
+release 3.1's figures beside the ECO's, and its release run r34.
+``signoff.csv`` holds r33's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
+(1,000 MHz) and ``ldet3`` (release 3.1), and ``ldet_eco``, ``ldet_1000_eco`` and
+``ldet3_eco`` (release 3.2). The figures of releases 1.0 and 1.1 are in that file at their own
 commits.

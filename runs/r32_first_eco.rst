@@ -83,14 +83,13 @@ north-edge output pins, and the west cluster of the top row beside the APB pins.
 writes the list of their pins and nets, which ``eco/ldet_used_spares.csv`` and
 ``eco/ldet3_used_spares.csv`` hold.
 
-``levels_in_force`` joins the clock leaf of the valid register. In release 3.1 the tree builder
-had put each spare flip-flop on a leaf near it, here one of engine 1's leaves, whose arrival
-differs from the output stage's. The register goes into the scan chain in front of the
-nearest scan flop on its new leaf, other than the valid register's own scan sink
-(``pending_count[13]`` in ``ldet``, ``pending_count[2]`` in ``ldet3``), which makes one chain a
-bit longer and inverts its data from there on. The first run of ``ldet`` stitched it in front
-of ``valid_delay[84]``, which moved the valid term's scan sink off the flop's QN; the stage now
-leaves that link alone.
+In release 3.1 the tree builder had put each spare flip-flop on a leaf near it, here one of
+engine 1's gated leaves, whose arrival differs from the output stage's, so ``levels_in_force``
+moves to a leaf of the output stage. The first run took the valid register's own leaf. The
+register goes into the scan chain in front of the nearest scan flop on its new leaf, other
+than the valid register's own scan sink, which makes one chain a bit longer and inverts its
+data from there on. The very first run of ``ldet`` stitched it in front of ``valid_delay[84]``,
+which moved the valid term's scan sink off the flop's QN; the stage now leaves that link alone.
 
 Layouts
 -------
@@ -108,7 +107,8 @@ layers. Nothing changed in the special (power) nets.
 block    changed                             unchanged
 ======== =================================== ===================================
 ldet     M1 to M7, V1 to V6                  V7, M8, V8, M9, V9
-ldet3    M1 to M6, V1 to V5                  V6, M7, V7, M8, V8, M9, V9
+ldet3    M1 to M6, V1 to V5 (first run);     V7, M8, V8, M9, V9
+         M1 to M7, V1 to V6 (final)
 ======== =================================== ===================================
 
 The new paths on the flow's extraction, both corners:
@@ -162,7 +162,16 @@ power, ir      error: the workload run failed on the final netlist because relea
                testbench expects ID ``0x4C440203`` and the ECO netlist reads ``0x4C440303``
 ============== ======================================================================================
 
-``ldet_eco`` ran the same groups to the point shown in its log (frozen 14 of 14, slack,
-clocks, SDC and the rest passed). The function group (bench, coverage, mutants, gate-level
+``ldet_eco`` ran the same groups: frozen 14 of 14 with 24 nets rerouted, and every check that
+ran passed but power and ir, for the same reason. Its hold slack at FF was +7.5 ps, against
++9.2 ps in release 3.1, on the scan link from ``read_llr[0]`` to ``read_llr[1]``. That path is
+captured on clock leaf 86, the valid register's, which a BUFx2 drives; the new sink and its
+wire made that leaf 1.7 ps later. The stage now takes, among the leaves of the valid
+register's clock tap within 20 um of the output stage, the one whose captured paths have the
+most hold slack on the start's extraction (leaf 85 in ``ldet``, 20.0 ps; leaf 74 in
+``ldet3``). With it ``ldet_eco`` gave hold +9.2 ps and ``ldet3_eco`` +9.0 ps, as release 3.1,
+and the scan stitch moved to ``pending_scale[0]`` (``ldet``) and ``read_magnitude[3]``
+(``ldet3``). In ``ldet3`` the new leaf's wire and the scan enable then used M7, so M7 and V6
+left the frozen layers of ``ldet3_eco``. The function group (bench, coverage, mutants, gate-level
 runs) waited for the patched testbench. The sign-off command needed no pending row and no
 own check in place of one of its checks.
