@@ -29,6 +29,21 @@ ldet3,setup_slack_ns,0.025618
 ldet3,synth_cells,35307
 ldet3,timed_endpoints,32124
 ldet3,wire_length_um,222714
+ldet3_eco,bench_latency_cycles,90
+ldet3_eco,bench_samples_per_engine_cycle,1
+ldet3_eco,cell_area_um2,6426.72
+ldet3_eco,core_area_um2,12032.9
+ldet3_eco,die_area_um2,13355.8
+ldet3_eco,excepted_endpoints,1786
+ldet3_eco,exceptions,16
+ldet3_eco,hold_slack_ns,0.009015
+ldet3_eco,max_delays_ns,33.333
+ldet3_eco,period_ns,1.111
+ldet3_eco,power_mw,57.4368
+ldet3_eco,setup_slack_ns,0.025618
+ldet3_eco,synth_cells,36211
+ldet3_eco,timed_endpoints,32128
+ldet3_eco,wire_length_um,222933
 ldet_1000,bench_latency_cycles,87
 ldet_1000,bench_samples_per_engine_cycle,1
 ldet_1000,cell_area_um2,8521.76
