@@ -59,3 +59,18 @@ ldet_1000,setup_slack_ns,0.027983
 ldet_1000,synth_cells,47438
 ldet_1000,timed_endpoints,40818
 ldet_1000,wire_length_um,286293
+ldet_1000_eco,bench_latency_cycles,87
+ldet_1000_eco,bench_samples_per_engine_cycle,1
+ldet_1000_eco,cell_area_um2,8521.76
+ldet_1000_eco,core_area_um2,15258.3
+ldet_1000_eco,die_area_um2,16707
+ldet_1000_eco,excepted_endpoints,1790
+ldet_1000_eco,exceptions,16
+ldet_1000_eco,hold_slack_ns,0.009229
+ldet_1000_eco,max_delays_ns,33
+ldet_1000_eco,period_ns,1
+ldet_1000_eco,power_mw,78.3855
+ldet_1000_eco,setup_slack_ns,0.027983
+ldet_1000_eco,synth_cells,47386
+ldet_1000_eco,timed_endpoints,40822
+ldet_1000_eco,wire_length_um,286496
