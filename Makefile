@@ -850,7 +850,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-block signoff-record signoff-own
 
-# SIGNOFF_PARALLEL=yes runs the blocks side by side, each into build/signoff_BLOCK.log, on a
+# SIGNOFF_PARALLEL=yes runs the blocks side by side, each into build/signoff_block_BLOCK.log, on a
 # machine with the cores and memory of two sign-off runs.
 SIGNOFF_PARALLEL ?= no
 
@@ -860,7 +860,7 @@ signoff:
 		for block in $(BLOCKS); do \
 			( result=0; $(MAKE) --no-print-directory signoff-block BLOCK=$$block || result=1; \
 			  $(MAKE) --no-print-directory eco-signoff BLOCK=$$block || result=1; exit $$result ) \
-				> $(BUILD_ROOT)/signoff_$$block.log 2>&1 & \
+				> $(BUILD_ROOT)/signoff_block_$$block.log 2>&1 & \
 		done; \
 		for block in $(BLOCKS); do wait -n || status=1; done; \
 	else \
