@@ -74,3 +74,18 @@ ldet_1000_eco,setup_slack_ns,0.027983
 ldet_1000_eco,synth_cells,47386
 ldet_1000_eco,timed_endpoints,40822
 ldet_1000_eco,wire_length_um,286496
+ldet_eco,bench_latency_cycles,87
+ldet_eco,bench_samples_per_engine_cycle,1
+ldet_eco,cell_area_um2,8521.76
+ldet_eco,core_area_um2,15258.3
+ldet_eco,die_area_um2,16707
+ldet_eco,excepted_endpoints,1790
+ldet_eco,exceptions,16
+ldet_eco,hold_slack_ns,0.009229
+ldet_eco,max_delays_ns,33.333
+ldet_eco,period_ns,1.111
+ldet_eco,power_mw,70.7834
+ldet_eco,setup_slack_ns,0.138983
+ldet_eco,synth_cells,47386
+ldet_eco,timed_endpoints,40822
+ldet_eco,wire_length_um,286496
