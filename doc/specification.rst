@@ -941,8 +941,8 @@ output stage (north edge)        ``spare_2_06``: SDFHx1,      ``spare_2_07``: SD
                                  AOI22, NOR2, INVx2           AOI22, NOR2, INVx2
 APB unit (west edge)             ``spare_2_00``: 2 NOR2,      ``spare_2_00``: 2 NOR2,
                                  NAND2, INVx1, OAI22          NAND2, INVx1, OAI22
-nets rerouted                    24                           26
-layers changed                   M1 to M7, V1 to V6           M1 to M6, V1 to V5
+nets rerouted                    25                           25
+layers changed                   M1 to M7, V1 to V6           M1 to M7, V1 to V6
 ================================ ============================ ============================
 
 ``eco/ldet_used_spares.csv`` and ``eco/ldet3_used_spares.csv`` list every pin of the used spares
@@ -951,7 +951,15 @@ spare tables. No cell is added, removed, moved or resized, and the outline, pins
 power grid (M8, M9 and their vias) and base layers are release 3.1's. The ECO stage
 (``flow/eco_levels.tcl``) finds the nets by query in each block's own routed netlist
 (``scripts/eco_nets.py``), takes the nearest free spares, and reroutes only the nets whose pins
-changed; ``runs/r32_first_eco.rst`` gives the look-up and the mapping.
+changed; ``runs/r32_first_eco.rst`` gives the look-up and the mapping. The register's clock
+pin moves from the engine leaf that the tree builder gave the spare to the output stage's leaf
+whose captured paths have the most hold slack, because a new sink delays its leaf a little.
+
+Every timing, power and drop figure of release 3.1 held within 0.1 ps or 0.1 mW in release
+3.2's sign-off (r33): setup +139.0 ps at 900 MHz and +28.0 ps at 1,000 MHz in ``ldet`` and
++25.6 ps in ``ldet3``, hold +9.2 and +9.0 ps. The new paths' worst hold is +25.7 ps in
+``ldet`` and +29.0 ps in ``ldet3``, so no spare serves as a delay
+(``runs/r33_release_3_2.rst``).
 
 Assertions
 ~~~~~~~~~~
