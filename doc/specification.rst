@@ -956,7 +956,7 @@ pin moves from the engine leaf that the tree builder gave the spare to the outpu
 whose captured paths have the most hold slack, because a new sink delays its leaf a little.
 
 Every timing, power and drop figure of release 3.1 held within 0.1 ps or 0.1 mW in release
-3.2's sign-off (r33): setup +139.0 ps at 900 MHz and +28.0 ps at 1,000 MHz in ``ldet`` and
+3.2's sign-off (r33), apart from ``ldet3``'s shift setup (3.54 to 3.50 ns of 10 ns): setup +139.0 ps at 900 MHz and +28.0 ps at 1,000 MHz in ``ldet`` and
 +25.6 ps in ``ldet3``, hold +9.2 and +9.0 ps. The new paths' worst hold is +25.7 ps in
 ``ldet`` and +29.0 ps in ``ldet3``, so no spare serves as a delay
 (``runs/r33_release_3_2.rst``).
