@@ -1,8 +1,12 @@
 ldet integration
 ================
 
-Release 3.1 puts spare cells into both blocks, for logic fixes made in the metal layers alone
-(see `Spare cells and metal-only ECOs`_); function, ports, pins and outlines are release 3.0's.
+Release 3.2 holds the soft-decision port at zero after a core reset until a level set is in
+force, and reads version ``0x03`` in ID. It is a metal-only ECO on release 3.1's layouts of
+both blocks (see `Release 3.2: a metal-only ECO`_), so pins, outlines, abstracts and base layers
+are release 3.1's. Release 3.1 puts spare cells into both blocks, for logic fixes made in the
+metal layers alone (see `Spare cells and metal-only ECOs`_); function, ports, pins and outlines
+are release 3.0's.
 Release 3.0 adds ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in its own
 section below. The rest of these notes describe ``ldet``.
 
@@ -69,6 +73,8 @@ release  commit       grades                      committed views
                       ``ldet3`` at 900 MHz        ``views/ldet3/`` for ``ldet3``
 3.1                   900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
                       ``ldet3`` at 900 MHz        the LEF abstracts are 3.0's
+3.2                   900 MHz and 1,000 MHz;      ``views/3.2/`` and ``views/3.2/ldet3/``;
+                      ``ldet3`` at 900 MHz        the LEF abstracts are 3.1's
 ======== ============ =========================== ========================================
 
 Release 3.1 is a new layout of both blocks, with spare cells placed into release 3.0's
