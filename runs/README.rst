@@ -50,12 +50,12 @@ r30   4        routed, sign-off    +28.0     0       +9.2 / 0 (0)           1 tr
 r30   3        routed, sign-off    +25.6     0       +9.0 / 0 (0)           1 track   0    7,661 (63.7%), ldet3
 r31   4        routed, release     +28.0     0       +9.2 / 0 (0)           1 track   0    9,998 (65.5%)
 r31   3        routed, release     +25.6     0       +9.0 / 0 (0)           1 track   0    7,661 (63.7%), ldet3
-r32   4        ECO, sign-off       +139.0    0       +7.5 / 0 (0)           --        0    9,998 (65.5%), first ECO
+r32   4        ECO, sign-off       see rec.  0       +7.5 / 0 (0)           --        0    9,998 (65.5%), first ECO
 r32   3        ECO, sign-off       +25.6     0       +9.0 / 0 (0)           --        0    7,661 (63.7%), ldet3, trial
-r33   4        ECO, sign-off       R33_LDET_SETUP    0       R33_LDET_HOLD / 0 (0)           --        0    9,998 (65.5%), release 3.2
-r33   3        ECO, sign-off       R33_LDET3_SETUP     0       R33_LDET3_HOLD / 0 (0)           --        0    7,661 (63.7%), ldet3, release 3.2
-r34   4        ECO, release        R33_LDET_SETUP    0       R33_LDET_HOLD / 0 (0)           --        0    9,998 (65.5%), release 3.2
-r34   3        ECO, release        R33_LDET3_SETUP     0       R33_LDET3_HOLD / 0 (0)           --        0    7,661 (63.7%), ldet3, release 3.2
+r33   4        ECO, sign-off       +28.0     0       +9.2 / 0 (0)           --        0    9,998 (65.5%), release 3.2
+r33   3        ECO, sign-off       +25.6     0       +9.0 / 0 (0)           --        0    7,661 (63.7%), ldet3, release 3.2
+r34   4        ECO, release        +28.0     0       +9.2 / 0 (0)           --        0    9,998 (65.5%), release 3.2
+r34   3        ECO, release        +25.6     0       +9.0 / 0 (0)           --        0    7,661 (63.7%), ldet3, release 3.2
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
