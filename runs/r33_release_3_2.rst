@@ -114,7 +114,22 @@ setup +28.0 ps. No repair was needed, so no spare buffer or inverter serves as a
 Release run
 -----------
 
-RELEASE_LINES
+r34 ran ``signoff run --release`` under each configuration on r33's build, from a clean
+checkout beside the locked files whose ``build`` is r33's. ``ldet`` and ``ldet3`` ran at commit
+``2028b22`` and ``ldet_1000`` at ``48ff472`` (release 3.1's record is r30's, which r33
+repeated), ``ldet3_eco`` at ``1db06a3``, ``ldet_1000_eco`` at ``48ff472`` and ``ldet_eco`` at
+``192d129``, the commits that added each one's record. Up to five sign-off runs shared the
+machine::
+
+    SIGNOFF PASS ldet: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet3: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS ldet_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ldet_1000_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS ldet3_eco: 31 passed; not applicable: antenna, levels, faults
+
+The ECO configurations' 31 include ``record`` and ``goals`` (cells added, removed, moved and
+resized 0, nets rerouted 25 of at most 40).
 
 Not run
 -------
