@@ -131,6 +131,16 @@ machine::
 The ECO configurations' 31 include ``record`` and ``goals`` (cells added, removed, moved and
 resized 0, nets rerouted 25 of at most 40).
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of ``d2abd3c`` ("Release 3.2"), with an empty HOME and no
+other job on the machine: 44 passed, 0 failed, in 3,216 s. The new steps took 93 s (sign-off's
+source checks and bench of ``ldet_eco`` and ``ldet3_eco``) and under 1 s (``eco-xcheck``). The
+longest steps were ``proof-buffer`` (499 s), ``signoff-source-1000`` (308 s), the early sign-off
+runs (180, 171 and 122 s) and ``equivalence-bad`` (179 s). The 20 minutes aimed at are not met,
+and nothing was taken out of CI to meet them.
+
 Not run
 -------
 
