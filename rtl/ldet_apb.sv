@@ -38,7 +38,7 @@ module ldet_apb #(
   localparam logic [2:0]  REGISTER_STATUS  = 3'd2;
   localparam logic [2:0]  REGISTER_SWITCH  = 3'd3;
   localparam logic [15:0] ID_CODE          = 16'h4C44;
-  localparam logic [7:0]  VERSION          = 8'h02;
+  localparam logic [7:0]  VERSION          = 8'h03;
 
   logic        setup;
   logic        address_valid;

@@ -3,7 +3,9 @@
 // a window's writes never overtake the previous window's reads. Beats are read back in slot
 // order, and the output register applies the scaled tanh table and zeroes every beat that was
 // erased, idle or lost to a reset. The scale of a set follows its first window to the output
-// register through two pending slots, which count down the latency from the switch.
+// register through two pending slots, which count down the latency from the switch. From a
+// core reset until the first beat of the first window scored with a set transferred since that
+// reset, every beat leaves as zero.
 module ldet_output
   import ldet_pkg::*;
 #(
@@ -200,6 +202,20 @@ module ldet_output
     end
   end
 
+  // Level set in force
+  // Set at the edge where the output register takes the scale of a new set, which is the first
+  // beat of that set's first window, and cleared only by the core reset. Until then the engines
+  // ran on the zero levels that the reset left in both banks, and their beats leave as zero.
+  logic levels_in_force;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      levels_in_force <= 1'b0;
+    end else if (pending_count[0] == 7'd1 || pending_count[1] == 7'd1) begin
+      levels_in_force <= 1'b1;
+    end
+  end
+
   pending_slot_free: assert property (
     @(posedge clk) disable iff (reset !== 1'b0 || armed !== 1'b1)
     switch_done |-> (pending_count[0] == 7'd0) || (pending_count[1] == 7'd0)
@@ -233,8 +249,12 @@ module ldet_output
     assign symbol[l] = read_llr[l][7] ? 6'(-{1'b0, table_value}) : {1'b0, table_value};
   end
 
+  logic beat_out;
+
+  assign beat_out = valid_delay[LATENCY-2] && levels_in_force;
+
   always_ff @(posedge clk) begin
-    if (reset || !valid_delay[LATENCY-2]) begin
+    if (reset || !beat_out) begin
       out_llr <= 32'd0;
       out_soft <= 24'd0;
     end else begin
@@ -247,7 +267,7 @@ module ldet_output
     if (reset) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_delay[LATENCY-2];
+      out_valid <= beat_out;
     end
   end
 

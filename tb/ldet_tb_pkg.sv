@@ -117,4 +117,11 @@ package ldet_tb_pkg;
   longint buffer_reads_checked = 0;
   longint buffer_reads_late = 0;
 
+  // Level-gate checker in the output stage: the output register as it would be without the
+  // gate, the gate itself and the bank switch, as they stand between two core edges
+  int levels_check_count = 0;
+  beat_result_t ungated_out = '0;
+  bit levels_in_force_now = 1'b0;
+  bit switch_done_now = 1'b0;
+
 endpackage

@@ -5,6 +5,44 @@
 `ifndef LDET_TOP
 `define LDET_TOP ldet
 `endif
+
+// levels_in_force gates out_valid, so a valid term that is unknown after reset may leave
+// out_valid known. The register itself is checked from the first edge of a core reset on.
+package ldet_xcheck_pkg;
+  int levels_checked = 0;
+  int levels_unknown = 0;
+endpackage
+
+module ldet_xcheck_levels
+  import ldet_xcheck_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic levels_in_force
+);
+
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset === 1'b1) reset_seen = 1'b1;
+
+  always @(negedge clk)
+    if (reset_seen) begin
+      levels_checked++;
+      if ($isunknown(levels_in_force)) begin
+        levels_unknown++;
+        if (levels_unknown <= 10) $display("ERROR at %0.3f ns: levels_in_force %b", $realtime, levels_in_force);
+      end
+    end
+
+endmodule
+
+bind ldet_output ldet_xcheck_levels u_xcheck_levels (
+  .clk             (clk),
+  .reset           (reset),
+  .levels_in_force (levels_in_force)
+);
+
 module ldet_xcheck_tb;
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -144,7 +182,9 @@ module ldet_xcheck_tb;
     #300.0;
 
     $display("four-state check: %0d samples of the control outputs, %0d unknown", checked, errors);
-    if (errors == 0 && checked > 0) begin
+    $display("four-state check: %0d samples of levels_in_force, %0d unknown", ldet_xcheck_pkg::levels_checked,
+             ldet_xcheck_pkg::levels_unknown);
+    if (errors == 0 && checked > 0 && ldet_xcheck_pkg::levels_unknown == 0 && ldet_xcheck_pkg::levels_checked > 0) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");
