@@ -573,10 +573,10 @@ include tools/sim.mk
 VERIFICATION_DIR := $(BUILD)/verification
 # Every run at the core period of each grade: 900 MHz and 1,000 MHz
 CORE_PERIODS_NS ?= 1.111 1.0
-# The clock-gate and read-buffer checkers are bound into the design, which the bench of design.json
-# must not be, so only these runs compile them
+# The clock-gate, read-buffer and level-gate checkers are bound into the design, which the bench of
+# design.json must not be, so only these runs compile them
 BENCH_FILES := model/ldet_model_pkg.sv tb/ldet_tb_pkg.sv tb/ldet_gate_monitor.sv tb/ldet_buffer_check.sv \
-	tb/ldet_bench.sv
+	tb/ldet_levels_check.sv tb/ldet_bench.sv
 BENCH_MODELS := macros/fakeregfile_64x64.v tb/ldet_cell_models.v
 VERILATOR_BENCH = $(PIN) verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
 
