@@ -539,7 +539,40 @@ check-used-spares-bad: $(SCAN_DIR)/cells/cells.f
 	@$(call used_spares_floorplan,spare_eco,$(USED_SPARES_DIR)/lists/missing.csv,^FAIL: no list of used spares at,a list that is missing)
 	@$(call used_spares_scan,spare_eco,$(USED_SPARES_DIR)/lists/missing.csv,^FAIL: no list of used spares at,a list that is missing in the scan trace)
 
-own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad check-spares-bad check-used-spares-bad
+# Setup at SS and hold at FF through each used spare's output, on sign-off's extraction, in each
+# mode (build/own/eco_paths_MODE.log). A layout without a metal-only ECO has an empty list, and
+# the check then reports that it has no new path to time.
+USED_SPARES_LIST ?= flow/$(LDET_TOP)_used_spares.csv
+ECO_PATHS_DEF ?= $(LAYOUT_DIR)/final.def
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(lastword $(LDET_GRADES))/parasitics
+
+.PHONY: check-eco-paths check-eco-paths-bad
+
+check-eco-paths: THREADS = $(OWN_THREADS)
+check-eco-paths:
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	for mode in $(LDET_HOLD_MODES); do \
+		echo "mode $$mode"; \
+		LEFS="$(PLATFORM_LEFS)" DEF=$(ECO_PATHS_DEF) SDC=$(MODE_SDC)$$mode.sdc \
+			SS_LIBS="$(call corner_libs,SS)" FF_LIBS="$(call corner_libs,FF)" \
+			SS_SPEF=$(SIGNOFF_PARASITICS)/SS.spef FF_SPEF=$(SIGNOFF_PARASITICS)/FF.spef \
+			USED_SPARES=$(USED_SPARES_LIST) timeout 900 $(PNR_SCRIPT_COMMAND) scripts/eco_paths.tcl \
+			> $(OWN_DIR)/eco_paths_$$(basename $$mode).log 2>&1 < /dev/null || status=1; \
+		grep -v -E '^(read |wrote |generated-by|\[INFO |\[WARNING )' $(OWN_DIR)/eco_paths_$$(basename $$mode).log; \
+	done; \
+	exit $$status
+
+# A list that names the output-stage flop levels_in_force as if it were a used spare, timed with
+# 100 ps of hold uncertainty, which must fail
+check-eco-paths-bad: THREADS = $(OWN_THREADS)
+check-eco-paths-bad: tests/cases/eco_paths_hold_100.sdc tests/cases/eco_paths_list.tcl
+	@mkdir -p $(OWN_DIR)/bad
+	tclsh tests/cases/eco_paths_list.tcl $(LAYOUT_DIR)/final.v $(OWN_DIR)/bad/eco_paths_list.csv
+	@$(call expect_failure,$(MAKE) --no-print-directory check-eco-paths LDET_HOLD_MODES=../tests/cases/eco_paths_hold_100 \
+		MODE_SDC=constraints/ USED_SPARES_LIST=$(OWN_DIR)/bad/eco_paths_list.csv,$(OWN_DIR)/bad/eco_paths.log,^FAIL: .* misses timing,100 ps of hold uncertainty)
+
+own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad check-scan-bad check-spares-bad check-used-spares-bad check-eco-paths-bad
 
 # ---------------------------------------------------------------------------
 # Verification: reference model, testbench and simulations
@@ -858,20 +891,16 @@ signoff:
 	@status=0; \
 	if [ "$(SIGNOFF_PARALLEL)" = yes ]; then \
 		for block in $(BLOCKS); do \
-			( result=0; $(MAKE) --no-print-directory signoff-block BLOCK=$$block || result=1; \
-			  $(MAKE) --no-print-directory eco-signoff BLOCK=$$block || result=1; exit $$result ) \
-				> $(BUILD_ROOT)/signoff_block_$$block.log 2>&1 & \
+			$(MAKE) --no-print-directory signoff-block BLOCK=$$block > $(BUILD_ROOT)/signoff_block_$$block.log 2>&1 & \
 		done; \
 		for block in $(BLOCKS); do wait -n || status=1; done; \
 	else \
 		for block in $(BLOCKS); do \
 			$(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
-			$(MAKE) --no-print-directory eco-signoff BLOCK=$$block || status=1; \
 		done; \
 	fi; \
 	for block in $(BLOCKS); do \
 		$(MAKE) --no-print-directory -s signoff-verdicts BLOCK=$$block; \
-		$(MAKE) --no-print-directory -s eco-verdicts BLOCK=$$block; \
 	done; \
 	exit $$status
 
@@ -1036,7 +1065,3 @@ views:
 	cp $(HANDOFF_DIR)/$(TOP).lef $(TIMING_VIEWS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) $(VIEWS_DIR)/
 	cp $(SDC_VIEWS:%=$(HANDOFF_DIR)/%) $(VIEWS_DIR)/
 
-# ---------------------------------------------------------------------------
-# Release 3.2, the metal-only ECO on release 3.1
-
-include eco/eco.mk

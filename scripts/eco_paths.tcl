@@ -1,5 +1,5 @@
 # Setup at SS and hold at FF of the paths through each used spare's output, on sign-off's
-# extraction of an ECO layout, in one mode (SDC)
+# extraction of a layout, in one mode (SDC)
 
 foreach name {DEF LEFS SS_LIBS FF_LIBS SDC SS_SPEF FF_SPEF USED_SPARES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -37,8 +37,8 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {![llength $outputs]} {
-  puts "FAIL: no used spare output in $::env(USED_SPARES)"
-  exit 1
+  puts "no used spare output in $::env(USED_SPARES), so the layout has no new path to time"
+  exit 0
 }
 
 set status 0

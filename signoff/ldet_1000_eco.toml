@@ -1,163 +1,0 @@
-# ldet release 3.2 sign-off configuration, 1,000 MHz grade: the same ECO layout as the 900 MHz
-# grade
-include = "signoff/ldet_1000.limits.toml"
-design = "eco/design_1000.json"
-patience = 3
-
-[files]
-synth = "build/eco/synth/ldet.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
-
-# functional mode: scan held off
-[[mode]]
-name = "func"
-sdc = ["constraints/ldet_1000_func.sdc"]
-
-# scan shift at 100 MHz on both clocks
-[[mode]]
-name = "shift"
-sdc = ["constraints/ldet_shift.sdc"]
-
-# The same testbench with the clock-gate monitor, the read-buffer checker and the level-gate
-# checker bound into the design, which the main bench must not do. The checkers bind only to
-# the RTL, so these runs leave out +rtl_checks, which would require them of every netlist.
-[[extra_bench]]
-top = "ldet_tb"
-files = ["build/eco/model/ldet_model_pkg.sv", "build/eco/tb/ldet_tb_pkg.sv", "build/eco/tb/ldet_gate_monitor.sv", "build/eco/tb/ldet_buffer_check.sv", "build/eco/tb/ldet_levels_check.sv",
-         "build/eco/tb/ldet_bench.sv", "build/eco/tb/ldet_tb.sv"]
-plusargs = ["+test=apb +seed=9", "+test=resets +seed=6", "+test=levels +seed=14"]
-
-# Hand-off views of release 3.2, beside release 3.1's. The LEF abstract is release 3.1's.
-[[rebuilt]]
-committed = "views/3.2/ldet.lef"
-built = "build/eco/handoff/ldet.lef"
-
-[[rebuilt]]
-committed = "views/3.2/*.lib"
-built = "build/eco/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/3.2/ldet_1000_func.sdc"
-built = "build/eco/handoff/ldet_1000_func.sdc"
-
-[[rebuilt]]
-committed = "views/3.2/ldet_shift.sdc"
-built = "build/eco/handoff/ldet_shift.sdc"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-# scan chains and their ports come from the layout flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped and stitched after the floorplan, and the ECO stitches levels_in_force into the nearest chain"
-
-# Scan ports in functional mode: held by case analysis or unused, budgeted at a fifth of the period
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
-
-# Every port in shift mode, at the functional sample and decision budgets
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.5]
-
-# Drivers and loads at the block edge
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# APB3 transfers are decoded at the end of the setup phase, so PENABLE carries no information,
-# and registers are word-aligned.
-[[allow]]
-what = "unread_input"
-names = ["apb_enable", "apb_addr[0]", "apb_addr[1]"]
-reason = "the slave decodes when apb_sel is high and apb_ready low, and ignores the byte offset"
-
-# Crossings between pclk and core_clk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.request", "u_config.acknowledge"]
-reason = "four-phase level-transfer handshake, each direction through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.reset_n_registered"]
-reason = "core reset status into the pclk status synchronizer; DROPPED is constant with four engines"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.shadow_levels"]
-to = ["u_config.levels"]
-reason = "shadow levels hold still while the request is raised; the copy is enabled by the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.shadow_scale"]
-to = ["u_config.scale"]
-reason = "the SCALE shadow holds still while the request is raised (an APB reset clears it only once the request has fallen), and the core copies it at the enable of the levels"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sequencer.switch_window"]
-to = ["u_config.switch_index"]
-reason = "the switch window holds from one switch to the next; SWITCH loads it only under the synchronized acknowledge"
-
-# Reset pins, through their synchronizers; test modes reset from the pins directly
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous reset pins, each synchronized into its own clock domain"
-
-# Coverage exclusions
-# Flipping one written bit changes at most four branch metrics of at most 31 each, so the two
-# minima of an LLR differ by at most 124 and the saturation never acts. Table entry 63 is not
-# excluded, because scales 1 and 2 reach it.
-[[coverage.exclude]]
-module = "ldet_llr"
-text = ["if ($signed(spread) > 11'sd127) begin", "end else if ($signed(spread) < -11'sd127) begin"]
-reason = "the LLR magnitude is at most 124, four branch metrics of 31, so neither saturation arm is reachable"
-
-# Release 3.1's routed layout as the start. The ECO connects spare cells in the metal and via
-# layers alone. The layers below are those that the first ECO layouts left as they were: the
-# power grid on M8 and M9 with its vias, and the layers above the highest rerouted wire.
-[frozen]
-start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_2_06_sdfh_0"]
-reason = "levels_in_force is the spare flip-flop spare_2_06_sdfh_0, whose clock pin moves in metal from the engine leaf that the tree gave it to the output stage's leaf, so that its paths to the output register and from the pending counters see that leaf's arrival"
-
-# No base-layer cell is added, removed, moved or resized.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The first ECO layouts rerouted 24 nets in ldet and 26 in ldet3: the nine spares' pins, the nets
-# that they left or joined, and the clock leaves of levels_in_force. The ceiling leaves room for
-# the nets of a few spare hold buffers.
-[[goal]]
-figure = "nets_rerouted"
-max = 40
