@@ -18,14 +18,14 @@ sdc = ["constraints/ldet_func.sdc"]
 name = "shift"
 sdc = ["constraints/ldet_shift.sdc"]
 
-# The same testbench with the clock-gate monitor and the read-buffer checker bound into the
-# design, which the main bench must not do. The read-buffer checker binds only to the RTL, so
-# these runs leave out +rtl_checks, which would require it of every netlist.
+# The same testbench with the clock-gate monitor, the read-buffer checker and the level-gate
+# checker bound into the design, which the main bench must not do. The checkers bind only to the
+# RTL, so these runs leave out +rtl_checks, which would require them of every netlist.
 [[extra_bench]]
 top = "ldet3_tb"
 files = ["model/ldet_model_pkg.sv", "tb/ldet_tb_pkg.sv", "tb/ldet_gate_monitor.sv", "tb/ldet_buffer_check.sv",
-         "tb/ldet_bench.sv", "tb/ldet3_tb.sv"]
-plusargs = ["+test=apb +seed=9", "+test=resets +seed=6"]
+         "tb/ldet_levels_check.sv", "tb/ldet_bench.sv", "tb/ldet3_tb.sv"]
+plusargs = ["+test=apb +seed=9", "+test=resets +seed=6", "+test=levels +seed=14"]
 
 # hand-off views: the committed copies equal those of the layout just built
 [[rebuilt]]
