@@ -864,15 +864,17 @@ ldet3-survivors-bench: $(foreach name,$(PROVED_SURVIVORS),tests/cases/$(name).pa
 	if [ -n "$$failed" ]; then echo "the testbench sees a difference in:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------------------
-# Sign-off: every result from the RTL to the GDS of both blocks, then the sign-off command and
-# the own checks
+# Sign-off: every result from the RTL to the GDS of both blocks, then the sign-off command, the
+# own checks and the checks that CI leaves to the release build
 #
-#   make signoff        both blocks, one after the other, each as make signoff-block and then make
-#                       eco-signoff (release 3.2, the ECO on that layout, eco/eco.mk)
+#   make signoff        both blocks: each layout through the final GDS, then make signoff-block of
+#                       each and make signoff-checks
 #   make signoff-block  the layout of BLOCK through the final GDS, its hand-off views, the whole
 #                       sign-off run of each of its configurations (signoff/ldet.toml at 900 MHz and
 #                       signoff/ldet_1000.toml at 1,000 MHz on the one ldet layout, signoff/ldet3.toml
 #                       for ldet3), and its own checks
+#   make signoff-checks the proofs, broken cases, random bench and spare checks of both blocks that
+#                       CI does not run (LDET_SIGNOFF_CHECKS of each block)
 #   make signoff-record the same as make signoff, and each run's figures written to runs/signoff.csv
 #
 # The sign-off command's verdict is its last line; SIGNOFF PASS alone is signed off. Each block
@@ -881,27 +883,40 @@ ldet3-survivors-bench: $(foreach name,$(PROVED_SURVIVORS),tests/cases/$(name).pa
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-block signoff-record signoff-own
+.PHONY: signoff signoff-block signoff-record signoff-own signoff-checks signoff-checks-block
 
-# SIGNOFF_PARALLEL=yes runs the blocks side by side, each into build/signoff_block_BLOCK.log, on a
-# machine with the cores and memory of two sign-off runs.
+# SIGNOFF_PARALLEL=yes runs the two blocks and the checks side by side, each into
+# build/signoff_block_BLOCK.log and build/signoff_checks.log, on a machine with the cores and
+# memory of two sign-off runs. The layouts are built first, one per block side by side, so that
+# no two lanes build the same stage.
 SIGNOFF_PARALLEL ?= no
+SIGNOFF_PARALLEL_JOBS ?= 6
 
 signoff:
 	@status=0; \
 	if [ "$(SIGNOFF_PARALLEL)" = yes ]; then \
 		for block in $(BLOCKS); do \
-			$(MAKE) --no-print-directory signoff-block BLOCK=$$block > $(BUILD_ROOT)/signoff_block_$$block.log 2>&1 & \
+			$(MAKE) --no-print-directory final BLOCK=$$block > $(BUILD_ROOT)/layout_$$block.log 2>&1 & \
 		done; \
 		for block in $(BLOCKS); do wait -n || status=1; done; \
+		[ $$status -eq 0 ] || { echo "FAIL: a layout did not build"; tail -20 $(BUILD_ROOT)/layout_*.log; exit 1; }; \
+		for block in $(BLOCKS); do \
+			$(MAKE) --no-print-directory signoff-block BLOCK=$$block SIGNOFF_JOBS=$(SIGNOFF_PARALLEL_JOBS) \
+				> $(BUILD_ROOT)/signoff_block_$$block.log 2>&1 & \
+		done; \
+		$(MAKE) --no-print-directory signoff-checks > $(BUILD_ROOT)/signoff_checks.log 2>&1 & \
+		for lane in $(BLOCKS) checks; do wait -n || status=1; done; \
 	else \
 		for block in $(BLOCKS); do \
 			$(MAKE) --no-print-directory signoff-block BLOCK=$$block || status=1; \
 		done; \
+		$(MAKE) --no-print-directory signoff-checks 2>&1 | tee $(BUILD_ROOT)/signoff_checks.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	fi; \
 	for block in $(BLOCKS); do \
 		$(MAKE) --no-print-directory -s signoff-verdicts BLOCK=$$block; \
 	done; \
+	echo "signoff checks: $$(tail -1 $(BUILD_ROOT)/signoff_checks.log 2>/dev/null || echo "not run")"; \
 	exit $$status
 
 # One sign-off run at a time, since each needs most of the memory
@@ -927,17 +942,41 @@ signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
 # The project's own checks of what the sign-off command does not measure, those of the block's
-# settings (LDET_OWN_CHECKS), and the floorplan check on the final layout
+# settings (LDET_OWN_CHECKS), and the floorplan check on the final layout with the block's list
+# of used spares. The broken cases of the layout checks read sign-off's extraction, so they run
+# here, after the sign-off runs.
 signoff-own:
 	@failed=""; \
-	for check in $(LDET_OWN_CHECKS); do \
+	for check in $(LDET_OWN_CHECKS) own-checks-bad; do \
 		echo "=== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "=== check-floorplan"; \
-	$(MAKE) --no-print-directory check-floorplan DEF=$(LAYOUT_DIR)/final.def || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-floorplan DEF=$(LAYOUT_DIR)/final.def USED_SPARES=$(USED_SPARES_LIST) \
+		|| failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# The checks that CI leaves to the release build, each as CI ran it, on both blocks: every
+# entry of the block's LDET_SIGNOFF_CHECKS is a target with its settings.
+signoff-checks:
+	@failed=""; \
+	for block in $(BLOCKS); do \
+		$(MAKE) --no-print-directory signoff-checks-block BLOCK=$$block || failed="$$failed $$block"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff checks failed in:$$failed"; exit 1; fi; \
+	echo "signoff checks passed"
+
+signoff-checks-block:
+	@failed=""; \
+	for check in $(LDET_SIGNOFF_CHECKS); do \
+		echo "=== $(BLOCK): $$check"; \
+		started=$$SECONDS; \
+		$(MAKE) --no-print-directory $$check BLOCK=$(BLOCK) || failed="$$failed '$$check'"; \
+		echo "--- $$((SECONDS - started)) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(BLOCK) checks failed:$$failed"; exit 1; fi; \
+	echo "$(BLOCK) checks passed"
 
 # ---------------------------------------------------------------------------
 # Hand-off views: what the SoC integrators take from the final layout

@@ -10,7 +10,13 @@ LDET_FLOW_SDC := constraints/ldet_flow.sdc
 LDET_SYNTH_SDC := constraints/ldet_synthesis.sdc
 LDET_PATH_MODE := 1000_func
 LDET_HOLD_MODES := func 1000_func shift
-LDET_OWN_CHECKS := own-checks check-hold check-spare-placement xcheck bench bench3 proof-buffer proof-scale-slot model-check tanh-check
+LDET_OWN_CHECKS := own-checks check-hold check-spare-placement check-eco-paths xcheck bench bench3 proof-buffer proof-scale-slot model-check tanh-check
+
+# Checks that CI leaves to make signoff, each a target with its settings, as CI ran them
+LDET_SIGNOFF_CHECKS = gates-bad buffer-check-bad scale-bench-bad bank-bench-bad xcheck-bad bench-random \
+	proof-buffer-bad proof-scale-slot-bad proof-levels proof-levels-bad check-floorplan-bad \
+	'check-slvt NETLIST=$(LAYOUT_DIR)/global_place.v' 'equivalence-bad EQ_NETLIST=$(LAYOUT_DIR)/global_place.v' \
+	'check-floorplan DEF=$(LAYOUT_DIR)/place.def' 'check-scan SCAN_NETLIST=$(LAYOUT_DIR)/place.v'
 LDET_VIEW_MODES := func 1000_func shift
 LDET_VIEWS_DIR := views
 

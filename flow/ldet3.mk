@@ -10,7 +10,12 @@ LDET_FLOW_SDC := constraints/ldet3_flow.sdc
 LDET_SYNTH_SDC := constraints/ldet3_synthesis.sdc
 LDET_PATH_MODE := func
 LDET_HOLD_MODES := func shift
-LDET_OWN_CHECKS := own-checks check-hold check-spare-placement xcheck bench proof-buffer proof-survivors
+LDET_OWN_CHECKS := own-checks check-hold check-spare-placement check-eco-paths xcheck bench proof-buffer proof-survivors
+
+# Checks that CI leaves to make signoff, each a target with its settings, as CI ran them
+LDET_SIGNOFF_CHECKS = ldet3-bench-bad slot-bench-bad proof-survivors-bad ldet3-survivors-bench \
+	'check-slvt NETLIST=$(LAYOUT_DIR)/global_place.v' 'check-floorplan DEF=$(LAYOUT_DIR)/place.def' \
+	'check-scan SCAN_NETLIST=$(LAYOUT_DIR)/place.v'
 LDET_VIEW_MODES := func shift
 LDET_VIEWS_DIR := views/ldet3
 
