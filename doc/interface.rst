@@ -5,9 +5,9 @@ ldet interface
 and scan ports. The two clocks are asynchronous. Everything here is seen at the block's pins,
 and the cycle numbers count rising edges of the clock named.
 
-Release 3.2 holds the soft-decision port at zero after a core reset until a level set is in
-force, and reads version ``0x03`` in ID; the rest of this description holds for it unchanged.
-Release 3.1 has release 3.0's function, and release 3.0 release 2.0's with ``ldet3`` added.
+The soft-decision port stays at zero after a core reset until a level set is in force, and ID
+reads version ``0x03``, as in release 3.2, which brought that gate. Release 3.1 has release
+3.0's function without the gate, and release 3.0 release 2.0's with ``ldet3`` added.
 
 This description covers release 2.0, which has release 1.1's ports, registers and timing in
 cycles at both of its clock grades, 900 MHz and 1,000 MHz. Release 1.1 added one register to
@@ -73,8 +73,8 @@ cycle all three are zero. A beat with ``in_valid`` high in an idle slot is dropp
 ``DROPPED``. From release 1.1 on, ``out_soft`` also depends on the scale in force for the
 beat's window (see SCALE below), while ``out_llr`` does not.
 
-From release 3.2 the port stays zero from a core reset until the first beat of the first
-window scored with a set transferred since that reset, because until then the engines work
+The port stays zero from a core reset until the first beat of the first window scored with a
+set transferred since that reset (from release 3.2 on), because until then the engines work
 with the zero levels that the reset left. Beats before that window leave as zero, with
 ``out_valid`` low, at their usual edge. The window is the one that SWITCH numbers after the
 transfer, except when an APB reset withdrew that transfer's acknowledge: SWITCH then reads 0,
@@ -114,7 +114,8 @@ offset  name       access contents
 ======= ========== ====== =====================================================================
 
 The version field of ID reads ``0x01`` in release 1.0, ``0x02`` in releases 1.1 to 3.1 and
-``0x03`` in release 3.2.
+``0x03`` from release 3.2 on.
+
 Level ``p`` is the reference level of branch label ``p`` (the specification, Trellis).
 
 SCALE is the only word mapped above ``0x01C``. Bits 1:0 of ``apb_addr`` are ignored, so

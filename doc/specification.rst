@@ -877,24 +877,22 @@ removes no cell; it keeps the power grid (M1 rails, M8 and M9), the outline, the
 their layers, and so the LEF abstract, unchanged. A fix that needs more cells than the nearest
 clusters hold, a new Vt or a new pin is not a metal-only change and needs new base layers.
 
-Release 3.2: the level-set gate on out_valid
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Level-set gate on out_valid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a core reset the engines run on zero levels until a set is transferred. With every
 reference level at zero all branch metrics of a sample are equal, so those decisions carry no
-information, yet up to release 3.1 the block raised ``out_valid`` for them and the timing and
-gain loops took them as valid. From release 3.2 ``out_valid``, ``out_llr`` and ``out_soft``
-stay zero from a core reset until the first beat of the first window scored with a level set
-transferred since that reset. The version field of ID reads ``0x03``.
+information. ``out_valid``, ``out_llr`` and ``out_soft`` therefore stay zero from a core reset
+until the first beat of the first window scored with a level set transferred since that reset.
+The version field of ID reads ``0x03``, the release that brought the gate.
 
 A register ``levels_in_force`` in the output stage holds the rule. The core reset clears it,
 and it is set at the edge where the output register takes the scale of a new set, which is
 when a pending scale slot counts 1 (Scale path). That is the first beat of the set's first
 window, ``LATENCY`` cycles after the switch (87 with four engines, 90 with three). The output
-register then takes ``valid_delay[LATENCY-2] && levels_in_force`` wherever it took
-``valid_delay[LATENCY-2]``, for all three outputs. An APB reset leaves it as it is, since the
-core keeps its levels. Every other port, register and cycle is release 3.1's, and the
-sustained workload, which transfers its levels before its traffic, keeps its figures.
+register takes ``valid_delay[LATENCY-2] && levels_in_force`` for all three outputs. An APB
+reset leaves it as it is, since the core keeps its levels. The sustained workload transfers
+its levels before its traffic, so its figures do not depend on the gate.
 
 The window at which the gate opens is the one numbered in SWITCH, except after an APB reset
 that withdrew the acknowledge of that very transfer: SWITCH then reads 0 while the gate still
@@ -909,57 +907,49 @@ LOADED set, the automatic reload           window 4 to 6
 LOADED clear                               the window that firmware's first LOAD switches to
 ========================================== ===================================================
 
+The testbench checks the gate at the ports. After each core reset it predicts, from the
+transfers it made, the edge at which the first non-zero beat may leave, and it fails on a beat
+before that edge as well as on a missing one. The bound checker ``tb/ldet_levels_check.sv``
+checks ``levels_in_force`` itself in the RTL runs.
+
 The reset of ``valid_delay`` no longer reaches an output. ``levels_in_force`` cannot rise
 within ``LATENCY - 1`` edges of a core reset, since even a switch one edge after the reset
 needs that long to reach the output register, and by then every bit that was in the pipeline
 at the reset has left it. ``make proof-levels`` proves both for four and three engines
 (``runs/levels_survivors.rst``).
 
-Release 3.2 is a metal-only ECO on release 3.1's routed layouts of both blocks, made with their
-spare cells (Spare cells). In the netlist the valid term is the QN output of the scan flop
-``valid_delay[LATENCY-2]``, and the output register's clear term is one OR2 of that QN and the
-reset, ahead of a buffer tree. The same QN net also feeds the next flop's SI. The ECO moves
-only the OR2's input to the new gate, so the chain still shifts the flop's own data:
+Release 3.2, the gate as a metal-only ECO
+"""""""""""""""""""""""""""""""""""""""""
 
-- ``levels_in_force`` is a spare SDFHx1. Its D is an AOI22 of its QN and the inverted
-  scale-load term, with both B inputs on the core reset, which gives ``!reset && (lif ||
-  load)``. Its clock pin moves to the clock leaf of the valid flop, and it joins the nearest
-  scan chain through SI and SE, so that chain is one bit longer.
-- A NOR2 of the valid QN and ``levels_in_force``'s QN gives ``valid && levels_in_force``, and
-  an INVx2 drives the OR2's input with its complement.
-- For ID, read data bit 8 becomes ``old || (read && apb_addr[5:2] == 0)``: two NOR2 decode the
-  address bits, a NAND2 joins them, an INVx1 inverts the old bit, and an OAI22 of the read
-  enable's complement, the NAND2 and the inverted bit drives the flip-flop. The read enable
-  already requires ``apb_addr[11:6]`` to be zero.
+Release 3.2 (the commit titled "Release 3.2") brought the gate as a metal-only ECO on release
+3.1's routed layouts of both blocks, made with their spare cells (Spare cells). Release 3.1's
+RTL, testbench and model stayed as they were, and the gate was a set of patches applied to
+copies. In the netlist the valid term was the QN output of the scan flop
+``valid_delay[LATENCY-2]``, and the output register's clear term one OR2 of that QN and the
+reset. The ECO moved only the OR2's input to the new gate:
 
-Nine spares in two clusters per block do it, all within 15 um of their change point:
+- ``levels_in_force`` was a spare SDFHx1 whose D was an AOI22 of its QN and the inverted
+  scale-load term, with both B inputs on the core reset. Its clock pin moved to an output-stage
+  leaf, and it joined the nearest scan chain.
+- A NOR2 of the valid QN and ``levels_in_force``'s QN gave ``valid && levels_in_force``, and
+  an INVx2 drove the OR2's input with its complement.
+- For ID, read data bit 8 became ``old || (read && apb_addr[5:2] == 0)`` through two NOR2, a
+  NAND2, an INVx1 and an OAI22.
 
-================================ ============================ ============================
-change point                     ``ldet``                     ``ldet3``
-================================ ============================ ============================
-output stage (north edge)        ``spare_2_06``: SDFHx1,      ``spare_2_07``: SDFHx1,
-                                 AOI22, NOR2, INVx2           AOI22, NOR2, INVx2
-APB unit (west edge)             ``spare_2_00``: 2 NOR2,      ``spare_2_00``: 2 NOR2,
-                                 NAND2, INVx1, OAI22          NAND2, INVx1, OAI22
-nets rerouted                    25                           25
-layers changed                   M1 to M7, V1 to V6           M1 to M7, V1 to V6
-================================ ============================ ============================
+Nine spares in two clusters per block did it (``spare_2_06`` or ``spare_2_07`` at the output
+stage and ``spare_2_00`` at the APB unit), 25 nets were rerouted per block in M1 to M7 and V1
+to V6, and no cell was added, removed, moved or resized. Every timing, power and drop figure of
+release 3.1 held within 0.1 ps or 0.1 mW, apart from ``ldet3``'s shift setup (3.54 to
+3.50 ns of 10 ns), and the new paths' worst hold was +25.7 ps in ``ldet`` and +29.0 ps in
+``ldet3`` (``runs/r32_first_eco.rst``, ``runs/r33_release_3_2.rst``).
 
-``eco/ldet_used_spares.csv`` and ``eco/ldet3_used_spares.csv`` list every pin of the used spares
-with its net, and ``doc/ldet_eco_spares.csv`` and ``doc/ldet3_eco_spares.csv`` mark them in the
-spare tables. No cell is added, removed, moved or resized, and the outline, pins, LEF abstract,
-power grid (M8, M9 and their vias) and base layers are release 3.1's. The ECO stage
-(``flow/eco_levels.tcl``) finds the nets by query in each block's own routed netlist
-(``scripts/eco_nets.py``), takes the nearest free spares, and reroutes only the nets whose pins
-changed; ``runs/r32_first_eco.rst`` gives the look-up and the mapping. The register's clock
-pin moves from the engine leaf that the tree builder gave the spare to the output stage's leaf
-whose captured paths have the most hold slack, because a new sink delays its leaf a little.
-
-Every timing, power and drop figure of release 3.1 held within 0.1 ps or 0.1 mW in release
-3.2's sign-off (r33), apart from ``ldet3``'s shift setup (3.54 to 3.50 ns of 10 ns): setup +139.0 ps at 900 MHz and +28.0 ps at 1,000 MHz in ``ldet`` and
-+25.6 ps in ``ldet3``, hold +9.2 and +9.0 ps. The new paths' worst hold is +25.7 ps in
-``ldet`` and +29.0 ps in ``ldet3``, so no spare serves as a delay
-(``runs/r33_release_3_2.rst``).
+The source now holds the gate, and both blocks are laid out from it anew with release 3.1's
+floorplan, grid, clock tree, spare clusters and repair scripts. ``levels_in_force`` is then an
+ordinary scan flop that synthesis maps and the flow places, and every spare is unused. The
+checks of a metal-only ECO stay for the next one: the floorplan and scan checks take a list of
+used spares (empty for these layouts, ``flow/ldet_used_spares.csv`` and
+``flow/ldet3_used_spares.csv``), and ``make check-eco-paths`` times the paths through the
+listed spares on sign-off's extraction.
 
 Assertions
 ~~~~~~~~~~
