@@ -68,7 +68,8 @@ detailed_placement
 # Branch balance
 # The builder balances the registers below each tap, not the branches against each other. The
 # branch clocked earliest gets a delay cell between its junction and its tap, one at a time,
-# until every branch's mean register arrival lies within 10 ps of the latest.
+# until every branch's mean register arrival lies within 10 ps of the latest, or a cell no
+# longer narrows the spread.
 proc branch_of_registers {block} {
   set branch {}
   foreach tap [$block getInsts] {
@@ -105,12 +106,13 @@ proc branch_arrivals {block branch} {
 
 set branch [branch_of_registers $block]
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
+estimate_parasitics -placement
+set means [branch_arrivals $block $branch]
 for {set added 0} {$added < 24} {incr added} {
-  estimate_parasitics -placement
-  set means [branch_arrivals $block $branch]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
-  if {$latest - [dict get $means $earliest] < 10} break
+  set spread [expr {$latest - [dict get $means $earliest]}]
+  if {$spread < 10} break
   set input [$earliest findITerm A]
   set name "[$earliest getName]_delay_$added"
   set cell [odb::dbInst_create $block $delay_master $name]
@@ -124,6 +126,22 @@ for {set added 0} {$added < 24} {incr added} {
   [$cell findITerm Y] connect $delayed
   $input connect $delayed
   detailed_placement
+  estimate_parasitics -placement
+  set trial [branch_arrivals $block $branch]
+  set trial_spread [expr {[tcl::mathfunc::max {*}[dict values $trial]] - [tcl::mathfunc::min {*}[dict values $trial]]}]
+
+  # A delay cell is longer than the tolerance, so one can overshoot the latest branch and leave
+  # the spread as wide as before. Such a cell is taken out again and the balance ends there.
+  if {$trial_spread >= $spread} {
+    $input disconnect
+    $input connect $net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed
+    detailed_placement
+    estimate_parasitics -placement
+    break
+  }
+  set means $trial
 }
 dict for {tap mean} $means {
   puts [format "Clock branch %s: registers at %.1f ps on average" [$tap getName] $mean]
