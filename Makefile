@@ -939,6 +939,45 @@ signoff-own:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
+# Power of one sign-off run by unit, Vt class and cell type, from the run's per-instance table,
+# its activity and the routed netlist, into build/power/NAME (power_report.txt, units.csv and
+# instances.csv). POWER_RUN defaults to the block's first grade; ldet_1000's run takes
+# POWER_RUN=$(BUILD)/signoff/ldet_1000, and BLOCK=ldet3 reads ldet3's. The report fails when
+# its units do not add up to sign-off's total within POWER_TOLERANCE_MW.
+POWER_RUN ?= $(BUILD)/signoff/$(firstword $(LDET_GRADES))
+POWER_NETLIST ?= $(LAYOUT_DIR)/final.v
+POWER_CONFIG ?= signoff/$(notdir $(POWER_RUN)).toml
+POWER_TABLE ?= $(POWER_RUN)/power/instances.tsv
+POWER_DIR ?= $(BUILD)/power/$(notdir $(POWER_RUN))
+POWER_TOLERANCE_MW ?= 0.01
+POWER_BAD_DIR := $(BUILD)/power/bad
+
+# $(call power_report,TABLE,OUT_DIR)
+power_report = python3 scripts/power_report.py $(POWER_RUN) --netlist $(POWER_NETLIST) --config $(POWER_CONFIG) \
+	--lef $(PLATFORM_LEFS) --table $(1) --hier-prefix "$(LDET_HIER_PREFIX)" --tolerance-mw $(POWER_TOLERANCE_MW) \
+	--out $(2) --command "make power-report"
+
+.PHONY: power-report power-report-bad
+
+power-report:
+	@$(call power_report,$(POWER_TABLE),$(POWER_DIR))
+
+# Broken copies of the run's table: a column removed, a value that is not a number, an instance
+# that the netlist lacks, one SRAM drawing 1 mW more than sign-off counted, and no table at all
+power-report-bad:
+	@test -f $(POWER_TABLE) || { echo "FAIL: no power table ($(POWER_TABLE))"; exit 1; }
+	@mkdir -p $(POWER_BAD_DIR)
+	cut -f 1-4,6 $(POWER_TABLE) > $(POWER_BAD_DIR)/no_leakage.tsv
+	awk -F '\t' -v OFS='\t' 'NR == 100 { $$3 = "1.2.3" } { print }' $(POWER_TABLE) > $(POWER_BAD_DIR)/not_a_number.tsv
+	{ cat $(POWER_TABLE); printf 'u_extra.hold_reg\tBUFx2_ASAP7_75t_R\t0.0\t0.0\t0.0\t0.0\n'; } > $(POWER_BAD_DIR)/unknown_instance.tsv
+	awk -F '\t' -v OFS='\t' '!done && $$2 ~ /^fakeregfile/ { $$3 += 0.001; $$6 += 0.001; done = 1 } { print }' \
+		$(POWER_TABLE) > $(POWER_BAD_DIR)/sram_high.tsv
+	@$(call expect_failure,$(call power_report,$(POWER_BAD_DIR)/no_leakage.tsv,$(POWER_BAD_DIR)/out),$(POWER_BAD_DIR)/no_leakage.log,^FAIL: .* has no column leakage_w,a table without the leakage column)
+	@$(call expect_failure,$(call power_report,$(POWER_BAD_DIR)/not_a_number.tsv,$(POWER_BAD_DIR)/out),$(POWER_BAD_DIR)/not_a_number.log,^FAIL: .* line 100. column internal_w: '1.2.3' is not a number,a table with a value that is not a number)
+	@$(call expect_failure,$(call power_report,$(POWER_BAD_DIR)/unknown_instance.tsv,$(POWER_BAD_DIR)/out),$(POWER_BAD_DIR)/unknown_instance.log,^FAIL: instance u_extra.hold_reg .* is in the power table but not in the netlist,a table with an instance that the netlist lacks)
+	@$(call expect_failure,$(call power_report,$(POWER_BAD_DIR)/sram_high.tsv,$(POWER_BAD_DIR)/out),$(POWER_BAD_DIR)/sram_high.log,^FAIL: table total plus the macros' fixed power against power_mw,a table whose total exceeds sign-off's by 1 mW)
+	@$(call expect_failure,$(call power_report,$(POWER_BAD_DIR)/missing.tsv,$(POWER_BAD_DIR)/out),$(POWER_BAD_DIR)/missing.log,^FAIL: no power table at,a table that is missing)
+
 # ---------------------------------------------------------------------------
 # Hand-off views: what the SoC integrators take from the final layout
 #
