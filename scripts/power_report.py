@@ -552,7 +552,8 @@ def main():
     def empty():
         return {"cells": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0, "total": 0.0,
                 "flops": 0, "gates": 0, "gated": 0, "duty_sum": 0.0, "duty_count": 0,
-                "tree": 0.0, "ungated": 0.0, "gating_bound": 0.0}
+                "gate_power": 0.0, "tree": 0.0, "tree_on": 0.0, "ungated": 0.0,
+                "gating_bound": 0.0}
 
     def pin_activity(name):
         if name not in activity:
@@ -576,10 +577,13 @@ def main():
             target["leakage"] += row["leakage_w"]
             target["total"] += row["total_w"]
         if name in tree:
-            sums[served[name]]["tree"] += row["total_w"]
-            table_total["tree"] += row["total_w"]
+            for target in (sums[served[name]], table_total):
+                target["tree"] += row["total_w"]
+                if name not in below_gate:
+                    target["tree_on"] += row["total_w"]
         if name in instances and CLOCK_GATE_CELL.match(cell):
             entry["gates"] += 1
+            entry["gate_power"] += row["total_w"]
         elif name in clocked and cell not in blocks:
             entry["flops"] += 1
             gate = clocked[name]
@@ -688,9 +692,10 @@ def main():
         workload[port] = pin_activity(port)
     core_frequency = workload["core_clk"][0] / 2
     memory_ports = []
-    for name in sorted(name for name in instances if instances[name][0] in blocks):
-        memory_ports.append((name, pin_activity(f"{name}.ren_in")[1], pin_activity(f"{name}.wen_in")[1],
-                             next(row for row in rows if row["instance"] == name)["total_w"]))
+    for row in rows:
+        if row["cell"] in blocks:
+            name = row["instance"]
+            memory_ports.append((name, pin_activity(f"{name}.ren_in")[1], pin_activity(f"{name}.wen_in")[1], row))
 
     # Report
     out = Path(args.out)
@@ -714,8 +719,8 @@ def main():
     say("")
 
     header = (f"{'unit':54s} {'cells':>6s} {'int mW':>7s} {'sw mW':>7s} {'leak mW':>7s} {'total mW':>8s} "
-              f"{'share':>6s} {'flops':>5s} {'gates':>5s} {'gated':>6s} {'duty':>5s} {'tree mW':>7s} "
-              f"{'ungated':>7s} {'bound':>6s}")
+              f"{'share':>6s} {'flops':>5s} {'gates':>5s} {'gated':>6s} {'duty':>5s} {'gates':>6s} {'tree':>6s} "
+              f"{'tree on':>7s} {'ff on':>6s} {'bound':>6s}")
 
     def unit_line(label, entry):
         gated = f"{100 * entry['gated'] / entry['flops']:5.1f}%" if entry["flops"] else "    --"
@@ -723,8 +728,9 @@ def main():
         return (f"{label:54s} {entry['cells']:6d} {milliwatts(entry['internal']):7.3f} "
                 f"{milliwatts(entry['switching']):7.3f} {milliwatts(entry['leakage']):7.3f} "
                 f"{milliwatts(entry['total']):8.3f} {100 * entry['total'] / table_total['total']:5.1f}% "
-                f"{entry['flops']:5d} {entry['gates']:5d} {gated} {duty} {milliwatts(entry['tree']):7.3f} "
-                f"{milliwatts(entry['ungated']):7.3f} {milliwatts(entry['gating_bound']):6.3f}")
+                f"{entry['flops']:5d} {entry['gates']:5d} {gated} {duty} {milliwatts(entry['gate_power']):6.3f} {milliwatts(entry['tree']):6.3f} "
+                f"{milliwatts(entry['tree_on']):7.3f} {milliwatts(entry['ungated']):6.3f} "
+                f"{milliwatts(entry['gating_bound']):6.3f}")
 
     def add(target, entry):
         for field in target:
@@ -750,12 +756,13 @@ def main():
         say(unit_line(label, sums[key]))
     say(unit_line("total", everything))
     say("")
-    say("gated: share of the unit's flip-flops whose clock comes from a clock gate. duty: mean duty of the")
-    say("enable pin (ENA) of the gate in front of each gated flip-flop, over the workload. tree: the clock")
-    say("tree buffers that serve the unit (most of the clocked pins below them), already counted in the")
-    say("clock tree row. ungated: power of the unit's flip-flops without a gate. bound: the part of their")
-    say("internal power spent in cycles where their output does not change, the most that a gate with a")
-    say("perfect enable could save.")
+    say("Powers in mW. gated: share of the unit's flip-flops whose clock comes from a clock gate. duty: mean")
+    say("duty of the enable pin (ENA) of the gate in front of each gated flip-flop, over the workload. The")
+    say("second gates column is the power of the unit's clock gates.")
+    say("tree: the clock tree buffers that serve the unit (most of the clocked pins below them), which the")
+    say("clock tree row already counts. tree on: those of them above every gate, which toggle in every cycle.")
+    say("ff on: the unit's flip-flops without a gate. bound: the part of their internal power spent in")
+    say("cycles where their output does not change, the most that a gate with a perfect enable could save.")
     tree_below = sum(row["total_w"] for row in rows if row["instance"] in below_gate)
     say(f"Clock tree: {milliwatts(everything['tree']):.3f} mW in {len(tree)} buffers and inverters, "
         f"{milliwatts(tree_below):.3f} mW of it in {len(below_gate)} below a clock gate. Clock gates: "
@@ -793,9 +800,16 @@ def main():
     for port in ("in_valid", "out_accept", "out_valid"):
         rate, duty = workload[port]
         say(f"  {port:11s} high {100 * duty:5.1f}% of the time, {rate * figures['workload_ns'] * 1e-9:.0f} edges")
-    say("  SRAM port enables, share of the time high:")
-    for name, read, write, total in memory_ports:
-        say(f"    {name:48s} read {100 * read:5.1f}%  write {100 * write:5.1f}%  table {milliwatts(total):.3f} mW")
+    say("  SRAM port enables, share of the time high, and the SRAM's internal power. Its model charges every")
+    say("  edge of the read and the write clock alike, so half of that power belongs to each port, and idle")
+    say("  is what the edges in the cycles with the port's enable low cost.")
+    idle_total = 0.0
+    for name, read, write, row in sorted(memory_ports):
+        idle = row["internal_w"] / 2 * ((1 - read) + (1 - write))
+        idle_total += idle
+        say(f"    {name:46s} read {100 * read:5.1f}%  write {100 * write:5.1f}%  internal "
+            f"{milliwatts(row['internal_w']):.3f} mW  idle {milliwatts(idle):.3f} mW")
+    say(f"    {'all SRAMs':46s} {'':30s} idle {milliwatts(idle_total):.3f} mW")
     say("")
     say("Checks")
     for line in checks:
