@@ -768,6 +768,22 @@ def main():
         f"{milliwatts(tree_below):.3f} mW of it in {len(below_gate)} below a clock gate. Clock gates: "
         f"{milliwatts(sum(row['total_w'] for row in rows if CLOCK_GATE_CELL.match(row['cell']))):.3f} mW.")
     say("")
+    say("Clock tree by cell type, with the internal energy per output edge from the table and the activity")
+    say(f"  {'cell':28s} {'count':>6s} {'int mW':>8s} {'total mW':>9s} {'fJ/edge':>8s}")
+    tree_types = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for row in rows:
+        name = row["instance"]
+        if name in tree:
+            entry = tree_types[row["cell"]]
+            entry[0] += 1
+            entry[1] += row["internal_w"]
+            entry[2] += row["total_w"]
+            entry[3] += pin_activity(f"{name}.{design.outputs[name][0][0]}")[0]
+    for cell, (count, internal, total, edges) in sorted(tree_types.items(), key=lambda item: -item[1][2])[:8]:
+        energy = f"{internal / edges * 1e15:8.2f}" if edges > 0 else "      --"
+        say(f"  {cell:28s} {count:6d} {milliwatts(internal):8.3f} {milliwatts(total):9.3f} {energy}")
+    say("")
+
     placed = collections.Counter(rule.values())
     say("Instances by placing rule: " + ", ".join(f"{name} {count}" for name, count in sorted(placed.items())))
     leftover = sorted((name for name in unit if unit[name] == "leftover"), key=lambda name: name)
