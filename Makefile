@@ -942,8 +942,8 @@ signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
 # The project's own checks of what the sign-off command does not measure, those of the block's
-# settings (LDET_OWN_CHECKS), and the floorplan check on the final layout with the block's list
-# of used spares. The broken cases of the layout checks read sign-off's extraction, so they run
+# settings (LDET_OWN_CHECKS), the floorplan check on the final layout with the block's list of
+# used spares, and the power report of each grade's run. The broken cases of the layout checks read sign-off's extraction, so they run
 # here, after the sign-off runs.
 signoff-own:
 	@failed=""; \
@@ -954,6 +954,12 @@ signoff-own:
 	echo "=== check-floorplan"; \
 	$(MAKE) --no-print-directory check-floorplan DEF=$(LAYOUT_DIR)/final.def USED_SPARES=$(USED_SPARES_LIST) \
 		|| failed="$$failed check-floorplan"; \
+	for grade in $(LDET_GRADES); do \
+		echo "=== power-report $$grade"; \
+		$(MAKE) --no-print-directory power-report POWER_RUN=$(BUILD)/signoff/$$grade || failed="$$failed power-report-$$grade"; \
+	done; \
+	echo "=== power-report-bad"; \
+	$(MAKE) --no-print-directory power-report-bad || failed="$$failed power-report-bad"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 

@@ -1,14 +1,19 @@
 ldet integration
 ================
 
-Release 3.2 holds the soft-decision port at zero after a core reset until a level set is in
-force, and reads version ``0x03`` in ID. It is a metal-only ECO on release 3.1's layouts of
-both blocks (see `Release 3.2: a metal-only ECO`_), so pins, outlines, abstracts and base layers
-are release 3.1's. Release 3.1 puts spare cells into both blocks, for logic fixes made in the
-metal layers alone (see `Spare cells and metal-only ECOs`_); function, ports, pins and outlines
-are release 3.0's.
-Release 3.0 adds ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in its own
-section below. The rest of these notes describe ``ldet``.
+The latest release is 3.2, which holds the soft-decision port at zero after a core reset until
+a level set is in force and reads version ``0x03`` in ID. It is a metal-only ECO on release
+3.1's layouts of both blocks (see `Release 3.2: a metal-only ECO`_), so pins, outlines,
+abstracts and base layers are release 3.1's, and it is built from the commit titled "Release
+3.2". Release 3.1 put spare cells into both blocks, for logic fixes made in the metal layers
+alone (see `Spare cells and metal-only ECOs`_); function, ports, pins and outlines are release
+3.0's. Release 3.0 added ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in
+its own section below. The rest of these notes describe ``ldet``.
+
+The working tree after release 3.2 holds the gate in its source, and both blocks are laid out
+anew from it. Those layouts are signed off but not released (see `Layouts after release 3.2`_).
+Unless a figure names another source, the figures here are release 3.2's, which equal release
+3.1's.
 
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
 its signal pins on the west and north edges and its supplies on M9. The top places it as a
@@ -73,16 +78,18 @@ release  commit       grades                      committed views
                       ``ldet3`` at 900 MHz        ``views/ldet3/`` for ``ldet3``
 3.1                   900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
                       ``ldet3`` at 900 MHz        the LEF abstracts are 3.0's
-3.2                   900 MHz and 1,000 MHz;      ``views/3.2/`` and ``views/3.2/ldet3/``;
-                      ``ldet3`` at 900 MHz        the LEF abstracts are 3.1's
+3.2                   900 MHz and 1,000 MHz;      ``views/3.2/`` and ``views/3.2/ldet3/`` of
+                      ``ldet3`` at 900 MHz        that commit; the LEF abstracts are 3.1's
+(none)   after 3.2    900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
+                      ``ldet3`` at 900 MHz        the LEF abstracts are 3.1's; not released
 ======== ============ =========================== ========================================
 
 Release 3.1 is a new layout of both blocks, with spare cells placed into release 3.0's
 placement, so its timing views, hand-off SDCs, netlists, SPEF and GDS are new. The abstracts
 ``ldet.lef`` and ``ldet3.lef`` are unchanged, so the top places either release in the same way.
 
-Releases 1.0 and 1.1 are rebuilt from a clone of their own commit outside the working folder,
-where ``make signoff`` builds and signs them off as it did at their release. Their timing,
+Releases 1.0, 1.1 and 3.2 are rebuilt from a clone of their own commit outside the working
+folder, where ``make signoff`` builds and signs them off as it did at their release. Their timing,
 power, clock and scan figures are in the integration notes of those commits.
 
 Views
@@ -444,7 +451,7 @@ Release 3.2: a metal-only ECO
 Release 3.2 is the first metal-only ECO of both blocks. From a core reset until the first beat
 of the first window scored with a level set transferred since that reset, ``out_valid``,
 ``out_llr`` and ``out_soft`` now stay zero, so the timing and gain loops no longer take the
-decisions that the engines make on zero levels (specification, Release 3.2). ID reads version
+decisions that the engines make on zero levels (specification, Level-set gate on out_valid). ID reads version
 ``0x03``, which firmware uses to tell release 3.2 from 3.1 (``0x02``). A loop that waits for
 ``out_valid`` after a core reset waits until the first switch: window 2 with four engines and
 window 1 with three when a LOAD was held across the reset, window 4 to 6 after the automatic
@@ -461,11 +468,17 @@ following are release 3.1's, unchanged:
 
 The signal layers M1 to M7 and the vias V1 to V6 change in both blocks, so those masks are new.
 The netlist, SPEF, GDS, timing views and hand-off SDCs are new and lie in ``views/3.2/`` and
-``views/3.2/ldet3/``, beside release 3.1's. One scan chain of each block is one flip-flop
+``views/3.2/ldet3/`` of the commit titled "Release 3.2", beside release 3.1's. One scan chain of each block is one flip-flop
 longer (1,310 in ``ldet``'s chain 6, 1,023 in ``ldet3``'s chain 6) and its data are inverted
-from the new flip-flop on, which an ATPG tool takes from the netlist. ``doc/ldet_eco_spares.csv``
-and ``doc/ldet3_eco_spares.csv`` mark the nine used spares, which are no longer free for a later
-ECO.
+from the new flip-flop on, which an ATPG tool takes from the netlist. That commit's
+``doc/ldet_eco_spares.csv`` and ``doc/ldet3_eco_spares.csv`` mark the nine used spares, which
+are no longer free for a later ECO on release 3.2's layouts.
+
+Layouts after release 3.2
+-------------------------
+
+LAYOUTS_AFTER_3_2
+
 
 Estimates and what was not run
 ------------------------------
