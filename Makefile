@@ -580,12 +580,12 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make tanh           write rtl/ldet_tanh_table.sv from its generator
 #   make tanh-check     fail if the committed table differs from the generator or the specification
 #   make model-check    the reference model's self-test on a noiseless stream
-#   make bench          every run of the testbench in design.json, in Verilator
+#   make bench          every run of the testbench in design.json and the extra runs, in Verilator
 #   make bench3         the same runs on the three-engine build
-#   make bench-sim      the same runs in the four-state simulator
+#   make bench-sim      the runs of design.json in the four-state simulator
 #   make bench-random   the reset runs from random start states and from all ones
-#   make xcheck         no control output unknown after reset, in four states
-#   make xcheck-bad     the same check on a copy whose valid pipeline has no reset; must fail
+#   make xcheck         no control output and no levels_in_force unknown after reset, in four states
+#   make xcheck-bad     the same check on a copy whose levels_in_force has no reset; must fail
 #   make gates-bad      the testbench on a copy that clocks an engine through core reset; must fail
 #   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
 #   make scale-bench-bad   the testbench on copies with a broken scale path; must fail
@@ -598,6 +598,12 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make proof-buffer   proof of the read-buffer order (proof-buffer-bad: the early copy; must fail)
 #   make proof-survivors  proof that four survivors of ldet3's first mutant draw change no output
 #                         (proof-survivors-bad: two faster environments and two broken copies; must fail)
+#   make levels-bench-bad  the testbench on copies with a broken level gate, one target each
+#                          (levels-bad-NAME); must fail
+#   make levels-bench-equivalent  the three-engine testbench on the copy that sets levels_in_force
+#                          from the first pending slot alone; must pass
+#   make proof-levels   proof that two mutants behind the level gate change no output
+#                       (proof-levels-bad: two broken copies; must fail)
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
 
@@ -615,6 +621,9 @@ VERILATOR_BENCH = $(PIN) verilator --binary --timing -j 4 -Wno-fatal --timescale
 
 # Plusargs of each run, spaces turned to commas
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(LDET_DESIGN)"))["bench"]["plusargs"]))')
+# The resets run of sign-off's extra bench and the level-gate cases alone, which make bench and
+# bench3 add to the runs of the design description
+EXTRA_RUNS := +test=resets,+seed=6 +test=levels,+seed=14
 RANDOM_RUNS := +test=resets,+seed=6 +test=apb_reset_sweep,+seed=7 +test=core_reset_sweep,+seed=8
 START_STATES ?= random:1 random:2 random:3 1
 
@@ -685,10 +694,10 @@ $(VERIFICATION_DIR)/bench_ldet3/Vldet3_tb: $(RTL_FILE_LIST) $(RTL_SOURCES) $(BEN
 BLOCK_BENCH := $(if $(filter ldet3,$(LDET_TOP)),bench_ldet3/Vldet3_tb,bench4/Vldet_tb)
 
 bench: design-files-check $(VERIFICATION_DIR)/$(BLOCK_BENCH)
-	@$(call bench_loop,$(BENCH_RUNS),$(VERIFICATION_DIR)/$(BLOCK_BENCH) $$args,$(dir $(VERIFICATION_DIR)/$(BLOCK_BENCH)))
+	@$(call bench_loop,$(BENCH_RUNS) $(EXTRA_RUNS),$(VERIFICATION_DIR)/$(BLOCK_BENCH) $$args,$(dir $(VERIFICATION_DIR)/$(BLOCK_BENCH)))
 
 bench3: $(VERIFICATION_DIR)/bench3/Vldet_tb3
-	@$(call bench_loop,$(BENCH_RUNS),$(VERIFICATION_DIR)/bench3/Vldet_tb3 $$args,$(VERIFICATION_DIR)/bench3)
+	@$(call bench_loop,$(BENCH_RUNS) $(EXTRA_RUNS),$(VERIFICATION_DIR)/bench3/Vldet_tb3 $$args,$(VERIFICATION_DIR)/bench3)
 
 bench-sim:
 	@$(call bench_loop,$(BENCH_RUNS),$(SIM_COMMAND) --top ldet_tb -f $(RTL_FILE_LIST) $(BENCH_MODELS) $(BENCH_FILES) tb/ldet_tb.sv $$args,$(VERIFICATION_DIR)/sim)
@@ -710,14 +719,16 @@ xcheck_run = mkdir -p $(2); $(SIM_COMMAND) $(call sim_define,LDET_TOP=$(LDET_TOP
 xcheck:
 	@$(call xcheck_run,$(RTL_FILE_LIST),$(VERIFICATION_DIR)/xcheck)
 
-xcheck-bad: tests/cases/unreset_valid_pipeline.py
-	@mkdir -p $(VERIFICATION_DIR)/xcheck_bad
-	python3 tests/cases/unreset_valid_pipeline.py rtl $(VERIFICATION_DIR)/xcheck_bad/rtl
-	sed 's@^rtl/@$(VERIFICATION_DIR)/xcheck_bad/rtl/@' $(RTL_FILE_LIST) > $(VERIFICATION_DIR)/xcheck_bad/files.f
+# The valid pipeline without reset no longer reaches an output, because levels_in_force gates it
+# (make proof-levels), so the bad copy is one whose levels_in_force has no reset.
+xcheck-bad: tests/cases/levels_not_reset.patch
+	@rm -rf $(VERIFICATION_DIR)/xcheck_bad && mkdir -p $(VERIFICATION_DIR)/xcheck_bad && cp -r rtl $(VERIFICATION_DIR)/xcheck_bad/rtl
+	@patch -s -p1 -d $(VERIFICATION_DIR)/xcheck_bad < $< || exit 1
+	@sed 's@^rtl/@$(VERIFICATION_DIR)/xcheck_bad/rtl/@' $(RTL_FILE_LIST) > $(VERIFICATION_DIR)/xcheck_bad/files.f
 	@if ($(call xcheck_run,$(VERIFICATION_DIR)/xcheck_bad/files.f,$(VERIFICATION_DIR)/xcheck_bad)); then \
-		echo "the four-state check passed a valid pipeline without reset"; exit 1; \
-	elif grep -q "out_valid x" $(VERIFICATION_DIR)/xcheck_bad/xcheck.log; then \
-		echo "the four-state check rejects a valid pipeline without reset"; \
+		echo "the four-state check passed a levels_in_force without reset"; exit 1; \
+	elif grep -q "levels_in_force x" $(VERIFICATION_DIR)/xcheck_bad/xcheck.log; then \
+		echo "the four-state check rejects a levels_in_force without reset"; \
 	else \
 		echo "the four-state check failed for another reason"; exit 1; \
 	fi
@@ -785,6 +796,7 @@ proof-buffer-bad: tests/cases/unit_word_early.patch
 
 include scripts/scale_slot_proof/proof.mk
 include scripts/survivor_proof/proof.mk
+include scripts/levels_proof/proof.mk
 
 gates-bad: tests/cases/forward_gate_open_in_reset.patch
 	@$(call bench_bad,gates_bad,$<,clock gate g_engine\[1\]\.u_engine\.u_forward_gate passed an edge in an idle cycle,an engine clocked through core reset)
@@ -862,6 +874,68 @@ ldet3-survivors-bench: $(foreach name,$(PROVED_SURVIVORS),tests/cases/$(name).pa
 		( $(call bench_loop,$(LDET3_RUNS),$$dir/obj/Vldet3_tb $$args,$$dir) ) || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "the testbench sees a difference in:$$failed"; exit 1; fi
+
+# The level gate broken, in the levels and slots runs, which stream from several offsets after
+# each core reset. A gate one edge early shows at the outputs only with four engines, because
+# with three the slots before every window are idle. The checker in the output stage sees it
+# with both. A run stops printing after 30 errors, and the slots run's own latency checks may
+# fill those before the gate's check at the end. The block's own assertions are compiled in, so
+# one that fails stops its run.
+LEVELS_BAD_RUNS := +test=levels,+seed=14 +test=slots,+seed=10
+LEVELS_GATE_MESSAGE := level gate: segment [0-9]+|first beat at slot [0-9]+
+LEVELS_EARLY_MESSAGE := $(LEVELS_GATE_MESSAGE)|levels_in_force 1 after core edge
+LEVELS_BAD_CASES := levels_gate_valid_only levels_gate_data_only levels_not_reset levels_reset_open levels_set_early \
+	levels_set_late levels_set_slot1 levels_set_at_switch levels_gate_or levels_version_02
+
+.PHONY: levels-bench-bad levels-bench-equivalent $(addprefix levels-bad-,$(LEVELS_BAD_CASES))
+
+levels-bench-bad: $(addprefix levels-bad-,$(LEVELS_BAD_CASES))
+
+$(addprefix levels-bad-,$(LEVELS_BAD_CASES)): BENCH_BAD_FLAGS = --assert
+
+levels-bad-levels_gate_valid_only: tests/cases/levels_gate_valid_only.patch
+	@$(call bench_bad,levels_gate_valid_only,$<,outputs not zero while out_valid is low,out_llr and out_soft without the gate,ldet_tb,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_gate_data_only: tests/cases/levels_gate_data_only.patch
+	@$(call bench_bad,levels_gate_data_only,$<,$(LEVELS_GATE_MESSAGE),out_valid without the gate,ldet_tb,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_not_reset: tests/cases/levels_not_reset.patch
+	@$(call bench_bad,levels_not_reset,$<,$(LEVELS_GATE_MESSAGE),levels_in_force never cleared by a core reset,ldet_tb,$(LEVELS_BAD_RUNS))
+	@$(call bench_bad,levels_not_reset3,$<,$(LEVELS_GATE_MESSAGE),levels_in_force never cleared by a core reset,ldet_tb3,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_reset_open: tests/cases/levels_reset_open.patch
+	@$(call bench_bad,levels_reset_open,$<,$(LEVELS_GATE_MESSAGE),levels_in_force set by a core reset,ldet_tb,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_set_early: tests/cases/levels_set_early.patch
+	@$(call bench_bad,levels_set_early,$<,$(LEVELS_EARLY_MESSAGE),levels_in_force set one edge early,ldet_tb,$(LEVELS_BAD_RUNS))
+	@$(call bench_bad,levels_set_early3,$<,$(LEVELS_EARLY_MESSAGE),levels_in_force set one edge early,ldet_tb3,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_set_late: tests/cases/levels_set_late.patch
+	@$(call bench_bad,levels_set_late,$<,$(LEVELS_GATE_MESSAGE),levels_in_force set one edge late,ldet_tb,$(LEVELS_BAD_RUNS))
+	@$(call bench_bad,levels_set_late3,$<,$(LEVELS_GATE_MESSAGE),levels_in_force set one edge late,ldet_tb3,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_set_slot1: tests/cases/levels_set_slot1.patch
+	@$(call bench_bad,levels_set_slot1,$<,$(LEVELS_GATE_MESSAGE),levels_in_force set from the second pending slot alone,ldet_tb,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_set_at_switch: tests/cases/levels_set_at_switch.patch
+	@$(call bench_bad,levels_set_at_switch,$<,$(LEVELS_GATE_MESSAGE),levels_in_force set at the switch,ldet_tb,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_gate_or: tests/cases/levels_gate_or.patch
+	@$(call bench_bad,levels_gate_or,$<,out_valid 1. expected 0,a gate that ORs levels_in_force into the valid term,ldet_tb,$(LEVELS_BAD_RUNS))
+
+levels-bad-levels_version_02: tests/cases/levels_version_02.patch
+	@$(call bench_bad,levels_version_02,$<,ID reads 4c4402,ID version left at 0x02,ldet_tb,$(LEVELS_BAD_RUNS))
+
+# The first switch after a core reset always takes the first pending slot, since the reset
+# clears both, so a levels_in_force set from that slot alone behaves as the RTL. With three
+# engines the runs bring two switches closer than the latency.
+levels-bench-equivalent: tests/cases/levels_set_slot0.patch
+	@dir=$(VERIFICATION_DIR)/levels_set_slot0; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	patch -s -p1 -d $$dir < $< || exit 1; \
+	sed "s@^rtl/@$$dir/rtl/@" $(RTL_FILE_LIST) > $$dir/files.f; \
+	$(VERILATOR_BENCH) --assert --top-module ldet_tb3 -Mdir $$dir/obj -f $$dir/files.f $(BENCH_MODELS) $(BENCH_FILES) \
+		tb/ldet_tb3.sv > $$dir/build.log 2>&1 || { grep -A3 %Error $$dir/build.log; exit 1; }; \
+	$(call bench_loop,$(BENCH_RUNS) $(EXTRA_RUNS),$$dir/obj/Vldet_tb3 $$args,$$dir)
 
 # ---------------------------------------------------------------------------
 # Sign-off: every result from the RTL to the GDS of both blocks, then the sign-off command and

@@ -1,7 +1,7 @@
-# Proof that two mutants of the output stage change no output of the patched RTL of release 3.2,
-# from any state after core reset: the valid pipeline without its reset, and levels_in_force set
-# from the first pending scale slot alone. It reads the patched copy of RTL_DIR and builds ENGINES
-# engines, and passes only if all three properties are proved. Included by eco/bench.mk.
+# Proof that two mutants of the output stage change no output, from any state after core reset:
+# the valid pipeline without its reset, and levels_in_force set from the first pending scale slot
+# alone. It reads the RTL of RTL_DIR (rtl, or a patched copy) and builds ENGINES engines, and
+# passes only if all three properties are proved.
 #
 # The transfer request is cut where it enters the core's synchronizer and taken as a free input,
 # so the model holds the core alone, on core_clk, with every request sequence that the APB side
@@ -10,7 +10,7 @@
 #   make proof-levels      the proof with four engines and with three
 #   make proof-levels-bad  the same on copies whose levels_in_force is set by a core reset or at the
 #                          switch; must fail
-LEVELS_PROOF_SOURCES = $(foreach file,$(shell sed -e 's@//.*@@' $(ECO_RTL_LIST) | grep -v '^+'),$(patsubst $(ECO_DIR)/rtl/%,$(1)/%,$(file))) \
+LEVELS_PROOF_SOURCES = $(foreach file,$(shell sed -e 's@//.*@@' rtl/files.f | grep -v '^+'),$(patsubst rtl/%,$(1)/%,$(file))) \
 	tb/ldet_cell_models.v macros/fakeregfile_64x64.v scripts/levels_proof/ldet_levels_proof.sv
 
 # Each property is proved on its own cone, which is much faster than all three together.
@@ -35,17 +35,17 @@ levels_proof = mkdir -p $(2); \
 
 .PHONY: proof-levels proof-levels-bad
 
-proof-levels: eco-sources
+proof-levels:
 	@for engines in 4 3; do \
-		$(call levels_proof,$(ECO_DIR)/rtl,$(PROOF_DIR)/levels_$$engines,$$engines); \
+		$(call levels_proof,rtl,$(PROOF_DIR)/levels_$$engines,$$engines); \
 		[ "$$(cat $(PROOF_DIR)/levels_$$engines/pdr_[012].log | grep -c "^Property proved")" -eq 3 ] \
 			|| { echo "FAIL: the two mutants are not proved to change no output with $$engines engines"; exit 1; }; \
 		echo "the valid pipeline without reset and levels_in_force from the first slot alone change no output with $$engines engines"; \
 	done
 
-proof-levels-bad: eco-sources tests/cases/levels_reset_open.patch tests/cases/levels_set_at_switch.patch
+proof-levels-bad: tests/cases/levels_reset_open.patch tests/cases/levels_set_at_switch.patch
 	@for name in levels_reset_open levels_set_at_switch; do \
-		rm -rf $(PROOF_DIR)/$$name && mkdir -p $(PROOF_DIR)/$$name && cp -r $(ECO_DIR)/rtl $(PROOF_DIR)/$$name/rtl; \
+		rm -rf $(PROOF_DIR)/$$name && mkdir -p $(PROOF_DIR)/$$name && cp -r rtl $(PROOF_DIR)/$$name/rtl; \
 		patch -s -p1 -d $(PROOF_DIR)/$$name < tests/cases/$$name.patch || exit 1; \
 		$(call levels_proof,$(PROOF_DIR)/$$name/rtl,$(PROOF_DIR)/$$name/proof,4); \
 		grep -q "Output 0 of miter .* was asserted in frame" $(PROOF_DIR)/$$name/proof/pdr_0.log \
