@@ -602,6 +602,8 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #                          (levels-bad-NAME); must fail
 #   make levels-bench-equivalent  the three-engine testbench on the copy that sets levels_in_force
 #                          from the first pending slot alone; must pass
+#   make levels-port-bench-bad  the testbench without its bound checkers, as sign-off runs it, on
+#                          copies whose gate opens one or two edges early; must fail
 #   make proof-levels   proof that two mutants behind the level gate change no output
 #                       (proof-levels-bad: two broken copies; must fail)
 #
@@ -925,6 +927,22 @@ levels-bad-levels_gate_or: tests/cases/levels_gate_or.patch
 
 levels-bad-levels_version_02: tests/cases/levels_version_02.patch
 	@$(call bench_bad,levels_version_02,$<,ID reads 4c4402,ID version left at 0x02,ldet_tb,$(LEVELS_BAD_RUNS))
+
+# The gate opening one or two edges early, against the testbench as the design description lists
+# it, without the bound checkers and in runs of the design description, as sign-off compiles and
+# runs it. The bench compares the first beat out after each core reset with the model at the
+# ports. With four engines the beat before the first switch window leaks out. With three engines
+# no port shows either copy, and proof-levels proves that they change no output.
+DESIGN_BENCH_FILES = $(filter-out %_tb.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LDET_DESIGN)"))["bench"]["files"]))'))
+PORT_BAD_RUNS := +test=erasures,+seed=3 +test=apb,+seed=9 +test=scale_resets,+seed=13
+
+.PHONY: levels-port-bench-bad
+
+levels-port-bench-bad: BENCH_FILES = $(DESIGN_BENCH_FILES)
+levels-port-bench-bad: RTL_BENCH_ARGS :=
+levels-port-bench-bad: tests/cases/levels_set_early.patch tests/cases/levels_set_two_early.patch
+	@$(call bench_bad,levels_port_early,tests/cases/levels_set_early.patch,$(LEVELS_GATE_MESSAGE),a gate one edge early at the ports,ldet_tb,$(PORT_BAD_RUNS))
+	@$(call bench_bad,levels_port_two_early,tests/cases/levels_set_two_early.patch,$(LEVELS_GATE_MESSAGE),a gate two edges early at the ports,ldet_tb,$(PORT_BAD_RUNS))
 
 # The first switch after a core reset always takes the first pending slot, since the reset
 # clears both, so a levels_in_force set from that slot alone behaves as the RTL. With three
