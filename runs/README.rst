@@ -82,7 +82,9 @@ release run r31.
 ``r32_first_eco.rst`` holds the netlist look-up, the first ECO layouts of release 3.2 and the
 sign-off trial of ``ldet3_eco``, ``levels_survivors.rst`` the tests and proof of the level
 gate's mutants, and ``r33_release_3_2.rst`` release 3.2's build from a clean checkout, with
-release 3.1's figures beside the ECO's, and its release run r34.
+release 3.1's figures beside the ECO's, and its release run r34. ``r35_levels_in_source.rst``
+holds release 3.2's gate in the source: the bench and proof targets on the source, the port
+check of the gate's opening edge, and the mutant draws of all three configurations.
 ``signoff.csv`` holds r33's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
 (1,000 MHz) and ``ldet3`` (release 3.1), and ``ldet_eco``, ``ldet_1000_eco`` and
 ``ldet3_eco`` (release 3.2). The figures of releases 1.0 and 1.1 are in that file at their own
