@@ -160,9 +160,9 @@ The three proofs that answer these survivors pass on the source::
     make proof-scale-slot  Properties:  All = 1. Proved = 1. Disproved = 0. Undecided = 0.   Time =   195.11 sec
     make proof-survivors   Properties:  All = 7. Proved = 7. Disproved = 0. Undecided = 0.   Time =   830.16 sec
 
-Their -bad targets were not run again. The draws held two mutants of the level gate, both caught in the apb run: in ``ldet``,
-``pending_count[0] == 1`` read as ``== 0`` for ``levels_in_force`` (98), and in ``ldet3`` the
-reset value of ``levels_in_force`` inverted (97).
+Their -bad targets were not run again. The draws held two mutants of the level gate, both
+caught in the apb run: in ``ldet``, ``pending_count[0] == 1`` read as ``== 0`` for
+``levels_in_force`` (98), and in ``ldet3`` the reset value of ``levels_in_force`` inverted (97).
 
 Not run
 -------
