@@ -7,7 +7,7 @@ set text [read $file]
 close $file
 
 # The flop's instance, with its escaped name, and the net on its QN
-if {![regexp {\n\s*(\S+)\s+\\(u_output\.levels_in_force\S*)\s+\((.*?)\);} $text -> cell instance pins]} {
+if {![regexp {\n\s*(\S+)\s+\\(\S*u_output\.levels_in_force\S*)\s+\((.*?)\);} $text -> cell instance pins]} {
   puts "FAIL: no levels_in_force flop in $netlist"
   exit 1
 }

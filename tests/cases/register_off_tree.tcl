@@ -7,7 +7,7 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set register ""
 foreach inst [$block getInsts] {
-  if {[string match {g_engine?\[2?\].u_engine.u_forward_acs.metric*} [$inst getName]]} {
+  if {[string match {*g_engine?\[2?\].u_engine.u_forward_acs.metric*} [$inst getName]]} {
     set register $inst
     break
   }
