@@ -554,9 +554,10 @@ engines and window 2 at four.
        or after the switch, expect zeros before it, and bind a checker into the output stage
        that holds the pipeline behind the gate in the masked windows. ``make proof-levels``
        proves that the stale bits of ``valid_delay`` leave before the gate can open.
-     - the patched slots, extremes and reset runs in ``make eco-bench``, ``eco-bench3`` and
-       ``eco-bench-ldet3``; ``make eco-bench-bad``; ``make proof-levels`` and
-       ``runs/levels_survivors.rst``; the mutant check of the ECO configurations
+     - the slots, extremes and reset runs in ``make bench``, ``bench3`` and ``bench
+       BLOCK=ldet3`` (release 3.2: the same runs on the patched copies); ``make
+       levels-bench-bad``; ``make proof-levels`` and ``runs/levels_survivors.rst``; the mutant
+       check of every configuration
    * - J4
      - With LOADED clear, an APB reset before the acknowledge of firmware's LOAD leaves the
        core switching at window ``k`` while SWITCH reads 0, so a testbench or firmware that
@@ -564,5 +565,66 @@ engines and window 2 at four.
      - minor
      - The rule is stated as "from the first window scored with a set transferred since the
        core reset", and the interface description notes that SWITCH reads 0 in this case.
-     - the APB-reset-during-LOAD case of the patched testbench, checked against the core's
-       switch
+     - the APB-reset-during-LOAD case of the testbench, checked against the core's switch
+
+The gate in the source and the new layouts
+------------------------------------------
+
+Moving the gate into the source and laying both blocks out anew from it showed the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - With three engines the two or three slots before every window start are idle, so a gate
+       that opens one or two edges early lets no beat through and changes no port. No run of
+       sign-off's bench can reject such a mutant, with or without a port check of the opening
+       edge.
+     - minor
+     - None in the design. The proof shows that no output changes, and the bound checker in
+       sign-off's extra bench sees ``levels_in_force`` itself. With four engines the bench's
+       port check of the first beat rejects both copies.
+     - ``make proof-levels`` (its fourth property, three engines); ``make
+       levels-port-bench-bad`` (four engines, the bench as sign-off compiles it);
+       ``runs/r35_levels_in_source.rst``
+   * - K2
+     - The clock tree's branch balance adds a delay cell of 17 to 24 ps against a 10 ps
+       tolerance. On ``ldet``'s new placement each cell overshot the latest branch and the loop
+       went round all five branches until its cap of 24 cells: 60 ps more insertion delay and
+       41.7 ps of skew instead of 30.0 ps.
+     - moderate
+     - A delay cell that does not narrow the spread between the branches is taken out again and
+       the balance ends (``flow/cts_repair.tcl``).
+     - ``make check-clocks`` on both new layouts; ``runs/r37_layouts_from_source.rst``
+   * - K3
+     - The broken cases of the loop and clock checks looked for the metric registers at the top
+       of the netlist, so on ``ldet3``, whose cells sit below ``u_ldet``, ``make
+       check-loops-bad`` stopped before it broke anything. The target had never run on
+       ``ldet3``.
+     - minor
+     - Both cases accept any prefix, and ``make signoff`` runs ``own-checks-bad`` on both
+       blocks.
+     - ``make own-checks-bad BLOCK=ldet3``; ``runs/r37_layouts_from_source.rst``
+   * - K4
+     - The old broken copy of the four-state check, a valid pipeline without reset, passes once
+       the gate holds ``out_valid`` at a known zero, so ``make xcheck-bad`` no longer showed
+       that the check can fail.
+     - minor
+     - ``make xcheck-bad`` breaks the reset of ``levels_in_force`` instead, which the check
+       rejects. ``make proof-levels`` shows that the unreset pipeline no longer reaches a port.
+     - ``make xcheck-bad``; ``make proof-levels``
+   * - K5
+     - ``ldet``'s worst loop slack at 1.0 ns on the flow's extraction fell from 39.2 to 22.2 ps
+       in release 3.1. The repair after the clock tree mends only the ends that fail. In
+       release 3.1 it found 20, all clock-gate enables, and left the loops as placement had
+       built them. On the new layouts it found 572 and rebuilt the loops as well.
+     - minor
+     - None. Every loop meets setup with the specification's margins in every release, and the
+       figure is read again at each release.
+     - ``make check-loops`` at 1.0 and 1.111 ns; ``runs/r37_layouts_from_source.rst``
