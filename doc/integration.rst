@@ -477,7 +477,35 @@ are no longer free for a later ECO on release 3.2's layouts.
 Layouts after release 3.2
 -------------------------
 
-LAYOUTS_AFTER_3_2
+The working tree holds the gate in its RTL, and both blocks are laid out anew from it with
+release 3.1's floorplan, outline, grid, clock tree, spare clusters and repair scripts. These
+layouts are signed off (r37, ``runs/r37_layouts_from_source.rst``) but not released. Their
+function is release 3.2's, and ID reads ``0x03``. For a top they differ from release 3.2 as
+follows:
+
+- The outline, every pin with its layer and place, the power grid and so the LEF abstracts
+  (``views/ldet.lef``, ``views/ldet3/ldet3.lef``) are release 3.2's.
+- Every cell is placed anew, so the netlist, SPEF, GDS, timing views and hand-off SDCs are new
+  (``views/`` and ``views/ldet3/``). ``levels_in_force`` is an ordinary scan flop, and every
+  spare is unused.
+- The chains of ``ldet`` hold 1,309 flops each on chains 0 to 6 and 193 on chain 7, every
+  ``scan_out`` inverted. Those of ``ldet3`` hold 1,022 on chains 0 to 5, true, 1,023 on
+  chain 6, inverted, and 193 on chain 7, inverted.
+
+=================================== ================== ================== ==================
+figure                              ``ldet``, 900 MHz  ``ldet``, 1,000    ``ldet3``, 900 MHz
+                                                       MHz
+=================================== ================== ================== ==================
+power at TT                         70.9 mW            78.5 mW            57.6 mW
+block's static drop, ``VDD``        1.56%              1.73%              1.53%
+``core_clk`` mean arrival, SS       288 ps             288 ps             316 ps
+``core_clk`` mean arrival, TT, FF   219, 180 ps        219, 180 ps        239, 196 ps
+port register skew                  8.1 ps             8.1 ps             11.2 ps
+hold inside the block, FF           +9.8 ps            +9.8 ps            +6.7 ps
+=================================== ================== ================== ==================
+
+The arrivals are sign-off's, at the port registers, and the port budgets count from them as
+before.
 
 
 Estimates and what was not run
