@@ -909,7 +909,9 @@ LOADED clear                               the window that firmware's first LOAD
 
 The testbench checks the gate at the ports. After each core reset it predicts, from the
 transfers it made, the edge at which the first non-zero beat may leave, and it fails on a beat
-before that edge as well as on a missing one. The bound checker ``tb/ldet_levels_check.sv``
+before that edge as well as on a missing one. With three engines the two or three slots
+before every window are idle, so a gate that opens one or two edges early changes no port,
+and ``make proof-levels`` shows that instead. The bound checker ``tb/ldet_levels_check.sv``
 checks ``levels_in_force`` itself in the RTL runs.
 
 The reset of ``valid_delay`` no longer reaches an output. ``levels_in_force`` cannot rise
