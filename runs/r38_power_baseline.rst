@@ -215,16 +215,14 @@ from them. Sign-off's totals in mW:
 figure               ldet r33   ldet r37   ldet_1000 r33  ldet_1000 r37  ldet3 r33  ldet3 r37
 ===================  =========  =========  =============  =============  =========  =========
 ``power_mw``         70.783     70.926     78.385         78.545         57.435     57.608
-clock                9.648      9.819      --             10.868         7.856      7.949
-sequential           9.007      9.053      --             10.007         --         7.105
-combinational        10.201     10.122     --             11.182         --         7.593
-macro                41.926     41.932     --             46.487         --         34.961
-leakage              0.902      0.907      --             0.907          0.737      0.736
+clock                9.648      9.819      10.678         10.868         7.856      7.949
+sequential           9.007      9.053      9.957          10.007         7.149      7.105
+combinational        10.201     10.122     11.269         11.182         7.477      7.593
+macro                41.926     41.932     46.481         46.487         34.953     34.961
+leakage              0.902      0.907      0.902          0.907          0.737      0.736
 ===================  =========  =========  =============  =============  =========  =========
 
-Only ``ldet``'s classes were recorded from r33, so the dashes are figures that are not known.
-``ldet3``'s r33 clock figure is its clock tree row (6.946 mW) plus its clock gates (0.910 mW),
-which is how the class is made.
+The r33 figures are those of its ``report.json`` files.
 
 Power rose by 0.14 to 0.17 mW in each configuration. In ``ldet`` the clock class rose by
 0.171 mW while the combinational class fell by 0.079 mW, and in ``ldet3`` the clock class took
