@@ -92,12 +92,14 @@ not changed. Instead:
 - Bit 3 of ``make proof-levels`` proves that with three engines neither copy lets a valid beat
   through that the RTL holds back (``runs/levels_survivors.rst``).
 
-No run was added to the design descriptions. Sign-off's extra bench compiles the clock-gate
-and read-buffer checkers but not ``tb/ldet_levels_check.sv``, and runs the apb and resets runs
-but not the levels run, so in sign-off's mutant runs the three-engine copies would survive
-unless sign-off's own analysis proves them. No such mutant was drawn in r35. With the checker
-compiled in, both of those runs reject the one-edge copy on ``ldet_tb3`` without
-``+rtl_checks``, as the extra bench runs::
+No run was added to the design descriptions. At ``2695c07``, where the draws below ran,
+sign-off's extra bench compiled the clock-gate and read-buffer checkers but not
+``tb/ldet_levels_check.sv``, and ran the apb and resets runs but not the levels run, so in
+sign-off's mutant runs the three-engine copies would have survived unless sign-off's own
+analysis proved them. No such mutant was drawn in r35. The extra bench of every configuration
+now compiles the checker and adds ``+test=levels +seed=14`` (commit ``9b6a71e``, as release
+3.2's ECO configurations did). With the checker compiled in, the apb and resets runs already
+reject the one-edge copy on ``ldet_tb3`` without ``+rtl_checks``, as the extra bench runs::
 
     ERROR at 2610.987 ns, core edge 2350, pclk edge 260: levels_in_force 1 after core edge 1182, expected 0 (segment 0, first switch at edge 1094)
 
