@@ -1065,7 +1065,8 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff checks failed in:$$failed"; exit 1; fi; \
 	echo "signoff checks passed"
 
-signoff-checks-block:
+# Some checks read the global placement, which make final does not write out
+signoff-checks-block: $(LAYOUT_DIR)/global_place.def
 	@failed=""; \
 	for check in $(LDET_SIGNOFF_CHECKS); do \
 		echo "=== $(BLOCK): $$check"; \
