@@ -1011,7 +1011,9 @@ signoff:
 	echo "signoff checks: $$(tail -1 $(BUILD_ROOT)/signoff_checks.log 2>/dev/null || echo "not run")"; \
 	exit $$status
 
-# One sign-off run at a time, since each needs most of the memory
+# One sign-off run at a time, since each needs most of the memory. The own checks take the final
+# layout as the latest stage: the checks beside them write earlier stages' DEFs, and the own
+# checks would otherwise pick the newest DEF.
 signoff-block: final
 	$(MAKE) --no-print-directory handoff 2>&1 | tee $(BUILD)/handoff.log; status=$${PIPESTATUS[0]}; \
 	[ $$status -eq 0 ] || echo "FAIL: the hand-off views"; \
@@ -1019,7 +1021,8 @@ signoff-block: final
 		signoff run signoff/$$grade.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$grade $(SIGNOFF_FLAGS) \
 			2>&1 | tee $(BUILD)/signoff_$$grade.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-own 2>&1 | tee $(BUILD)/signoff_own.log; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory signoff-own LATEST_DEF=$(LAYOUT_DIR)/final.def 2>&1 | tee $(BUILD)/signoff_own.log; \
+		[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(MAKE) --no-print-directory -s signoff-verdicts; \
 	exit $$status
 
