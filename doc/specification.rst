@@ -921,7 +921,7 @@ at the reset has left it. ``make proof-levels`` proves both for four and three e
 (``runs/levels_survivors.rst``).
 
 Release 3.2, the gate as a metal-only ECO
-"""""""""""""""""""""""""""""""""""""""""
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Release 3.2 (the commit titled "Release 3.2") brought the gate as a metal-only ECO on release
 3.1's routed layouts of both blocks, made with their spare cells (Spare cells). Release 3.1's
