@@ -479,8 +479,8 @@ Layouts after release 3.2
 
 The working tree holds the gate in its RTL, and both blocks are laid out anew from it with
 release 3.1's floorplan, outline, grid, clock tree, spare clusters and repair scripts. These
-layouts are signed off (r37, ``runs/r37_layouts_from_source.rst``) but not released. Their
-function is release 3.2's, and ID reads ``0x03``. For a top they differ from release 3.2 as
+layouts are signed off (r37 and r41, ``runs/r37_layouts_from_source.rst``) but not
+released. Their function is release 3.2's, and ID reads ``0x03``. For a top they differ from release 3.2 as
 follows:
 
 - The outline, every pin with its layer and place, the power grid and so the LEF abstracts

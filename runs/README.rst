@@ -60,6 +60,8 @@ r36   4        routed, sign-off    +33.1     0       +9.8 / 0 (0)           1 tr
 r36   3        routed, sign-off    +28.0     0       +6.7 / 0 (0)           1 track   0    7,733 (64.3%), ldet3, from source
 r37   4        routed, sign-off    +33.1     0       +9.8 / 0 (0)           1 track   0    9,985 (65.4%), from source
 r37   3        routed, sign-off    +28.0     0       +6.7 / 0 (0)           1 track   0    7,733 (64.3%), ldet3, from source
+r41   4        routed, sign-off    +33.1     0       +9.8 / 0 (0)           1 track   0    9,985 (65.4%), from source
+r41   3        routed, sign-off    +28.0     0       +6.7 / 0 (0)           1 track   0    7,733 (64.3%), ldet3, from source
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -90,10 +92,10 @@ release 3.1's figures beside the ECO's, and its release run r34. ``r35_levels_in
 holds release 3.2's gate in the source: the bench and proof targets on the source, the port
 check of the gate's opening edge, and the mutant draws of all three configurations.
 ``r37_layouts_from_source.rst`` holds both blocks laid out from the source: the working
-build r36, in which the clock tree's branch balance was fixed, the clean-checkout build r37
-with release 3.2's figures beside the new ones, and the cause of the loop slack that release
-3.1 lost. ``r38_power_baseline.rst`` breaks r37's power down by unit, threshold-voltage class
+build r36, in which the clock tree's branch balance was fixed, the clean-checkout builds r37
+and r41 with release 3.2's figures beside the new ones, and the cause of the loop slack that
+release 3.1 lost. ``r38_power_baseline.rst`` breaks r37's power down by unit, threshold-voltage class
 and cell type, with recovery measures, and ``r39_ci_lanes.rst`` times CI in three lanes.
-``signoff.csv`` holds r37's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
+``signoff.csv`` holds r37's sign-off figures, which r41 repeated, under ``ldet`` (900 MHz), ``ldet_1000``
 (1,000 MHz) and ``ldet3``. Those of release 3.2 (r33) and of releases 1.0 and 1.1 are in that
 file at their own commits.

@@ -97,7 +97,19 @@ floorplan, placement with spares     14
 scan, placement with spares          12
 ===================================  =====  ===================================  =====
 
-r41 repeats the clean run at ``8f4bbf2``, with both faults fixed.
+r41 repeated the clean run at ``8f4bbf2``, with both faults fixed, in 1 h 29 min. Its layouts were
+r36's and r37's again, byte for byte in DEF, its ``runs/signoff.csv`` equals r37's, and every
+step passed::
+
+    ldet: SIGNOFF PASS ldet: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    ldet_1000: SIGNOFF PASS ldet_1000: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    ldet own checks: own checks passed
+    ldet3: SIGNOFF PASS ldet3: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    ldet3 own checks: own checks passed
+    signoff checks: signoff checks passed
+
+The own checks of both blocks ran on the final layouts (``Latest layout stage: final``), and
+``make signoff-checks`` wrote both global placements before its checks.
 
 Loop slack of ldet at 1.0 ns
 ----------------------------
