@@ -204,7 +204,7 @@ GDS := $(RESULTS)/6_final.gds
 
 cts: $(LAYOUT_DIR)/cts.def $(LAYOUT_DIR)/cts.png
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_trunk.tcl flow/cts_repair.tcl $(CONSTRAINTS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/config.mk flow/cts_trunk.tcl flow/cts_repair.tcl $(CONSTRAINTS)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(FLOW) do-cts
 

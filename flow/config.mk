@@ -49,6 +49,22 @@ export TNS_END_PERCENT = 100
 # Clock tree: a trunk by script, trees below its taps by the builder. Port budgets follow the
 # tree, so timing repair runs in the hook after it.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
+
+# Leaf level of the trees below the taps, in LVT and no larger than BUFx8. The builder resizes
+# its cells outside its list, so the bigger and the SLVT buffers are barred while it runs.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export LDET_CTS_DONT_USE = */BUF*_ASAP7_75t_SL */INV*_ASAP7_75t_SL */BUFx10_* */BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*
+export LDET_CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 25
+
+# A clock gate drives up to 8 registers within 12 um itself (about 50 ps of edge at TT). Larger
+# or wider gated sets get one BUFx3 for each 8 registers.
+export LDET_GATE_DIRECT_SINKS = 8
+export LDET_GATE_DIRECT_SPAN = 12
+export LDET_GATE_LEAF_BUFFER = BUFx3_ASAP7_75t_L
+export LDET_GATE_CLUSTER_SIZE = 8
+export LDET_GATE_CLUSTER_DIAMETER = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10

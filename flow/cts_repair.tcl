@@ -1,5 +1,8 @@
 # SRAM clocks, constraints on the built tree, timing repair
 
+# Cells barred from the tree are free again for the repairs
+if {[llength $::ldet_cts_dont_use]} { unset_dont_use $::ldet_cts_dont_use }
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 

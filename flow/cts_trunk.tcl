@@ -151,13 +151,69 @@ detailed_placement
 set builder_options {}
 if {[info exists ::env(PNR_CTS_OPTIONS)]} { set builder_options $::env(PNR_CTS_OPTIONS) }
 
+# Leaf level
+# The cells of the tree, and the leaf cell, sinks per leaf and cluster span of the branch trees,
+# come from the flow settings. The trees behind clock gates get a leaf cell of their own.
+set gate_options $builder_options
+
+# The builder sizes its cells by load within each cell's family, outside its list too. Cells
+# that the tree must not use are barred until the tree stands; the timing repair after it
+# may use them again.
+set ::ldet_cts_dont_use {}
+if {[info exists ::env(LDET_CTS_DONT_USE)] && $::env(LDET_CTS_DONT_USE) ne ""} {
+  set ::ldet_cts_dont_use [get_lib_cells $::env(LDET_CTS_DONT_USE)]
+  set_dont_use $::ldet_cts_dont_use
+}
+if {[info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne ""} {
+  lappend builder_options -buf_list $::env(CTS_BUF_LIST)
+  lappend gate_options -buf_list $::env(CTS_BUF_LIST)
+}
+foreach {variable option} {LDET_GATE_LEAF_BUFFER -sink_clustering_buffer LDET_GATE_CLUSTER_SIZE -sink_clustering_size
+    LDET_GATE_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend gate_options $option $::env($variable)
+  }
+}
+foreach {variable option} {LDET_CTS_LEAF_BUFFER -sink_clustering_buffer CTS_CLUSTER_SIZE -sink_clustering_size
+    CTS_CLUSTER_DIAMETER -sink_clustering_max_diameter} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend builder_options $option $::env($variable)
+  }
+}
+
+# A clock gate drives its registers directly when they are few and near; only larger or wider
+# gated sets get a tree of their own.
+set direct_sinks [expr {[info exists ::env(LDET_GATE_DIRECT_SINKS)] ? $::env(LDET_GATE_DIRECT_SINKS) : 0}]
+set direct_span [expr {[info exists ::env(LDET_GATE_DIRECT_SPAN)] ? $::env(LDET_GATE_DIRECT_SPAN) * $dbu : 0}]
 set gate_nets {}
+set direct_gates 0
+set direct_registers 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL"} { lappend gate_nets [$net getName] }
+  if {$net eq "NULL"} continue
+  set box [$inst getBBox]
+  set x_low [$box xMin]; set x_high [$box xMax]; set y_low [$box yMin]; set y_high [$box yMax]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set box [[$iterm getInst] getBBox]
+    set x_low [expr {min($x_low, [$box xMin])}]; set x_high [expr {max($x_high, [$box xMax])}]
+    set y_low [expr {min($y_low, [$box yMin])}]; set y_high [expr {max($y_high, [$box yMax])}]
+  }
+  if {$loads <= $direct_sinks && ($x_high - $x_low) + ($y_high - $y_low) <= $direct_span} {
+    incr direct_gates
+    incr direct_registers $loads
+  } else {
+    lappend gate_nets [$net getName]
+  }
 }
-clock_tree_synthesis -clk_nets $gate_nets {*}$builder_options
+puts "Clock gates driving their registers directly: $direct_gates, with $direct_registers registers"
+puts "Clock gates with a tree: [llength $gate_nets]"
+if {[llength $gate_nets]} {
+  clock_tree_synthesis -clk_nets $gate_nets {*}$gate_options
+}
 
 set branch_nets [lmap net [dict values $tap_nets] { $net getName }]
 lappend branch_nets [[[$block findBTerm pclk] getNet] getName]

@@ -48,7 +48,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
-# The derates come off, because they would widen every spread by 10%. Delays are nominal at SS.
+# The derates come off, because they would widen every spread by 10%. Delays are nominal.
 unset_timing_derate
 
 # Rising-edge arrival at each flip-flop's clock pin, by clock, engine and gating. The SRAM clock
@@ -64,6 +64,22 @@ proc behind_clock_gate {pin} {
     set driver [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
   }
   return 0
+}
+
+# The branch of a clock pin is the trunk tap above it (clock_tap_NAME), or the port for pclk
+proc clock_branch {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  while {$driver ne ""} {
+    set name [get_full_name [$driver instance]]
+    if {[regexp {^clock_tap_(\w+)$} $name -> branch]} { return "tap_$branch" }
+    set inputs [get_pins -of_objects [$driver instance] -filter "direction == input"]
+    if {[string match ICG* [get_property [$driver instance] ref_name]]} {
+      set inputs [get_pins -of_objects [$driver instance] -filter "lib_pin_name == CLK"]
+    }
+    if {[llength $inputs] != 1} { return "untraced" }
+    set driver [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+  }
+  return "port"
 }
 
 set groups {}
@@ -88,6 +104,7 @@ foreach clock {core_clk pclk} {
     } else {
       dict lappend groups [list $clock other] [list $late $early]
     }
+    dict lappend groups [list $clock [clock_branch $pin]] [list $late $early]
     if {[behind_clock_gate $pin]} {
       dict lappend groups [list $clock gated] [list $late $early]
     } else {
@@ -106,7 +123,7 @@ foreach clock {core_clk pclk} {
   }
 }
 
-puts "Layout [file tail $::env(DEF)], parasitics $parasitics, SS corner without derates, times in ps"
+puts "Layout [file tail $::env(DEF)], parasitics $parasitics, $corner corner without derates, times in ps"
 puts "Skew is the spread of late arrivals over the group; the block's figure is its flip-flops."
 puts [format "%-9s %-8s %6s %8s %8s %8s %8s %12s" clock group pins min mean max skew "early skew"]
 foreach key [lsort [dict keys $groups]] {
@@ -131,4 +148,60 @@ foreach clock {core_clk pclk} {
   puts [format "%s: skew %.1f ps over its %d flip-flops, SRAM clock pins apart" $clock \
     [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] [llength $late]]
 }
+# Leaves of the trees
+# A leaf is a buffer or inverter of a clock network that drives clock pins. Gates that drive
+# their registers with no buffer between are counted apart.
+proc is_clock_sink {iterm} {
+  expr {[[$iterm getMTerm] getName] in {CLK rclk wclk}}
+}
+set leaves {}
+set direct_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set output [$inst findITerm GCLK]
+  } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    set output [$inst findITerm Y]
+  } else {
+    continue
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_sink $iterm]} { incr sinks }
+  }
+  if {!$sinks} continue
+  if {[string match ICG* $master]} {
+    lappend direct_gates $sinks
+  } else {
+    dict lappend leaves $master $sinks
+  }
+}
+puts [format "%-24s %6s %6s %6s %6s" "leaf cell" leaves least mean most]
+set all_sinks {}
+foreach master [lsort [dict keys $leaves]] {
+  set counts [dict get $leaves $master]
+  lappend all_sinks {*}$counts
+  puts [format "%-24s %6d %6d %6.1f %6d" $master [llength $counts] [tcl::mathfunc::min {*}$counts] \
+    [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}] [tcl::mathfunc::max {*}$counts]]
+}
+foreach {label counts} [list "all leaves" $all_sinks "gates, direct" $direct_gates] {
+  if {![llength $counts]} {
+    puts [format "%-24s %6d" $label 0]
+    continue
+  }
+  puts [format "%-24s %6d %6d %6.1f %6d" $label [llength $counts] [tcl::mathfunc::min {*}$counts] \
+    [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}] [tcl::mathfunc::max {*}$counts]]
+}
+foreach vt {L R SL} {
+  set count 0
+  dict for {master counts} $leaves {
+    if {[string match *_ASAP7_75t_$vt $master]} { incr count [llength $counts] }
+  }
+  puts "FIGURE clock_leaves_$vt $count"
+}
+puts "FIGURE clock_leaves [llength $all_sinks]"
+puts "FIGURE clock_gates_direct [llength $direct_gates]"
+
 puts "Clock report: trees of core_clk and pclk reported"

@@ -13,10 +13,11 @@ foreach path [concat $::env(DEF) $::env(LEFS) $::env(SDC)] {
   }
 }
 
-# Libraries and layout
+# Libraries and layout, at SS unless LAYOUT_CORNER names another
+set corner [expr {[info exists ::env(LAYOUT_CORNER)] && $::env(LAYOUT_CORNER) ne "" ? $::env(LAYOUT_CORNER) : "SS"}]
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach vt {LVT RVT SLVT} {
-  foreach lib [glob $::env(LIB_DIR)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_*.lib*] {
+  foreach lib [glob $::env(LIB_DIR)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_*.lib*] {
     read_liberty $lib
   }
 }
