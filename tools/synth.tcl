@@ -66,7 +66,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Sets of two bits get a gate as well. The sample buffers' valid ring loads in 64 such sets per
+# pair, each once in 128 cycles, and the cost rule left them on their multiplexers. Single bits
+# stay on theirs.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 2
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
