@@ -18,6 +18,7 @@ module ldet_broadcast #(
   logic       sending;
   logic [1:0] word;
   logic       target;
+  logic [ENGINES-1:0] stage_load;
 
   // Source: one word per cycle from the edge after levels_load
   always_ff @(posedge clk) begin
@@ -34,6 +35,10 @@ module ldet_broadcast #(
     target <= bank;
   end
 
+  // A stage loads only in the cycles in which its write strobe will be high, so that synthesis
+  // gates its clock. The banks read bank, index and data only under that strobe.
+  assign stage_load = {level_write[ENGINES-2:0], levels_load || sending};
+
   // Stage chain, engine 0 first
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -44,9 +49,18 @@ module ldet_broadcast #(
   end
 
   always_ff @(posedge clk) begin
-    level_bank <= {level_bank[ENGINES-2:0], target};
-    level_index <= {level_index[ENGINES-2:0], word};
-    level_data <= {level_data[ENGINES-2:0], levels[32 * word +: 32]};
+    if (stage_load[0]) begin
+      level_bank[0] <= target;
+      level_index[0] <= word;
+      level_data[0] <= levels[32 * word +: 32];
+    end
+    for (int e = 1; e < ENGINES; e++) begin
+      if (stage_load[e]) begin
+        level_bank[e] <= level_bank[e - 1];
+        level_index[e] <= level_index[e - 1];
+        level_data[e] <= level_data[e - 1];
+      end
+    end
   end
 
 endmodule

@@ -80,10 +80,12 @@ module ldet_sample_buffer
     end
   end
 
+  // Address and data load only with the write, so that synthesis gates them. The SRAM reads
+  // them only under write_enable.
   always_ff @(posedge clk) begin
-    write_address <= {write_window, beat_index[2:1]};
-    write_data <= {beat_data, low_data};
     if (beat_accepted && beat_index[0]) begin
+      write_address <= {write_window, beat_index[2:1]};
+      write_data <= {beat_data, low_data};
       valid_ring[{write_window, beat_index[2:1]}] <= {beat_valid, low_valid};
     end
   end

@@ -124,8 +124,8 @@ module ldet3_survivor_proof_top #(
 
   // Bit 0: copy register taken in every cycle
   // The copy register equals the shadow levels of one core edge earlier whenever the broadcast
-  // reads it. The broadcast puts it onto level_data in every cycle, and engine 0 takes that one
-  // edge later when level_write[0] is high.
+  // reads it. The broadcast puts it onto level_data in every cycle of a transfer, and engine 0
+  // takes that one edge later when level_write[0] is high.
   logic [127:0] shadow_taken;
   logic         copy_differs;
 
