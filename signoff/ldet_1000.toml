@@ -126,3 +126,10 @@ reason = "asynchronous reset pins, each synchronized into its own clock domain"
 module = "ldet_llr"
 text = ["if ($signed(spread) > 11'sd127) begin", "end else if ($signed(spread) < -11'sd127) begin"]
 reason = "the LLR magnitude is at most 124, four branch metrics of 31, so neither saturation arm is reachable"
+
+# Standard-cell power on the sustained workload: sign-off's power less the SRAMs' model and
+# their fixed drop-analysis power, the part that the design controls
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.2
