@@ -606,6 +606,10 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #                          copies whose gate opens one or two edges early; must fail
 #   make proof-levels   proof that two mutants behind the level gate change no output
 #                       (proof-levels-bad: two broken copies; must fail)
+#   make proof-broadcast  proof that a first broadcast stage whose bank holds through a transfer
+#                       changes no output (proof-broadcast-bad: banks that switch during a
+#                       transfer; must fail)
+#   make broadcast-survivor-bench  the testbench on that stage's mutant copy; must pass
 #
 # A run passes when it exits 0 with BENCH PASS as its last line.
 
@@ -799,6 +803,7 @@ proof-buffer-bad: tests/cases/unit_word_early.patch
 include scripts/scale_slot_proof/proof.mk
 include scripts/survivor_proof/proof.mk
 include scripts/levels_proof/proof.mk
+include scripts/broadcast_proof/proof.mk
 
 gates-bad: tests/cases/forward_gate_open_in_reset.patch
 	@$(call bench_bad,gates_bad,$<,clock gate g_engine\[1\]\.u_engine\.u_forward_gate passed an edge in an idle cycle,an engine clocked through core reset)

@@ -96,6 +96,8 @@ build r36, in which the clock tree's branch balance was fixed, the clean-checkou
 and r41 with release 3.2's figures beside the new ones, and the cause of the loop slack that
 release 3.1 lost. ``r38_power_baseline.rst`` breaks r37's power down by unit, threshold-voltage class
 and cell type, with recovery measures, and ``r39_ci_lanes.rst`` times CI in three lanes.
+``broadcast_survivor.rst`` holds the proof that answers the survivor of ``ldet``'s release 4.0
+mutant draw in the first broadcast stage's bank.
 ``signoff.csv`` holds r37's sign-off figures, which r41 repeated, under ``ldet`` (900 MHz), ``ldet_1000``
 (1,000 MHz) and ``ldet3``. Those of release 3.2 (r33) and of releases 1.0 and 1.1 are in that
 file at their own commits.
