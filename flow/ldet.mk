@@ -15,7 +15,7 @@ LDET_OWN_CHECKS := own-checks check-hold check-spare-placement check-eco-paths x
 # Checks that CI leaves to make signoff, each a target with its settings, as CI ran them
 LDET_SIGNOFF_CHECKS = gates-bad buffer-check-bad scale-bench-bad bank-bench-bad xcheck-bad bench-random \
 	proof-buffer-bad proof-scale-slot-bad proof-levels proof-levels-bad levels-bench-bad levels-port-bench-bad \
-	levels-bench-equivalent check-floorplan-bad \
+	levels-bench-equivalent proof-broadcast proof-broadcast-bad broadcast-survivor-bench check-floorplan-bad \
 	'check-slvt NETLIST=$(LAYOUT_DIR)/global_place.v' 'equivalence-bad EQ_NETLIST=$(LAYOUT_DIR)/global_place.v' \
 	'check-floorplan DEF=$(LAYOUT_DIR)/place.def' 'check-scan SCAN_NETLIST=$(LAYOUT_DIR)/place.v'
 LDET_VIEW_MODES := func 1000_func shift

@@ -2,11 +2,6 @@
 # with both clocks free, core resets of any length and every register from an arbitrary value.
 # It reads the RTL of RTL_DIR (rtl, or a patched copy), builds ENGINES engines and passes only if
 # both properties are proved.
-#
-#   make proof-broadcast       the proof with four engines and with three
-#   make proof-broadcast-bad   the same on a copy whose banks can switch while the broadcast
-#                              still sends; must fail on both properties
-#   make broadcast-survivor-bench  the testbench on the mutant copy; must pass
 BROADCAST_PROOF_SOURCES = $(foreach file,$(shell sed -e 's@//.*@@' rtl/files.f | grep -v '^+'),$(patsubst rtl/%,$(1)/%,$(file))) \
 	tb/ldet_cell_models.v macros/fakeregfile_64x64.v scripts/broadcast_proof/ldet_broadcast_proof.sv
 
