@@ -1,7 +1,11 @@
 # SRAM clocks, constraints on the built tree, timing repair
 
-# Cells barred from the tree are free again for the repairs
-if {[llength $::ldet_cts_dont_use]} { unset_dont_use $::ldet_cts_dont_use }
+# Cells barred from the tree are free again for the repairs, apart from those that the flow
+# bars everywhere
+if {[llength $::ldet_cts_dont_use]} {
+  unset_dont_use $::ldet_cts_dont_use
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
