@@ -767,7 +767,11 @@ bench_bad = dir=$(VERIFICATION_DIR)/$(1); top=$(or $(5),ldet_tb); rm -rf $$dir; 
 # ENGINES=3 proves the three-engine build), and passes only if the model holds two properties
 # per engine and every one of them is proved.
 PROOF_DIR := $(BUILD)/proof
-PROOF_TIMEOUT ?= 1200
+
+# The longest proof, proof-survivors of ldet3, took 663 s at release 3.2 and 1,057 s on an idle
+# machine once the broadcast stages had enables; beside make signoff's other lanes it passed
+# 1,200 s. A proof that runs out of time fails.
+PROOF_TIMEOUT ?= 3600
 PROOF_SOURCES = $(foreach file,$(RTL_SOURCES),$(patsubst rtl/%,$(1)/%,$(file))) tb/ldet_cell_models.v \
 	macros/fakeregfile_64x64.v scripts/buffer_proof/ldet_buffer_proof.sv
 
