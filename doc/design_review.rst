@@ -628,3 +628,77 @@ Moving the gate into the source and laying both blocks out anew from it showed t
      - None. Every loop meets setup with the specification's margins in every release, and the
        figure is read again at each release.
      - ``make check-loops`` at 1.0 and 1.111 ns; ``runs/r37_layouts_from_source.rst``
+
+Release 4.0: power recovery
+---------------------------
+
+Designing the clock tree's leaf level and gating the rarely loaded registers showed the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The clock-tree builder sizes its cells by load within each cell's family, outside the
+       list it is given. With an LVT list it still built the trees behind clock gates from
+       ``BUFx12f`` and ``BUFx24`` SLVT buffers, and the tree drew 7.65 mW on the estimate
+       instead of 5.5.
+     - moderate
+     - The tree script bars SLVT buffers and those above BUFx8 while the builder runs
+       (``LDET_CTS_DONT_USE``) and frees them for the timing repair after it.
+     - ``make check-clocks`` (leaves by cell and class, all LVT); trials e5 to f3 of
+       ``runs/r42_release_4_0.rst``
+   * - M2
+     - A clock gate that drives its registers itself gives them a slow edge when they are far:
+       with six registers within 34 um, 84 ps at TT on the placed layout, over the 60 ps that
+       sign-off allows at clock pins.
+     - serious
+     - A gate drives its registers directly only within 12 um (about 50 ps); wider sets get a
+       tree of BUFx3 leaves.
+     - sign-off's clock check (``clock_slew_ps``); trials e1 and e5 of
+       ``runs/r42_release_4_0.rst``
+   * - M3
+     - Synthesis gives no clock gate to a register that a timing exception names, so the level
+       copy ``u_config.levels``, which loads once per level set, stays ungated behind the
+       crossing's exceptions.
+     - minor
+     - None in this release (0.14 mW of bound power). Exceptions written through the shadow
+       registers' pins would free it, but they are shared by layout and sign-off.
+     - ``runs/r42_release_4_0.rst`` (measure 2)
+   * - M4
+     - Gating the broadcast stages adds a mutant that no port shows: the first stage's bank
+       held during a transfer differs only if the inactive bank changes within the transfer,
+       which the sequencer does not do. The locked testbench cannot be given a test for it.
+     - minor
+     - None to the design. A proof shows that the bank holds through every transfer, so the
+       mutant changes no output.
+     - ``make proof-broadcast`` (and ``-bad``), ``make broadcast-survivor-bench``;
+       ``runs/broadcast_survivor.rst``
+   * - M5
+     - The router's power recovery, with a setup margin, overshoots the margin by 4 to 12 ps in
+       its last step and then takes the whole change back, at every margin and share tried.
+     - minor
+     - Our own threshold-class script held the margin but saved 0.12 mW in ``ldet``, under the
+       0.2 mW that pays for the step, so no sizing step is in the flow.
+     - ``runs/r42_release_4_0.rst`` (measure 3)
+   * - M6
+     - The tree script freed the cells it had barred as one list, which held the xp inverters
+       that the flow bars everywhere. The repair after the tree then used 4,233 SLVT xp
+       inverters in ``ldet``, and the SLVT share rose from 8.7% to 14.6%.
+     - moderate
+     - The repair script sets the flow's own list of barred cells again after the freeing
+       (``flow/cts_repair.tcl``).
+     - ``make check-slvt`` (6.7% and 5.1%); ``runs/r42_release_4_0.rst``
+   * - M7
+     - ``make proof-survivors`` of ``ldet3`` takes 1,057 s alone on the RTL with gated
+       broadcast stages (663 s before), and beside the sign-off lanes of ``make signoff`` it ran
+       out of its 1,200 s, so r44's own checks of ``ldet3`` failed.
+     - minor
+     - The proofs' time-out is an hour. A proof that runs out of time still fails.
+     - ``make signoff`` (r47); ``runs/r42_release_4_0.rst``

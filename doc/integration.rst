@@ -1,19 +1,19 @@
 ldet integration
 ================
 
-The latest release is 3.2, which holds the soft-decision port at zero after a core reset until
-a level set is in force and reads version ``0x03`` in ID. It is a metal-only ECO on release
-3.1's layouts of both blocks (see `Release 3.2: a metal-only ECO`_), so pins, outlines,
-abstracts and base layers are release 3.1's, and it is built from the commit titled "Release
-3.2". Release 3.1 put spare cells into both blocks, for logic fixes made in the metal layers
-alone (see `Spare cells and metal-only ECOs`_); function, ports, pins and outlines are release
-3.0's. Release 3.0 added ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in
-its own section below. The rest of these notes describe ``ldet``.
+The latest release is 4.0, which lowers the power of both blocks at both grades with release
+3.2's function, ports, registers and latency. ID reads version ``0x03``. Both blocks are laid
+out anew inside release 3.1's outlines, with the same pins and power grid, so the LEF
+abstracts are unchanged and the top places them as before; the netlists, SPEF, GDS, timing
+views and hand-off SDCs are new (see `Release 4.0`_). Release 3.2 held the soft-decision port at
+zero after a core reset until a level set is in force, as a metal-only ECO on release 3.1's
+layouts (see `Release 3.2: a metal-only ECO`_). Release 3.1 put spare cells into both blocks,
+for logic fixes made in the metal layers alone (see `Spare cells and metal-only ECOs`_).
+Release 3.0 added ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in its own
+section below. The rest of these notes describe ``ldet``.
 
-The working tree after release 3.2 holds the gate in its source, and both blocks are laid out
-anew from it. Those layouts are signed off but not released (see `Layouts after release 3.2`_).
-Unless a figure names another source, the figures here are release 3.2's, which equal release
-3.1's.
+The power, drop, clock and hold figures of release 4.0 are in `Release 4.0`_. Unless a figure
+names another source, the other figures here are release 3.2's, which equal release 3.1's.
 
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
 its signal pins on the west and north edges and its supplies on M9. The top places it as a
@@ -80,16 +80,17 @@ release  commit       grades                      committed views
                       ``ldet3`` at 900 MHz        the LEF abstracts are 3.0's
 3.2                   900 MHz and 1,000 MHz;      ``views/3.2/`` and ``views/3.2/ldet3/`` of
                       ``ldet3`` at 900 MHz        that commit; the LEF abstracts are 3.1's
-(none)   after 3.2    900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
-                      ``ldet3`` at 900 MHz        the LEF abstracts are 3.1's; not released
+4.0                   900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
+                      ``ldet3`` at 900 MHz        the LEF abstracts are 3.1's
 ======== ============ =========================== ========================================
 
 Release 3.1 is a new layout of both blocks, with spare cells placed into release 3.0's
 placement, so its timing views, hand-off SDCs, netlists, SPEF and GDS are new. The abstracts
 ``ldet.lef`` and ``ldet3.lef`` are unchanged, so the top places either release in the same way.
 
-Releases 1.0, 1.1 and 3.2 are rebuilt from a clone of their own commit outside the working
-folder, where ``make signoff`` builds and signs them off as it did at their release. Their timing,
+Release 4.0 is the commit titled "Release 4.0", and ``make signoff`` in a clean checkout of it
+builds and signs off both blocks. Releases 1.0, 1.1 and 3.2 are rebuilt from a clone of their
+own commit outside the working folder, where ``make signoff`` builds and signs them off as it did at their release. Their timing,
 power, clock and scan figures are in the integration notes of those commits.
 
 Views
@@ -474,39 +475,57 @@ from the new flip-flop on, which an ATPG tool takes from the netlist. That commi
 ``doc/ldet_eco_spares.csv`` and ``doc/ldet3_eco_spares.csv`` mark the nine used spares, which
 are no longer free for a later ECO on release 3.2's layouts.
 
-Layouts after release 3.2
--------------------------
+Release 4.0
+-----------
 
-The working tree holds the gate in its RTL, and both blocks are laid out anew from it with
-release 3.1's floorplan, outline, grid, clock tree, spare clusters and repair scripts. These
-layouts are signed off (r37 and r41, ``runs/r37_layouts_from_source.rst``) but not
-released. Their function is release 3.2's, and ID reads ``0x03``. For a top they differ from release 3.2 as
-follows:
+Release 4.0 lays both blocks out anew from release 3.2's source, with a clock tree designed
+below the trunk's taps and clock gates on rarely loaded registers (specification, Clock tree
+and Clock gating). For a top it differs from release 3.2 as follows:
 
 - The outline, every pin with its layer and place, the power grid and so the LEF abstracts
   (``views/ldet.lef``, ``views/ldet3/ldet3.lef``) are release 3.2's.
 - Every cell is placed anew, so the netlist, SPEF, GDS, timing views and hand-off SDCs are new
   (``views/`` and ``views/ldet3/``). ``levels_in_force`` is an ordinary scan flop, and every
   spare is unused.
-- The chains of ``ldet`` hold 1,309 flops each on chains 0 to 6 and 193 on chain 7, every
-  ``scan_out`` inverted. Those of ``ldet3`` hold 1,022 on chains 0 to 5, true, 1,023 on
-  chain 6, inverted, and 193 on chain 7, inverted.
+- Most clock gates drive their registers without a buffer, so the edge at the block's
+  registers is slower (sign-off's ``clock_slew_ps`` at TT: 45.9 ps in ``ldet``, 47.7 ps in
+  ``ldet3``, against 24.3 and 26.3 ps). Nothing of that reaches the pins.
+
+Power and drop on the sustained workload, from the sign-off runs of r47
+(``runs/r42_release_4_0.rst``). Standard-cell power is the power without the SRAMs' model and
+their fixed 2 mW (2.22 mW at 1,000 MHz) each; the top must budget the whole.
 
 =================================== ================== ================== ==================
 figure                              ``ldet``, 900 MHz  ``ldet``, 1,000    ``ldet3``, 900 MHz
                                                        MHz
 =================================== ================== ================== ==================
-power at TT                         70.9 mW            78.5 mW            57.6 mW
-block's static drop, ``VDD``        1.56%              1.73%              1.53%
-``core_clk`` mean arrival, SS       288 ps             288 ps             316 ps
-``core_clk`` mean arrival, TT, FF   219, 180 ps        219, 180 ps        239, 196 ps
-port register skew                  8.1 ps             8.1 ps             11.2 ps
-hold inside the block, FF           +9.8 ps            +9.8 ps            +6.7 ps
+power at TT                         67.0 mW            74.2 mW            54.2 mW
+standard-cell power                 25.0 mW            27.7 mW            19.2 mW
+release 3.2 from source (r37)       70.9, 29.0 mW      78.5, 32.1 mW      57.6, 22.6 mW
+supply current at 0.70 V            96 mA              106 mA             77 mA
+block's static drop, ``VDD``        1.55% (10.8 mV)    1.72% (12.0 mV)    1.51% (10.6 mV)
+block's static drop, ``VSS``        1.38% (9.7 mV)     1.53% (10.7 mV)    1.37% (9.6 mV)
+left to the top, ``VDD``            1.45%              1.28%              1.49%
+left to the top, ``VSS``            1.62%              1.47%              1.63%
 =================================== ================== ================== ==================
 
-The arrivals are sign-off's, at the port registers, and the port budgets count from them as
-before.
+Clocks and hold, from the same runs and ``make check-clocks`` (SS, without derates):
 
+=================================== ================== ================== ==================
+figure                              ``ldet``, 900 MHz  ``ldet``, 1,000    ``ldet3``, 900 MHz
+                                                       MHz
+=================================== ================== ================== ==================
+``core_clk``, SS, earliest to       281 to 320 ps      281 to 320 ps      320 to 365 ps
+latest flip-flop
+``core_clk`` mean arrival at the    297, 222, 179 ps   297, 222, 179 ps   337, 252, 203 ps
+port registers, SS, TT, FF
+``pclk`` mean arrival, SS, TT, FF   68, 50, 39 ps      68, 50, 39 ps      73, 54, 42 ps
+port register skew                  8.5 ps             8.5 ps             13.0 ps
+hold inside the block, FF           +10.8 ps           +10.8 ps           +9.3 ps
+=================================== ================== ================== ==================
+
+The port budgets count from the mean arrival at the port registers, as before, so the top's
+tree must reach the block's clock pins earlier than its own registers by about that latency.
 
 Estimates and what was not run
 ------------------------------

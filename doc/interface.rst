@@ -6,8 +6,10 @@ and scan ports. The two clocks are asynchronous. Everything here is seen at the 
 and the cycle numbers count rising edges of the clock named.
 
 The soft-decision port stays at zero after a core reset until a level set is in force, and ID
-reads version ``0x03``, as in release 3.2, which brought that gate. Release 3.1 has release
-3.0's function without the gate, and release 3.0 release 2.0's with ``ldet3`` added.
+reads version ``0x03``, as in release 3.2, which brought that gate. Release 4.0 lowers the
+power of both blocks and changes nothing seen at the pins, so it also reads ``0x03``. Release
+3.1 has release 3.0's function without the gate, and release 3.0 release 2.0's with ``ldet3``
+added.
 
 This description covers release 2.0, which has release 1.1's ports, registers and timing in
 cycles at both of its clock grades, 900 MHz and 1,000 MHz. Release 1.1 added one register to

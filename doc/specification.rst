@@ -535,6 +535,23 @@ and stays at zero metrics. The metric units, the LLR stages and the forward SRAM
 enables under the same condition, and synthesis turns those and the other register enables
 into clock gates.
 
+Synthesis gates every set of at least two register bits that share an enable (``tools/synth.tcl``).
+From release 4.0 this takes in the sample buffers' valid ring, whose 64 two-bit entries load
+once per written pair of beats. The level broadcast's stages load only in the cycles that
+raise their own ``level_write``, and the sample buffer's ``write_address`` and ``write_data``
+only with the SRAM write, so that synthesis gates them too. The banks and the SRAM read these
+registers only under those strobes, so no output changes, which equivalence and the testbench
+show. In ``ldet`` 1,349 gates now hold 6,778 of the 9,456 flip-flops (1,171 and 6,238
+before). Some registers stay ungated on purpose:
+
+- ``u_config.levels`` and the other registers that a crossing's exception names
+  (``shadow_levels``, ``scale``, ``switch_window``, ``switch_index``), since synthesis gates
+  no register under a timing exception;
+- counters with a synchronous reset (``window_count``, ``bank_age``, ``pending_count``),
+  whose enable takes in the core reset, which is timed to a port;
+- the sample buffer's ``word_data``, because a gate would delay the clock that launches the
+  long read paths to the engines.
+
 Reversal buffers
 ~~~~~~~~~~~~~~~~
 
@@ -626,6 +643,100 @@ data register sits at its SRAM and drives both engines of the pair.
 
 ``core_clk`` clocks everything but the APB slave and the ``pclk`` side of ``ldet_config``. The
 SRAMs take ``core_clk`` on both ports.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` reaches its registers through three levels. A trunk of BUFx16f LVT buffers,
+placed by ``flow/cts_trunk.tcl``, enters at mid height on the west edge and runs to the centre
+slice, with a junction for each half of the block and one tap per engine and one for the
+centre slice. Below each tap the clock-tree builder makes a branch tree, and delay cells
+between a junction and its tap bring the branches' mean arrivals within 10 ps of each other
+(``flow/cts_repair.tcl``). The clock gates hang below the branch trees: the three
+hand-instantiated gates of each engine and those that synthesis makes from register enables.
+``pclk`` gets a small tree of its own in the APB slice, and each SRAM a BUFx16f beside its
+clock pins, fed from the nearest ungated leaf.
+
+From release 4.0 the leaf level follows the floorplan instead of the builder's defaults. The
+builder's stock leaves were BUFx12f SLVT buffers driving about six clock pins each, and one
+stood below nearly every clock gate, so the tree took 8.6 mW of ``ldet``'s 29.0 mW of
+standard-cell power (``runs/r38_power_baseline.rst``). Three rules now hold, set in
+``flow/config.mk``:
+
+- A clock gate drives its registers itself when it has at most 8 of them and the gate and its
+  registers lie within 12 um (half perimeter). ICGx1 is the only gate that synthesis uses, and
+  on the placed layout its edge at the register pins at TT grows with that span: about 37 ps at
+  6 um, 50 ps at 12 um, 62 ps at 20 um and 84 ps at 34 um with six registers. 12 um keeps it
+  10 ps inside the 60 ps that sign-off allows at clock pins, which leaves room for the routed
+  wire. Synthesis puts 2 to 6 registers behind each inferred gate, so the count rarely binds.
+- A gated set that is larger or wider gets a tree of its own, with BUFx3 leaves of up to 8
+  registers within 50 um. The builder may size these up within its list.
+- The branch trees use LVT buffers from BUFx2 to BUFx8, with BUFx8 leaves of up to 24 sinks
+  within 25 um. No path needs SLVT in the tree, because the tree sets the arrival of every
+  register alike. The builder sizes its cells by load within each cell's family, also outside
+  its list, so the SLVT buffers and those above BUFx8 are barred while it runs and freed again
+  for the timing repair after it.
+
+The leaf figures come from the density of the branch trees' sinks (ungated flip-flops, clock
+gates and the roots of gated trees) in each region, on the routed layouts of r47:
+
+============================ ===================== ===================== ====================
+region                       ``ldet`` sinks        ``ldet3`` sinks       sinks per 1,000 um2
+============================ ===================== ===================== ====================
+engine branch (with its LLR  553 to 771            644 to 756            157 to 201
+unit and sample SRAM half)
+centre slice                 546                   467                   313 to 418
+APB slice (``pclk``)         195                   195                   one tree, 10 leaves
+============================ ===================== ===================== ====================
+
+In an engine 24 sinks take about 130 um2, a square of 11.5 um whose half perimeter is 23 um,
+so the 25 um span and the count bind together there. In the centre slice the same 24 sinks
+take 60 um2, and the count binds. The builder aims every leaf at a 38 ps edge at SS and
+balances skew by making many leaves smaller than the limit, so the mean is 13.5 sinks for the
+BUFx8 leaves and 5.6 over all leaves of ``ldet`` (``make check-clocks``, which counts the
+leaves by cell and the gates that drive their registers directly). The LLR units sit inside
+their engine's branch and need no setting of their own.
+
+The result on the routed layout of ``ldet`` (r47, the flow's extraction, SS without derates):
+1,192 of 1,361 clock gates drive their registers directly, the tree has 885 leaves (154
+BUFx8, 478 BUFx6f, the rest smaller, all LVT) and 955 cells in all against r37's 1,978, and
+the mean ``core_clk`` arrival is 303.6 ps with 38.4 ps of skew over the flip-flops (r37: 293.5
+and 32.8 ps). The branches' means lie between 300.8 and 305.9 ps. In ``ldet3`` the centre
+branch's late registers that had raised the skew to 56.5 ps in r37 are gone: its skew is
+30.5 ps, and the block's 44.6 ps.
+
+Power
+~~~~~
+
+Sign-off prices power at TT in functional mode, on the activity of the testbench's sustained
+workload and the extracted layout. The SRAMs' part rests on the kit's SRAM model, which charges
+the same energy on every edge of each clock pin whatever the enables do, and on the fixed
+2 mW per SRAM (2.22 mW at 1,000 MHz) that the drop analysis counts. The design controls the
+rest, the standard-cell power, and each configuration holds it as a goal:
+
+================ ===================== ============================ ===================
+configuration    standard-cell power   r37 (release 3.2 in source)  ``power_mw``, r37
+================ ===================== ============================ ===================
+``ldet``         at most 25.5 mW       29.0 mW                      70.9 mW
+``ldet_1000``    at most 28.2 mW       32.1 mW                      78.5 mW
+``ldet3``        at most 20.0 mW       22.6 mW                      57.6 mW
+================ ===================== ============================ ===================
+
+``make power-report`` breaks a sign-off run's power down by unit (``runs/r38_power_baseline.rst``
+describes its rules), and the run records give the figures of each release.
+
+Release 4.0, power recovery
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.0 (the commit titled "Release 4.0") lowers the standard-cell power of both blocks
+with the function, ports, registers, latency, floorplan and outline of release 3.2, as a
+full-layer spin. It takes two measures: the clock tree's leaf level (Clock tree) and clock
+gates on rarely loaded registers (Clock gating). A third, cells sized down or moved to a
+slower threshold class after routing where setup allows, saved 0.1 mW in ``ldet`` and was
+left out (``runs/r42_release_4_0.rst``). SRAM clock gating and an idle gate per engine are not
+part of it, because they would add clock gates to the RTL that the testbench's clock-gate
+rules do not allow, and much of the SRAM gating's estimated saving is a figure of the SRAM
+model.
 
 Timing at 1,000 MHz
 ~~~~~~~~~~~~~~~~~~~

@@ -62,6 +62,14 @@ r37   4        routed, sign-off    +33.1     0       +9.8 / 0 (0)           1 tr
 r37   3        routed, sign-off    +28.0     0       +6.7 / 0 (0)           1 track   0    7,733 (64.3%), ldet3, from source
 r41   4        routed, sign-off    +33.1     0       +9.8 / 0 (0)           1 track   0    9,985 (65.4%), from source
 r41   3        routed, sign-off    +28.0     0       +6.7 / 0 (0)           1 track   0    7,733 (64.3%), ldet3, from source
+r43   4        routed, sign-off    +29.1     0       +10.8 / 0 (0)          1 track   --   9,727 (63.7%), release 4.0, trial
+r43   3        routed, sign-off    +29.6     0       +9.3 / 0 (0)           1 track   --   7,490 (62.2%), ldet3, release 4.0, trial
+r44   4        routed, sign-off    +29.1     0       +10.8 / 0 (0)          1 track   0    9,727 (63.7%), release 4.0
+r44   3        routed, sign-off    +29.6     0       +9.3 / 0 (0)           1 track   0    7,490 (62.2%), ldet3, release 4.0
+r45   4        routed, release     +29.1     0       +10.8 / 0 (0)          1 track   0    9,727 (63.7%), release 4.0
+r45   3        routed, release     +29.6     0       +9.3 / 0 (0)           1 track   0    7,490 (62.2%), ldet3, release 4.0
+r47   4        routed, sign-off    +29.1     0       +10.8 / 0 (0)          1 track   0    9,727 (63.7%), release 4.0
+r47   3        routed, sign-off    +29.6     0       +9.3 / 0 (0)           1 track   0    7,490 (62.2%), ldet3, release 4.0
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -96,8 +104,12 @@ build r36, in which the clock tree's branch balance was fixed, the clean-checkou
 and r41 with release 3.2's figures beside the new ones, and the cause of the loop slack that
 release 3.1 lost. ``r38_power_baseline.rst`` breaks r37's power down by unit, threshold-voltage class
 and cell type, with recovery measures, and ``r39_ci_lanes.rst`` times CI in three lanes.
+``r42_release_4_0.rst`` holds release 4.0: the clock-tree and sizing trials (r42), the working
+build's layouts (r43), the clean-checkout builds r44 and r47 and the release runs r45, with
+r37's figures beside the new ones and the saving of each measure, and CI on the new sources
+(r46, r48).
 ``broadcast_survivor.rst`` holds the proof that answers the survivor of ``ldet``'s release 4.0
 mutant draw in the first broadcast stage's bank.
-``signoff.csv`` holds r37's sign-off figures, which r41 repeated, under ``ldet`` (900 MHz), ``ldet_1000``
-(1,000 MHz) and ``ldet3``. Those of release 3.2 (r33) and of releases 1.0 and 1.1 are in that
-file at their own commits.
+``signoff.csv`` holds r47's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
+(1,000 MHz) and ``ldet3``. Those of r37, of release 3.2 (r33) and of releases 1.0 and 1.1 are
+in that file at their own commits.
