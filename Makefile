@@ -584,7 +584,10 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #   make bench3         the same runs on the three-engine build
 #   make bench-sim      the runs of design.json in the four-state simulator
 #   make bench-random   the reset runs from random start states and from all ones
-#   make xcheck         no control output and no levels_in_force unknown after reset, in four states
+#   make xcheck         no control output, levels_in_force or levels_load unknown after reset, and the
+#                       soft-decision port at zero from both resets to the first LOAD, in four states:
+#                       ldet and ldet3, from both resets applied together and from power-up with the
+#                       APB reset falling 23.3 ns after the core reset
 #   make xcheck-bad     the same check on a copy whose levels_in_force has no reset; must fail
 #   make gates-bad      the testbench on a copy that clocks an engine through core reset; must fail
 #   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
@@ -717,13 +720,25 @@ bench-random:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed from start state:$$failed"; exit 1; fi
 
-# Four-state check on the RTL, and on a copy that must fail it
-xcheck_run = mkdir -p $(2); $(SIM_COMMAND) $(call sim_define,LDET_TOP=$(LDET_TOP)) --top ldet_xcheck_tb -f $(1) $(BENCH_MODELS) tb/ldet_xcheck_tb.sv \
+# Four-state check on the RTL, and on a copy that must fail it:
+# $(call xcheck_run,FILE_LIST,LOG_DIR,TOP[,DEFINE])
+xcheck_run = mkdir -p $(2); $(SIM_COMMAND) $(call sim_define,LDET_TOP=$(3)) $(if $(4),$(call sim_define,$(4))) \
+	--top ldet_xcheck_tb -f $(1) $(BENCH_MODELS) tb/ldet_xcheck_tb.sv \
 	> $(2)/xcheck.log 2>&1; status=$$?; grep -E "ERROR|XCHECK|four-state" $(2)/xcheck.log | head -12; \
 	[ $$status -eq 0 ] && [ "$$(grep -v -E '^(- |$$)' $(2)/xcheck.log | tail -1)" = "XCHECK PASS" ]
 
+# One run of make xcheck, named in the list of failed runs: $(call xcheck_case,NAME,FILE_LIST,TOP[,DEFINE])
+xcheck_case = echo "=== $(1)"; ( $(call xcheck_run,$(2),$(VERIFICATION_DIR)/xcheck/$(1),$(3),$(4)) ) || failed="$$failed $(1)"
+
+# The file lists of flow/ldet.mk and flow/ldet3.mk
 xcheck:
-	@$(call xcheck_run,$(RTL_FILE_LIST),$(VERIFICATION_DIR)/xcheck)
+	@failed=""; \
+	$(call xcheck_case,ldet,rtl/files.f,ldet); \
+	$(call xcheck_case,ldet_reset_skew,rtl/files.f,ldet,XCHECK_RESET_SKEW); \
+	$(call xcheck_case,ldet3,rtl/files3.f,ldet3); \
+	$(call xcheck_case,ldet3_reset_skew,rtl/files3.f,ldet3,XCHECK_RESET_SKEW); \
+	if [ -n "$$failed" ]; then echo "four-state check failed:$$failed"; exit 1; fi; \
+	echo "four-state check passed"
 
 # The valid pipeline without reset no longer reaches an output, because levels_in_force gates it
 # (make proof-levels), so the bad copy is one whose levels_in_force has no reset.
@@ -731,7 +746,7 @@ xcheck-bad: tests/cases/levels_not_reset.patch
 	@rm -rf $(VERIFICATION_DIR)/xcheck_bad && mkdir -p $(VERIFICATION_DIR)/xcheck_bad && cp -r rtl $(VERIFICATION_DIR)/xcheck_bad/rtl
 	@patch -s -p1 -d $(VERIFICATION_DIR)/xcheck_bad < $< || exit 1
 	@sed 's@^rtl/@$(VERIFICATION_DIR)/xcheck_bad/rtl/@' $(RTL_FILE_LIST) > $(VERIFICATION_DIR)/xcheck_bad/files.f
-	@if ($(call xcheck_run,$(VERIFICATION_DIR)/xcheck_bad/files.f,$(VERIFICATION_DIR)/xcheck_bad)); then \
+	@if ($(call xcheck_run,$(VERIFICATION_DIR)/xcheck_bad/files.f,$(VERIFICATION_DIR)/xcheck_bad,$(LDET_TOP))); then \
 		echo "the four-state check passed a levels_in_force without reset"; exit 1; \
 	elif grep -q "levels_in_force x" $(VERIFICATION_DIR)/xcheck_bad/xcheck.log; then \
 		echo "the four-state check rejects a levels_in_force without reset"; \

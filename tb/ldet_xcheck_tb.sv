@@ -11,6 +11,8 @@
 package ldet_xcheck_pkg;
   int levels_checked = 0;
   int levels_unknown = 0;
+  int load_checked = 0;
+  int load_unknown = 0;
 endpackage
 
 module ldet_xcheck_levels
@@ -41,6 +43,38 @@ bind ldet_output ldet_xcheck_levels u_xcheck_levels (
   .clk             (clk),
   .reset           (reset),
   .levels_in_force (levels_in_force)
+);
+
+// The copy of a level set starts the broadcast and the switch, so its strobe is checked from the
+// first edge of a core reset on as well.
+module ldet_xcheck_load
+  import ldet_xcheck_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic levels_load
+);
+
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (reset === 1'b1) reset_seen = 1'b1;
+
+  always @(negedge clk)
+    if (reset_seen) begin
+      load_checked++;
+      if ($isunknown(levels_load)) begin
+        load_unknown++;
+        if (load_unknown <= 10) $display("ERROR at %0.3f ns: levels_load %b", $realtime, levels_load);
+      end
+    end
+
+endmodule
+
+bind ldet_config ldet_xcheck_load u_xcheck_load (
+  .clk         (core_clk),
+  .reset       (core_reset),
+  .levels_load (levels_load)
 );
 
 module ldet_xcheck_tb;
@@ -126,6 +160,17 @@ module ldet_xcheck_tb;
       end
     end
 
+  // No level set is in force after both resets until the first LOAD, so the soft-decision port
+  // stays zero until that LOAD's set can reach it
+  bit load_sent = 1'b0;
+  int gate_errors = 0;
+
+  always @(negedge core_clk)
+    if (core_checked && !load_sent && presetn === 1'b1 && (out_valid !== 1'b0 || out_llr !== '0 || out_soft !== '0)) begin
+      gate_errors++;
+      if (gate_errors <= 10) $display("ERROR at %0.3f ns: soft-decision port open before the first LOAD, out_valid %b", $realtime, out_valid);
+    end
+
   // Beats, random in valid and data
   always @(posedge core_clk) begin
     in_valid <= $urandom_range(0, 3) != 0;
@@ -134,6 +179,7 @@ module ldet_xcheck_tb;
 
   task automatic transfer(bit write, logic [11:0] address, logic [31:0] data);
     @(posedge pclk);
+    if (write && address[11:2] == 10'd1 && data[0]) load_sent = 1'b1;
     #1.0;
     apb_sel = 1'b1;
     apb_enable = 1'b0;
@@ -150,11 +196,28 @@ module ldet_xcheck_tb;
   endtask
 
   initial begin
+`ifdef XCHECK_RESET_SKEW
+    // Both pins high at power-up with the clocks running, then the core reset and, 23.3 ns
+    // later, the APB reset, each for the minimum 40 ns, so that the core reset ends before the
+    // APB reset has acted
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    #40.9;
+    core_rst_n = 1'b0;
+    #23.3;
+    presetn = 1'b0;
+    #16.7;
+    core_rst_n = 1'b1;
+    #23.3;
+    presetn = 1'b1;
+    #40.0;
+`else
     #40.0;
     core_rst_n = 1'b1;
     #3.0;
     presetn = 1'b1;
     #40.0;
+`endif
 
     // Levels, SCALE and a LOAD, reads of every register and of the first unmapped word
     for (int m = 0; m < 4; m++) transfer(1'b1, 12'h010 + 12'(4 * m), $urandom);
@@ -184,7 +247,11 @@ module ldet_xcheck_tb;
     $display("four-state check: %0d samples of the control outputs, %0d unknown", checked, errors);
     $display("four-state check: %0d samples of levels_in_force, %0d unknown", ldet_xcheck_pkg::levels_checked,
              ldet_xcheck_pkg::levels_unknown);
-    if (errors == 0 && checked > 0 && ldet_xcheck_pkg::levels_unknown == 0 && ldet_xcheck_pkg::levels_checked > 0) begin
+    $display("four-state check: %0d samples of levels_load, %0d unknown", ldet_xcheck_pkg::load_checked,
+             ldet_xcheck_pkg::load_unknown);
+    $display("four-state check: %0d cycles of the soft-decision port open before the first LOAD", gate_errors);
+    if (errors == 0 && checked > 0 && gate_errors == 0 && ldet_xcheck_pkg::levels_unknown == 0
+        && ldet_xcheck_pkg::levels_checked > 0 && ldet_xcheck_pkg::load_unknown == 0 && ldet_xcheck_pkg::load_checked > 0) begin
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK FAIL");
