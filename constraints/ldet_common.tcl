@@ -110,6 +110,7 @@ set_false_path -hold -from [get_ports {core_rst_n presetn}]
 set request_capture [get_pins -hierarchical {*u_request_sync.first_stage*/D}]
 set acknowledge_capture [get_pins -hierarchical {*u_acknowledge_sync.first_stage*/D}]
 set status_capture [get_pins -hierarchical {*u_status_sync.first_stage*/D}]
+set pclk_reset_capture [get_pins -hierarchical {*u_pclk_reset_sync.first_stage*/D}]
 set levels_capture [get_pins -hierarchical {*u_config.levels[*]*/D}]
 set scale_capture [get_pins -hierarchical {*u_config.scale[*]*/D}]
 set window_capture [get_pins -hierarchical {*u_config.switch_index[*]*/D}]
@@ -121,6 +122,10 @@ set_false_path -hold -from [get_clocks pclk] -to $request_capture
 # Acknowledge into its pclk synchronizer
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_capture $core_period
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_capture
+
+# APB reset into the core's synchronizer (the pin's bit is bounded under Resets)
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to $pclk_reset_capture $core_period
+set_false_path -hold -from [get_clocks pclk] -to $pclk_reset_capture
 
 # Status bits (a beat dropped, the core in reset) into their pclk synchronizer
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_capture $core_period

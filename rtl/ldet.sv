@@ -131,6 +131,7 @@ module ldet #(
 
   ldet_config u_config (
     .pclk              (pclk),
+    .presetn           (presetn),
     .apb_reset         (apb_reset),
     .load_accepted     (load_accepted),
     .shadow_levels     (shadow_levels),

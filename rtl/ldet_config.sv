@@ -3,10 +3,12 @@
 // reload after a core reset, raises the request. The core copies the shadow registers once,
 // in the first cycle that sees the request while its inactive bank is free, SCALE with the
 // levels, and acknowledges after the banks have switched. The APB side then captures SWITCH,
-// drops the request and stays busy until the acknowledge has fallen again.
+// drops the request and stays busy until the acknowledge has fallen again. A core that leaves
+// its reset while the APB side is being reset takes no request until that reset has ended.
 module ldet_config (
   // APB side
   input  logic         pclk,
+  input  logic         presetn,
   input  logic         apb_reset,
   input  logic         load_accepted,
   input  logic [127:0] shadow_levels,
@@ -33,6 +35,11 @@ module ldet_config (
 
   logic request;
   logic request_seen;
+  logic presetn_seen;
+  logic apb_reset_seen;
+  logic apb_resetting;
+  logic apb_reset_wait;
+  logic request_valid;
   logic acknowledge;
   logic acknowledge_seen;
   logic core_reset_synchronized;
@@ -111,10 +118,37 @@ module ldet_config (
     .q   (request_seen)
   );
 
+  // The APB reset as the core sees it, from the pin's fall, before the APB side's own reset has
+  // acted, to the end of that reset, after it has cleared the request. The pin stays low longer
+  // than the APB side takes to apply its reset, so the two never leave a gap.
+  ldet_sync #(
+    .WIDTH (2)
+  ) u_pclk_reset_sync (
+    .clk (core_clk),
+    .d   ({presetn, apb_reset}),
+    .q   ({presetn_seen, apb_reset_seen})
+  );
+
+  assign apb_resetting = !presetn_seen || apb_reset_seen;
+
+  // A core reset during an APB reset leaves the core waiting for the end of the APB reset. Until
+  // then the request may hold a value from before the APB reset, or from power-up, which that
+  // reset has not yet cleared, so the core does not take it. A core that is running serves a
+  // request raised before the APB reset acts, as it does without a core reset.
+  always_ff @(posedge core_clk) begin
+    if (!apb_resetting) begin
+      apb_reset_wait <= 1'b0;
+    end else if (core_reset) begin
+      apb_reset_wait <= 1'b1;
+    end
+  end
+
+  assign request_valid = request_seen && !apb_reset_wait;
+
   // Copy register
   // The synchronized request qualifies the shadow registers, which do not change while it
   // is high.
-  assign copy = request_seen && bank_free && !copied && !acknowledge && !core_reset;
+  assign copy = request_valid && bank_free && !copied && !acknowledge && !core_reset;
 
   always_ff @(posedge core_clk) begin
     if (copy) begin
@@ -141,12 +175,12 @@ module ldet_config (
       end
       if (copy) begin
         withdrawn <= 1'b0;
-      end else if (!request_seen) begin
+      end else if (!request_valid) begin
         withdrawn <= 1'b1;
       end
-      if (copied && switch_done && request_seen && !withdrawn) begin
+      if (copied && switch_done && request_valid && !withdrawn) begin
         acknowledge <= 1'b1;
-      end else if (!request_seen) begin
+      end else if (!request_valid) begin
         acknowledge <= 1'b0;
       end
     end
@@ -155,7 +189,7 @@ module ldet_config (
   // Assertions
   shadow_stable_during_request: assert property (
     @(posedge core_clk) disable iff (core_reset)
-    request_seen && $past(request_seen) |-> $stable({shadow_scale, shadow_levels})
+    request_valid && $past(request_valid) |-> $stable({shadow_scale, shadow_levels})
   );
 
   no_copy_while_pending: assert property (

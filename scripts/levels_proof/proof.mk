@@ -4,9 +4,9 @@
 # (rtl, or a patched copy) and builds ENGINES engines. With four engines the early gate gives a
 # counterexample instead, and the testbench sees it at the ports.
 #
-# The transfer request is cut where it enters the core's synchronizer and taken as a free input,
-# so the model holds the core alone, on core_clk, with every request sequence that the APB side
-# could send and more. The model fails if a register of the APB side is left in it.
+# The transfer request and the APB reset are cut where they enter the core's synchronizers and
+# taken as free inputs, so the model holds the core alone, on core_clk, with every request and
+# reset sequence that the APB side could send and more. The model fails if a register of the APB side is left in it.
 #
 #   make proof-levels      the proof with four engines and with three
 #   make proof-levels-bad  the same on copies whose levels_in_force is set by a core reset or at the
@@ -21,7 +21,7 @@ LEVELS_PROOF_SOURCES = $(foreach file,$(shell sed -e 's@//.*@@' rtl/files.f | gr
 levels_proof = mkdir -p $(2); \
 	yosys -q -l $(2)/model.log -p "read_slang --ignore-assertions --ignore-timing $(call LEVELS_PROOF_SOURCES,$(1)) \
 		-G ENGINES=$(3) --top ldet_levels_proof_top; hierarchy -top ldet_levels_proof_top; proc; flatten; \
-		expose w:*proof_bad; expose -input w:dut.u_config.request; setattr -unset keep w:*; opt_clean -purge; \
+		expose w:*proof_bad; expose -input w:dut.u_config.request; expose -input w:dut.u_config.apb_reset; setattr -unset keep w:*; opt_clean -purge; \
 		tee -q -o $(2)/cone.txt select -list t:\$$dff; memory; opt -full; opt -fast; techmap; opt -fast; \
 		dfflegalize -cell \$$_DFF_P_ 01; abc -g AND; opt_clean; \
 		write_aiger -zinit -map $(2)/model.map $(2)/model.aig" || exit 1; \
