@@ -455,8 +455,9 @@ of the first window scored with a level set transferred since that reset, ``out_
 decisions that the engines make on zero levels (specification, Level-set gate on out_valid). ID reads version
 ``0x03``, which firmware uses to tell release 3.2 from 3.1 (``0x02``). A loop that waits for
 ``out_valid`` after a core reset waits until the first switch: window 2 with four engines and
-window 1 with three when a LOAD was held across the reset, window 4 to 6 after the automatic
-reload, and the window of firmware's first LOAD when LOADED is clear.
+window 1 with three when a LOAD was held across the reset, window 4 or 5 with four engines and
+window 3 or 4 with three after the automatic reload, and the window of firmware's first LOAD
+when LOADED is clear.
 
 The ECO was made on release 3.1's routed layouts with nine spare cells in each block, so the
 following are release 3.1's, unchanged:

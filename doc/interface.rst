@@ -80,10 +80,11 @@ set transferred since that reset (from release 3.2 on), because until then the e
 with the zero levels that the reset left. Beats before that window leave as zero, with
 ``out_valid`` low, at their usual edge. The window is the one that SWITCH numbers after the
 transfer, except when an APB reset withdrew that transfer's acknowledge: SWITCH then reads 0,
-and the port still opens at the switch. A LOAD held across the core reset switches at the
-earliest, in window 2 with four engines and window 1 with three; the automatic reload of a
-LOADED set switches in window 4 to 6; with LOADED clear the port stays zero until firmware's
-first LOAD. An APB reset alone leaves the port as it is, since the core keeps its levels.
+and the port still opens at the switch. A LOAD held across the core reset switches in window 2
+with four engines and window 1 with three; the automatic reload of a LOADED set switches in
+window 4 or 5 with four engines and window 3 or 4 with three; with LOADED clear the port stays
+zero until firmware's first LOAD. An APB reset alone leaves the port as it is, since the core
+keeps its levels.
 
 APB port
 --------
@@ -104,9 +105,12 @@ Registers
 offset  name       access contents
 ======= ========== ====== =====================================================================
 0x000   ID         RO     ``0x4C44`` in bits 31:16, version in 15:8, ``ENGINES`` in 7:0
-0x004   CONTROL    WO     bit 0 LOAD: write 1 to transfer the levels to the core; reads as 0
-0x008   STATUS     RO     bit 0 BUSY, bit 1 CORE_RESET, bit 2 DROPPED, bit 3 LOADED
-0x00C   SWITCH     RO     bits 15:0 index of the first window scored with the latest set
+0x004   CONTROL    WO     bit 0 LOAD: write 1 to transfer the levels to the core; bits 31:1 are
+                          ignored; reads as 0
+0x008   STATUS     RO     bit 0 BUSY, bit 1 CORE_RESET, bit 2 DROPPED, bit 3 LOADED; bits 31:4
+                          read as 0
+0x00C   SWITCH     RO     bits 15:0 index, modulo 65,536, of the first window scored with the
+                          latest set; bits 31:16 read as 0
 0x010   LEVEL0     RW     levels 0 to 3, level ``4m + i`` in bits ``8i+7:8i``
 0x014   LEVEL1     RW     levels 4 to 7
 0x018   LEVEL2     RW     levels 8 to 11
@@ -156,7 +160,8 @@ alone). A write of CONTROL with bit 0 clear, and a read of CONTROL, are answered
 nothing.
 
 CORE_RESET passes a two-flop synchronizer and one more register, so it changes three ``pclk``
-edges after the core's own reset register. DROPPED passes a two-flop synchronizer. Neither
+edges after the core's own reset register. DROPPED is set at the ``core_clk`` edge that
+captures the beat and passes a two-flop synchronizer. Neither
 is cleared by an APB reset, because both follow the core.
 
 Refused transfers
@@ -181,7 +186,8 @@ window boundary. It then records the index of the first window scored with the n
 raises its acknowledge. The ``pclk`` side captures the index into SWITCH, drops the request,
 and clears BUSY once the acknowledge has fallen again. The inactive bank becomes free only when
 the last window scored with it has left the engines, so a LOAD that follows a switch closely
-waits inside the handshake, and BUSY stays high for at most 250 ns.
+waits inside the handshake, and BUSY stays high for at most 250 ns, or until at most 250 ns
+after the end of a core reset that holds the request.
 
 Because level and SCALE writes are refused while BUSY is high, the shadow registers never
 change while the core may copy them. Firmware therefore writes the LEVEL registers and SCALE,
@@ -233,8 +239,8 @@ APB reset alone
 
 From edge 3 after ``presetn`` falls, the APB slave answers no transfer (``apb_ready`` stays
 low), and BUSY, LOADED, the request and SWITCH clear. A request that the core has not yet
-served is withdrawn. A request that the core has already seen is served in full, so the
-engines hold either the whole new set or the whole old one, and never a mix.
+copied is withdrawn. One that it has copied is served in full, so the engines hold either the
+whole new set or the whole old one, and never a mix.
 
 SCALE clears at edge 3 when no request is raised, and otherwise at edge 4, one edge after the
 request, because the core may still be copying the set just after the request falls. The core

@@ -1014,7 +1014,8 @@ case after a core reset                    first window out
 ========================================== ===================================================
 a request held across the reset            the earliest switch: window 2 with four engines,
                                            window 1 with three
-LOADED set, the automatic reload           window 4 to 6
+LOADED set, the automatic reload           window 4 or 5 with four engines and window 3 or 4
+                                           with three
 LOADED clear                               the window that firmware's first LOAD switches to
 ========================================== ===================================================
 
