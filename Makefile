@@ -589,6 +589,10 @@ own-checks-bad: check-slvt-bad check-loops-bad check-clocks-bad check-hold-bad c
 #                       ldet and ldet3, from both resets applied together and from power-up with the
 #                       APB reset falling 23.3 ns after the core reset
 #   make xcheck-bad     the same check on a copy whose levels_in_force has no reset; must fail
+#   make reset-order    both resets at their minimum length in either order and with overlaps from
+#                       10 to 40 ns, ldet and ldet3, from random start states, with and without a
+#                       LOAD held into them (reset-order-bad: a copy whose core takes a request
+#                       during an APB reset; must fail)
 #   make gates-bad      the testbench on a copy that clocks an engine through core reset; must fail
 #   make buffer-check-bad  the testbench on a copy that loads a read buffer half early; must fail
 #   make scale-bench-bad   the testbench on copies with a broken scale path; must fail
@@ -823,6 +827,7 @@ include scripts/scale_slot_proof/proof.mk
 include scripts/survivor_proof/proof.mk
 include scripts/levels_proof/proof.mk
 include scripts/broadcast_proof/proof.mk
+include scripts/reset_order/reset_order.mk
 
 gates-bad: tests/cases/forward_gate_open_in_reset.patch
 	@$(call bench_bad,gates_bad,$<,clock gate g_engine\[1\]\.u_engine\.u_forward_gate passed an edge in an idle cycle,an engine clocked through core reset)

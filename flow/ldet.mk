@@ -13,7 +13,7 @@ LDET_HOLD_MODES := func 1000_func shift
 LDET_OWN_CHECKS := own-checks check-hold check-spare-placement check-eco-paths xcheck bench bench3 proof-buffer proof-scale-slot model-check tanh-check
 
 # Checks that CI leaves to make signoff, each a target with its settings, as CI ran them
-LDET_SIGNOFF_CHECKS = gates-bad buffer-check-bad scale-bench-bad bank-bench-bad xcheck-bad bench-random \
+LDET_SIGNOFF_CHECKS = gates-bad buffer-check-bad scale-bench-bad bank-bench-bad xcheck-bad reset-order reset-order-bad bench-random \
 	proof-buffer-bad proof-scale-slot-bad proof-levels proof-levels-bad levels-bench-bad levels-port-bench-bad \
 	levels-bench-equivalent proof-broadcast proof-broadcast-bad broadcast-survivor-bench check-floorplan-bad \
 	'check-slvt NETLIST=$(LAYOUT_DIR)/global_place.v' 'equivalence-bad EQ_NETLIST=$(LAYOUT_DIR)/global_place.v' \
