@@ -230,8 +230,8 @@ four engines and ``make bench3`` at three.
        different scales come closer than the latency), ``make scale-bench-bad`` (one slot
        only, or a second slot that reloads, both rejected at three engines), and
        ``make proof-scale-slot`` (with four engines the second slot never loads after a core
-       reset, so mutants 106 and 110, which disable it, change no output there and stay
-       survivors in sign-off's count)
+       reset, so the mutants that disable it change no output there and stay survivors in
+       sign-off's count)
    * - E2
      - A LOAD waits for a free bank. An APB reset clears the request and SCALE at one
        ``pclk`` edge, the core's synchronized request stays high two more core edges, and a
@@ -702,3 +702,33 @@ following.
      - minor
      - The proofs' time-out is an hour. A proof that runs out of time still fails.
      - ``make signoff`` (r47); ``runs/r42_release_4_0.rst``
+
+Release 4.1: a core reset during an APB reset
+---------------------------------------------
+
+A four-state run with both resets at their 40 ns minimum, the APB reset falling 23.3 ns after
+the core reset, showed the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The core leaves its reset while the APB side's request register still holds its
+       power-up value, because the APB reset acts only at the third ``pclk`` edge. The core
+       copies the shadow registers, which have no reset, and opens the soft-decision port
+       with levels that nobody loaded, while STATUS, SWITCH and LOADED read 0. A LOAD still
+       raised when both resets arrive in this order is served the same way.
+     - serious
+     - ``presetn`` and the ``pclk`` side's reset reach the core through a synchronizer. A core
+       reset while the APB side is in reset, from the pin's fall to the end of its reset, makes
+       the core wait for the end of that reset before it takes a request. A running core still
+       serves a request raised before an APB reset acts.
+     - ``make xcheck`` (both blocks, both resets together and with the APB reset 23.3 ns
+       late), ``make reset-order`` (both orders and overlaps from random start states) and
+       ``make reset-order-bad``

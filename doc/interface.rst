@@ -255,8 +255,9 @@ normally, and this holds for SCALE as for every other register.
 Both resets
 ~~~~~~~~~~~
 
-With both resets applied, the core starts with zero levels and scale 0, and SCALE reads 0.
-LOADED is clear, so nothing is reloaded. Firmware writes the four LEVEL registers, SCALE if it
+With both resets applied, whichever falls first, the core starts with zero levels and scale 0,
+and SCALE reads 0. LOADED is clear, so nothing is reloaded, and a request that was raised when
+the resets arrived is withdrawn. Firmware writes the four LEVEL registers, SCALE if it
 needs a scale other than 0, and LOAD after CORE_RESET has fallen.
 
 Where requests meet

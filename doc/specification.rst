@@ -1129,8 +1129,9 @@ module                      ports and behaviour
                             description, with the four shadow level registers (no reset) and
                             SCALE.
 ``ldet_config``             the handshake through an ``ldet_sync`` in each direction, the copy
-                            register, the reload after a core reset, and the crossings of BUSY,
-                            LOADED, CORE_RESET, DROPPED and SWITCH.
+                            register, the reload after a core reset, the APB reset as the core
+                            sees it, and the crossings of BUSY, LOADED, CORE_RESET, DROPPED and
+                            SWITCH.
 ``ldet``                    parameter ``ENGINES`` (4, or 3), ports as in the interface
                             description; ``scan_out`` is tied low and ``scan_in`` unread in RTL.
 =========================== ===================================================================
@@ -1144,7 +1145,8 @@ port                dir   function
 ``core_reset``      in    core reset from ``u_core_reset``
 ``levels_load``     out   one-cycle pulse in the cycle after the copy register was loaded; the copy
                           is made in the first cycle that sees the synchronized request while
-                          ``bank_free`` is high and no transfer is pending
+                          ``bank_free`` is high, no transfer is pending and the core is not waiting
+                          for an APB reset to end
 ``levels``          out   copy register, level ``p`` in bits ``8p + 7 : 8p``, stable from
                           ``levels_load`` until the next copy
 ``scale``           out   copy of SCALE, loaded with ``levels``
@@ -1161,6 +1163,16 @@ After ``switch_done`` the core raises its acknowledge. The ``pclk`` side capture
 ``switch_window`` into SWITCH, qualified by the synchronized acknowledge, and drops the request;
 the core drops the acknowledge when it sees the request low, and BUSY clears when the
 synchronized acknowledge is low.
+
+``presetn`` and the ``pclk`` side's registered reset also reach the core, through one
+``ldet_sync`` (``u_pclk_reset_sync``). The core counts the APB side as in reset from the pin's
+fall until that reset has ended. The pin stays low for 40 ns, longer than the ``pclk`` side
+takes to apply its reset (30 ns at most), so the interval has no gap. A core reset inside this
+interval sets ``apb_reset_wait``, and the core then takes no request, neither copying nor
+acknowledging, until the interval ends. By then the APB reset has cleared the request, so a
+request left from power-up or from before the resets is never served. A core that is running
+when ``presetn`` falls serves a request raised before the APB reset acts, as in an APB reset
+alone.
 
 The top's instances are ``u_core_reset`` and ``u_apb_reset`` (``ldet_reset_sync``), ``u_apb``,
 ``u_config``, ``u_sequencer``, ``u_broadcast``, the engines ``g_engine[e].u_engine``, the sample
