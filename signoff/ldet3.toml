@@ -95,6 +95,11 @@ reason = "core reset status into the pclk status synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ldet.u_apb_reset.reset_n_registered"]
+reason = "APB side's reset into the core's two-flop synchronizer, which holds off the request after a core reset inside an APB reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ldet.u_sequencer.dropped"]
 reason = "sticky DROPPED flag into the pclk status synchronizer; it only rises until a core reset clears it"
 

@@ -94,6 +94,11 @@ from = ["u_core_reset.reset_n_registered"]
 reason = "core reset status into the pclk status synchronizer; DROPPED is constant with four engines"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.reset_n_registered"]
+reason = "APB side's reset into the core's two-flop synchronizer, which holds off the request after a core reset inside an APB reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.shadow_levels"]
 to = ["u_config.levels"]
