@@ -18,11 +18,13 @@ PNR_SCRIPT_COMMAND = $(PIN) $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # laypnr settings for every stage of the flow. Its clock-tree builder spends skew on setup
 # slack unless -max_skew bounds it; 25 ps leaves the port registers well inside the 5% of the
-# period that sign-off allows around the mean arrival.
+# period that sign-off allows around the mean arrival. Its leaves aim at the libraries' pace
+# (35 ps at SS) wherever the rows have room, which splits them far below 24 sinks in some
+# placements; -max_slew sets the aim to the specification's 50 ps at SS (Clock tree).
 PNR_FLOW_SETTINGS = OPENROAD_EXE=$(PNR_EXE) \
 	PNR_TOOL=laypnr \
 	GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)" \
-	PNR_CTS_OPTIONS="-max_skew 25"
+	PNR_CTS_OPTIONS="-max_skew 25 -max_slew 50"
 
 # laypnr writes a database that openroad can't read, so pictures and checks read DEF.
 PICTURE_COMMAND = QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_init -threads $(THREADS)
