@@ -732,3 +732,13 @@ the core reset, showed the following.
      - ``make xcheck`` (both blocks, both resets together and with the APB reset 23.3 ns
        late), ``make reset-order`` (both orders and overlaps from random start states) and
        ``make reset-order-bad``
+   * - N2
+     - The new placement of ``ldet`` gave the clock-tree builder room in the rows, and it split
+       the leaves of the branch trees to meet the libraries' 35 ps edge at SS. The tree grew
+       from 955 to 1,223 cells, and the standard-cell power rose from 25.02 to 25.82 mW, over
+       its goal of 25.5 mW.
+     - serious
+     - The tool settings aim the leaves at 50 ps at SS, under the directly driven gates' edge
+       and sign-off's 60 ps limit at clock pins (specification, Clock tree).
+     - sign-off's ``goals`` and ``clocks`` (``clock_slew_ps``) under every configuration;
+       ``make check-clocks``; placement seeds 1 and 2 in ``runs/r49_release_4_1.rst``

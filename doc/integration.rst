@@ -1,18 +1,21 @@
 ldet integration
 ================
 
-The latest release is 4.0, which lowers the power of both blocks at both grades with release
-3.2's function, ports, registers and latency. ID reads version ``0x03``. Both blocks are laid
-out anew inside release 3.1's outlines, with the same pins and power grid, so the LEF
-abstracts are unchanged and the top places them as before; the netlists, SPEF, GDS, timing
-views and hand-off SDCs are new (see `Release 4.0`_). Release 3.2 held the soft-decision port at
+The latest release is 4.1. It mends one fault of release 4.0: with both resets applied and
+``presetn`` falling after ``core_rst_n``, the core could leave its reset before the APB side
+had cleared its request and serve a level set that nobody had loaded (see `Release 4.1`_). It
+keeps release 4.0's ports, registers, latency and power. ID reads version ``0x03``, as in
+release 4.0. Both blocks are laid out anew inside release 3.1's outlines, with the same pins
+and power grid, so the LEF abstracts are unchanged and the top places them as before; the
+netlists, SPEF, GDS, timing views and hand-off SDCs are new. Release 4.0 lowered the power of
+both blocks at both grades (see `Release 4.0`_). Release 3.2 held the soft-decision port at
 zero after a core reset until a level set is in force, as a metal-only ECO on release 3.1's
 layouts (see `Release 3.2: a metal-only ECO`_). Release 3.1 put spare cells into both blocks,
 for logic fixes made in the metal layers alone (see `Spare cells and metal-only ECOs`_).
 Release 3.0 added ``ldet3``, the three-engine block for a 2.7 GS/s drive, described in its own
 section below. The rest of these notes describe ``ldet``.
 
-The power, drop, clock and hold figures of release 4.0 are in `Release 4.0`_. Unless a figure
+The power, drop, clock and hold figures of release 4.1 are in `Release 4.1`_. Unless a figure
 names another source, the other figures here are release 3.2's, which equal release 3.1's.
 
 ``ldet`` is delivered as a hardened block for ASAP7, 279.99 um wide and 59.67 um high, with
@@ -80,7 +83,9 @@ release  commit       grades                      committed views
                       ``ldet3`` at 900 MHz        the LEF abstracts are 3.0's
 3.2                   900 MHz and 1,000 MHz;      ``views/3.2/`` and ``views/3.2/ldet3/`` of
                       ``ldet3`` at 900 MHz        that commit; the LEF abstracts are 3.1's
-4.0                   900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
+4.0      ``0f56df9``  900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/`` of that
+                      ``ldet3`` at 900 MHz        commit; the LEF abstracts are 3.1's
+4.1                   900 MHz and 1,000 MHz;      ``views/`` and ``views/ldet3/``, renewed;
                       ``ldet3`` at 900 MHz        the LEF abstracts are 3.1's
 ======== ============ =========================== ========================================
 
@@ -88,10 +93,11 @@ Release 3.1 is a new layout of both blocks, with spare cells placed into release
 placement, so its timing views, hand-off SDCs, netlists, SPEF and GDS are new. The abstracts
 ``ldet.lef`` and ``ldet3.lef`` are unchanged, so the top places either release in the same way.
 
-Release 4.0 is the commit titled "Release 4.0", and ``make signoff`` in a clean checkout of it
-builds and signs off both blocks. Releases 1.0, 1.1 and 3.2 are rebuilt from a clone of their
-own commit outside the working folder, where ``make signoff`` builds and signs them off as it did at their release. Their timing,
-power, clock and scan figures are in the integration notes of those commits.
+Release 4.1 is the commit titled "Release 4.1", and ``make signoff`` in a clean checkout of it
+builds and signs off both blocks. Releases 1.0, 1.1, 3.2 and 4.0 are rebuilt from a clone of
+their own commit outside the working folder, where ``make signoff`` builds and signs them off
+as it did at their release. Their timing, power, clock and scan figures are in the integration
+notes of those commits.
 
 Views
 -----
@@ -475,6 +481,63 @@ longer (1,310 in ``ldet``'s chain 6, 1,023 in ``ldet3``'s chain 6) and its data 
 from the new flip-flop on, which an ATPG tool takes from the netlist. That commit's
 ``doc/ldet_eco_spares.csv`` and ``doc/ldet3_eco_spares.csv`` mark the nine used spares, which
 are no longer free for a later ECO on release 3.2's layouts.
+
+Release 4.1
+-----------
+
+Release 4.1 changes one rule of the level transfer (interface description, Both resets). A
+core reset that overlaps an APB reset now leaves the core waiting for the end of the APB reset
+before it takes a request, so the core never serves a request that the APB reset has not yet
+cleared, whichever reset falls first. ``presetn`` therefore also reaches a ``core_clk``
+synchronizer inside the block. Its bound in the hand-off SDC is the one that both reset pins
+already had (one core period), and the top's reset tree needs nothing new. Firmware sees no
+difference but in that case, and ID reads ``0x03`` as in release 4.0.
+
+For a top it differs from release 4.0 as follows:
+
+- The outline, every pin with its layer and place, the power grid and so the LEF abstracts
+  (``views/ldet.lef``, ``views/ldet3/ldet3.lef``) are release 4.0's.
+- Every cell is placed anew, so the netlist, SPEF, GDS, timing views and hand-off SDCs are new
+  (``views/`` and ``views/ldet3/``). Every spare is unused.
+- The clock tree's leaves aim at a 50 ps edge at SS (specification, Clock tree). The edge at
+  the block's registers at TT is 46.7 ps in ``ldet`` and 46.0 ps in ``ldet3`` (sign-off's
+  ``clock_slew_ps``; release 4.0: 45.9 and 47.7 ps).
+
+Power and drop on the sustained workload, from the sign-off runs of r52
+(``runs/r49_release_4_1.rst``). Standard-cell power is the power without the SRAMs' model and
+their fixed 2 mW (2.22 mW at 1,000 MHz) each; the top must budget the whole.
+
+=================================== ================== ================== ==================
+figure                              ``ldet``, 900 MHz  ``ldet``, 1,000    ``ldet3``, 900 MHz
+                                                       MHz
+=================================== ================== ================== ==================
+power at TT                         67.2 mW            74.4 mW            54.2 mW
+standard-cell power                 25.2 mW            27.9 mW            19.2 mW
+release 4.0 (r47)                   67.0, 25.0 mW      74.2, 27.7 mW      54.2, 19.2 mW
+supply current at 0.70 V            96 mA              106 mA             77 mA
+block's static drop, ``VDD``        1.56% (10.9 mV)    1.73% (12.1 mV)    1.52% (10.6 mV)
+block's static drop, ``VSS``        1.38% (9.7 mV)     1.53% (10.7 mV)    1.37% (9.6 mV)
+left to the top, ``VDD``            1.44%              1.27%              1.48%
+left to the top, ``VSS``            1.62%              1.47%              1.63%
+=================================== ================== ================== ==================
+
+Clocks and hold, from the same runs and ``make check-clocks`` (SS, without derates):
+
+=================================== ================== ================== ==================
+figure                              ``ldet``, 900 MHz  ``ldet``, 1,000    ``ldet3``, 900 MHz
+                                                       MHz
+=================================== ================== ================== ==================
+``core_clk``, SS, earliest to       286 to 328 ps      286 to 328 ps      316 to 359 ps
+latest flip-flop
+``core_clk`` mean arrival at the    305, 227, 183 ps   305, 227, 183 ps   329, 246, 199 ps
+port registers, SS, TT, FF
+``pclk`` mean arrival, SS, TT, FF   85, 62, 49 ps      85, 62, 49 ps      91, 67, 53 ps
+port register skew                  10.8 ps            10.8 ps            14.4 ps
+hold inside the block, FF           +9.9 ps            +9.9 ps            +10.2 ps
+=================================== ================== ================== ==================
+
+The port budgets count from the mean arrival at the port registers, as before, so the top's
+tree must reach the block's clock pins earlier than its own registers by about that latency.
 
 Release 4.0
 -----------

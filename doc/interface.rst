@@ -8,7 +8,8 @@ and the cycle numbers count rising edges of the clock named.
 The soft-decision port stays at zero after a core reset until a level set is in force, and ID
 reads version ``0x03``, as in release 3.2, which brought that gate. Release 4.0 lowers the
 power of both blocks and changes nothing seen at the pins, so it also reads ``0x03``. Release
-3.1 has release 3.0's function without the gate, and release 3.0 release 2.0's with ``ldet3``
+4.1 changes only what the block does when both resets overlap (Both resets), and reads
+``0x03`` too. Release 3.1 has release 3.0's function without the gate, and release 3.0 release 2.0's with ``ldet3``
 added.
 
 This description covers release 2.0, which has release 1.1's ports, registers and timing in

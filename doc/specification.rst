@@ -691,19 +691,28 @@ APB slice (``pclk``)         195                   195                   one tre
 
 In an engine 24 sinks take about 130 um2, a square of 11.5 um whose half perimeter is 23 um,
 so the 25 um span and the count bind together there. In the centre slice the same 24 sinks
-take 60 um2, and the count binds. The builder aims every leaf at a 38 ps edge at SS and
-balances skew by making many leaves smaller than the limit, so the mean is 13.5 sinks for the
-BUFx8 leaves and 5.6 over all leaves of ``ldet`` (``make check-clocks``, which counts the
-leaves by cell and the gates that drive their registers directly). The LLR units sit inside
-their engine's branch and need no setting of their own.
+take 60 um2, and the count binds. The LLR units sit inside their engine's branch and need no
+setting of their own.
 
-The result on the routed layout of ``ldet`` (r47, the flow's extraction, SS without derates):
-1,192 of 1,361 clock gates drive their registers directly, the tree has 885 leaves (154
-BUFx8, 478 BUFx6f, the rest smaller, all LVT) and 955 cells in all against r37's 1,978, and
-the mean ``core_clk`` arrival is 303.6 ps with 38.4 ps of skew over the flip-flops (r37: 293.5
-and 32.8 ps). The branches' means lie between 300.8 and 305.9 ps. In ``ldet3`` the centre
-branch's late registers that had raised the skew to 56.5 ps in r37 are gone: its skew is
-30.5 ps, and the block's 44.6 ps.
+The builder also aims each leaf at an edge, and splits a leaf below its count wherever the
+rows beside it leave room for more leaves. Left to the libraries' pace, that aim is 35 ps at
+SS for the branch trees, and the split then follows the placement more than the sinks. Under
+one engine's tap the same settings gave 82 buffers on release 4.0's placement and 332 on the
+next one, and ``ldet``'s tree took 1,223 cells instead of 955 (r51). The tool settings
+therefore aim the leaves at 50 ps at SS (``tools/``), about 40 ps at TT. That stays under the
+50 ps at TT of the gates that drive their registers directly, which set the block's slowest
+clock edge, and well inside sign-off's 60 ps. The builder still balances skew with leaves
+smaller than the limit, so the BUFx8 leaves hold 10.2 sinks on average and all leaves 5.8
+(``make check-clocks``, which counts the leaves by cell and the gates that drive their
+registers directly).
+
+The result on the routed layout of ``ldet`` (r52, the flow's extraction, SS without derates):
+1,167 of 1,361 clock gates drive their registers directly, the tree has 880 leaves (256
+BUFx8, 422 BUFx6f, the rest smaller, all LVT) and 977 cells in all against r37's 1,978, and
+the mean ``core_clk`` arrival is 313.1 ps with 42.6 ps of skew over the flip-flops (r37: 293.5
+and 32.8 ps). The branches' means lie between 308.9 and 318.8 ps. In ``ldet3`` 904 of 1,069
+gates drive their registers directly, the tree has 749 leaves, and the skew is 42.9 ps (r37:
+56.5 ps).
 
 Power
 ~~~~~
@@ -737,6 +746,15 @@ left out (``runs/r42_release_4_0.rst``). SRAM clock gating and an idle gate per 
 part of it, because they would add clock gates to the RTL that the testbench's clock-gate
 rules do not allow, and much of the SRAM gating's estimated saving is a figure of the SRAM
 model.
+
+Release 4.1, a core reset during an APB reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.1 (the commit titled "Release 4.1") adds the core's wait for the end of an APB reset
+that overlaps a core reset (Module interfaces, ``ldet_config``), and keeps release 4.0's
+ports, registers, latency, floorplan, outline and power goals. It is a full-layer spin of both
+blocks, in which the clock tree's leaves aim at 50 ps (Clock tree). The run record
+``runs/r49_release_4_1.rst`` gives its figures beside release 4.0's.
 
 Timing at 1,000 MHz
 ~~~~~~~~~~~~~~~~~~~

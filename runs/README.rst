@@ -70,6 +70,14 @@ r45   4        routed, release     +29.1     0       +10.8 / 0 (0)          1 tr
 r45   3        routed, release     +29.6     0       +9.3 / 0 (0)           1 track   0    7,490 (62.2%), ldet3, release 4.0
 r47   4        routed, sign-off    +29.1     0       +10.8 / 0 (0)          1 track   0    9,727 (63.7%), release 4.0
 r47   3        routed, sign-off    +29.6     0       +9.3 / 0 (0)           1 track   0    7,490 (62.2%), ldet3, release 4.0
+r49   4        routed, sign-off    +27.3     0       +9.7 / 0 (0)           --        --   release 4.1 RTL, trial
+r49   3        routed, sign-off    +33.6     0       +9.5 / 0 (0)           --        --   ldet3, release 4.1 RTL, trial
+r51   4        routed, sign-off    +27.3     0       +9.7 / 0 (0)           --        0    9,766 (64.0%), power over goal
+r51   3        routed, sign-off    +33.6     0       +9.5 / 0 (0)           --        0    7,466 (62.0%), ldet3
+r52   4        routed, sign-off    +24.4     0       +9.9 / 0 (0)           --        0    9,759 (64.0%), release 4.1
+r52   3        routed, sign-off    +31.2     0       +10.2 / 0 (0)          --        0    7,465 (62.0%), ldet3, release 4.1
+r54   4        routed, release     +24.4     0       +9.9 / 0 (0)           --        0    9,759 (64.0%), release 4.1
+r54   3        routed, release     +31.2     0       +10.2 / 0 (0)          --        0    7,465 (62.0%), ldet3, release 4.1
 ====  =======  ==================  ========  ======  =====================  ========  ===  ========================
 
 Records: ``synthesis.rst`` (cells by unit), ``r02_llr_regions.rst`` (r01, r02), ``r04_three_engines.rst`` (r03, r04),
@@ -110,6 +118,10 @@ r37's figures beside the new ones and the saving of each measure, and CI on the 
 (r46, r48).
 ``broadcast_survivor.rst`` holds the proof that answers the survivor of ``ldet``'s release 4.0
 mutant draw in the first broadcast stage's bank.
-``signoff.csv`` holds r47's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
-(1,000 MHz) and ``ldet3``. Those of r37, of release 3.2 (r33) and of releases 1.0 and 1.1 are
-in that file at their own commits.
+``r49_release_4_1.rst`` holds release 4.1: the fault of a core reset during an APB reset and
+its checks, the first layouts of the new RTL (r49, r51), the leaf aim of the clock tree and its
+trials, the clean-checkout builds r50 to r52, CI (r53) and the release runs (r54), with release
+4.0's figures beside the new ones.
+``signoff.csv`` holds r52's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
+(1,000 MHz) and ``ldet3``. Those of r47, r37, of release 3.2 (r33) and of releases 1.0 and 1.1
+are in that file at their own commits.
