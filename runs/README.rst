@@ -120,7 +120,7 @@ r37's figures beside the new ones and the saving of each measure, and CI on the 
 mutant draw in the first broadcast stage's bank.
 ``r49_release_4_1.rst`` holds release 4.1: the fault of a core reset during an APB reset and
 its checks, the first layouts of the new RTL (r49, r51), the leaf aim of the clock tree and its
-trials, the clean-checkout builds r50 to r52, CI (r53) and the release runs (r54), with release
+trials, the clean-checkout builds r50 to r52, CI (r53, r55) and the release runs (r54), with release
 4.0's figures beside the new ones.
 ``signoff.csv`` holds r52's sign-off figures under ``ldet`` (900 MHz), ``ldet_1000``
 (1,000 MHz) and ``ldet3``. Those of r47, r37, of release 3.2 (r33) and of releases 1.0 and 1.1

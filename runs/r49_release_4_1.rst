@@ -1,4 +1,4 @@
-r49 to r54: release 4.1, a core reset during an APB reset
+r49 to r55: release 4.1, a core reset during an APB reset
 =========================================================
 
 Release 4.1 mends one fault of the level transfer and lays both blocks out anew. With both
@@ -10,8 +10,8 @@ nobody had loaded, while STATUS, SWITCH and LOADED read 0. Along the way the new
 put ``ldet`` over its power goal, and the leaves now aim at 50 ps.
 
 r49 holds the working build: the checks on the RTL, the first layouts and the trials of the
-leaf aim. r50, r51 and r52 are clean-checkout ``make signoff-record`` runs, r53 is CI and r54
-the release runs.
+leaf aim. r50, r51 and r52 are clean-checkout ``make signoff-record`` runs, r53 and r55 are CI
+and r54 the release runs.
 
 The fault
 ---------
@@ -181,7 +181,9 @@ byte in DEF. Its verdicts::
 
 CI (r53) ran ``bash .ci/run`` on a clean clone of ``ace0d15`` with an empty HOME and no other
 environment than PATH, while r52 built its layouts and ran its sign-off lanes: 12 passed, 0
-failed, in 582 s on 15 cores and 47 GB.
+failed, in 582 s on 15 cores and 47 GB. CI ran again (r55) on a clean clone of the commit
+titled "Release 4.1" (``ec24779``), the same way, on the idle machine: 12 passed, 0 failed, in
+353 s.
 
 The release runs (r54) ran ``signoff run --release`` under each configuration in r52's
 checkout, against the figures that r52 recorded::
